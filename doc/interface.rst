@@ -1,0 +1,561 @@
+Phasmid-DTU interface
+=====================
+
+Phasmid-DTU is the accept stage of a Level-1 central trigger processor. Every bunch
+crossing it takes 512 trigger items in two beats, vetoes them by priority, and drives
+the Level-1 accept with its bunch ID and event number, and the after-veto word for
+readout. This document gives what you see at the ports and in the registers, in enough
+detail to verify the block from it. The internal pipeline, floorplan and clocking are
+in the Phasmid-DTU specification.
+
+Clocks and crossings
+--------------------
+
+The core runs on ``core_clk`` at 80.16 MHz, twice the 40.08 MHz crossing rate, so a
+crossing lasts two core cycles. The APB interface runs on ``apb_pclk`` (25 MHz),
+which is asynchronous to the core clock. In scan shift both clocks are driven at
+20 MHz by the tester.
+
+In the text below, crossing *n* occupies core cycles *2n* and *2n+1* at the item
+pins. ``item_first`` is high in cycle *2n*, which carries items 0 to 255
+(``item_data[i]`` is item *i*), and low in cycle *2n+1*, which carries items 256 to
+511 (``item_data[i]`` is item *256+i*). All inputs are sampled, and all outputs
+change, on the rising edge of ``core_clk``.
+
+After a core reset the block is unlocked. It locks to the first cycle in which
+``item_first`` is high, and from then on expects ``item_first`` high in every other
+cycle. A cycle that breaks this pattern sets the sticky ``PHASE_ERROR`` status bit.
+The phase is kept, and only a core reset locks it again. Nothing that counts
+crossings (the hold-off, the history ring, the bunch ID, the emulators) moves before
+the block is locked.
+
+Ports
+-----
+
+Every input goes straight to a register and every output comes straight from one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Side
+     - Function
+   * - ``item_data[255:0]``
+     - in
+     - west
+     - trigger items, one beat a cycle
+   * - ``item_first``
+     - in
+     - west
+     - high in the cycle that carries items 0 to 255
+   * - ``busy_lines[47:0]``
+     - in
+     - north
+     - busy lines from the sub-detectors, high when busy
+   * - ``strobe_orbit``
+     - in
+     - north
+     - orbit strobe: the crossing is bunch 0
+   * - ``strobe_ecr``
+     - in
+     - north
+     - event counter reset
+   * - ``accept``
+     - out
+     - north
+     - Level-1 accept, held for both cycles of the decided crossing
+   * - ``accept_first``
+     - out
+     - north
+     - high in the first output cycle of each crossing
+   * - ``accept_bunch[11:0]``
+     - out
+     - north
+     - bunch ID of the crossing on the accept outputs (0 to 3,563)
+   * - ``accept_event[31:0]``
+     - out
+     - north
+     - event number of the latest accept: ECR count in bits 31:24, accepts since the ECR in bits 23:0
+   * - ``after_veto_data[255:0]``
+     - out
+     - east
+     - after-veto items, one beat a cycle, numbered as ``item_data``
+   * - ``after_veto_first``
+     - out
+     - east
+     - high in the cycle that carries after-veto items 0 to 255
+   * - ``after_veto_accept``
+     - out
+     - east
+     - the accept of the crossing whose after-veto word is on the port
+   * - ``core_clk``
+     - in
+     - south
+     - core clock, 80.16 MHz
+   * - ``core_rst_n``
+     - in
+     - south
+     - core reset, active low, asserted asynchronously
+   * - ``apb_pclk``
+     - in
+     - south
+     - APB clock, 25 MHz
+   * - ``apb_presetn``
+     - in
+     - south
+     - APB reset, active low, asserted asynchronously
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - south
+     - APB4 control
+   * - ``apb_paddr[15:0]``
+     - in
+     - south
+     - byte address
+   * - ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``
+     - in
+     - south
+     - write data, byte strobes, protection (ignored)
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - south
+     - read data, transfer end, error
+   * - ``scan_en``
+     - in
+     - south
+     - scan shift enable, 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - south
+     - scan test mode, 0 in functional operation
+   * - ``scan_in[15:0]``
+     - in
+     - south
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - south
+     - scan chain outputs; not defined in functional operation
+
+Decision timing
+---------------
+
+For crossing *n*, with its first beat at the pins in cycle *2n*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - At the pins
+   * - *2n*
+     - beat 0 of the items, ``item_first`` = 1
+   * - *2n+1*
+     - beat 1 of the items; ``busy_lines``, ``strobe_orbit`` and ``strobe_ecr`` are sampled for crossing *n*
+   * - *2n+4*, *2n+5*
+     - ``accept``, ``accept_bunch`` and ``accept_event`` of crossing *n*; ``accept_first`` = 1 in *2n+4* only
+   * - *2n+6*, *2n+7*
+     - after-veto beats 0 and 1 of crossing *n*, ``after_veto_accept`` of crossing *n* in both; ``after_veto_first`` = 1 in *2n+6* only
+
+The block decides one crossing every two core cycles, and the accept appears three
+cycles after the second beat. Two consecutive crossings can both be accepted. While
+the block is unlocked or in reset the outputs stay at 0.
+
+Decision rules
+--------------
+
+Each item *i* has a mask bit and a priority bit. An item is *present* when its input
+bit is 1 and its mask bit is 0. In a crossing that is decided (see Run control), two
+vetoes are formed:
+
+* ``veto_hp`` = busy OR full
+* ``veto_lp`` = ``veto_hp`` OR preventive OR rule 0 OR rule 1 OR rule 2 OR rule 3
+
+A present high-priority item survives when ``veto_hp`` is 0, and a present
+low-priority item survives when ``veto_lp`` is 0. The accept is the OR of all
+surviving items, and after-veto bit *i* is 1 exactly when item *i* survives, so the
+accept always equals the OR of the crossing's after-veto word. In a crossing that is
+not decided nothing survives.
+
+The causes of crossing *n* are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cause
+     - Asserted when
+   * - busy
+     - some busy line whose ``BUSY_MASK`` bit is 0 is high in cycle *2n+1*
+   * - full
+     - some enabled emulator has occupancy at or above its depth, counting the accepts of crossings up to *n-1*
+   * - preventive
+     - some enabled emulator with a threshold *T* > 0 has occupancy at or above *T*, counting accepts up to *n-1*
+   * - rule *r*
+     - rule *r* is enabled and the accepts in crossings *n-W+1* to *n-1* number *N* or more
+
+Derandomizer emulators
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each emulator models one front-end buffer of depth *D* (1 to 64) whose events take
+*R* crossings (1 to 4,095) each to read out, one after another. It holds an
+occupancy and a countdown for the event being read out. Once per locked crossing,
+with *a* the accept of the previous crossing, an enabled emulator steps:
+
+* *done* = occupancy > 0 and countdown = 1
+* new occupancy = occupancy + *a* − *done*
+* new countdown = 0 if the new occupancy is 0; else *R* if the old occupancy was 0 or *done*; else countdown − 1
+
+So an event accepted in crossing *m* into an empty buffer is counted in the veto of
+crossings *m+1* to *m+R*. The full and threshold flags of crossing *n* come from the
+state after the step that takes the accept of crossing *n-1*. A disabled emulator
+holds occupancy and countdown at 0 and asserts neither flag. The high-water mark is
+the largest occupancy since reset or the last ``CLEAR_HIGH_WATER``. Emulators step in
+every locked crossing, also while paused, so their buffers drain.
+
+Window rules
+^^^^^^^^^^^^
+
+Rule *r* allows at most *N* accepts (0 to 1,023) in any *W* consecutive crossings
+(1 to 1,024). Its count is the number of accepts in the previous *W−1* crossings, so
+a rule with *W* = 1 never vetoes unless *N* = 0, and *N* = 0 vetoes every
+low-priority item. All accepts count, high-priority ones included. The counts are
+taken over the crossings recorded in the history ring (see History ring), so crossings
+that pass while the ring is stopped do not count; they never hold an accept.
+
+Busy lines
+^^^^^^^^^^
+
+Busy lines are sampled in the second cycle of each crossing. A line whose mask bit
+is 1 does not veto, but its dead counter still counts.
+
+Run control
+-----------
+
+A crossing is *decided* while the block is running. The block runs when all of these
+hold: ``CTRL.RUN`` is 1, the hold-off count is 0, the history ring has been swept
+since the last core reset, and the phase is locked. Changes of the running state take
+effect only at orbit boundaries, so that counts cover whole orbits: at each crossing
+whose bunch ID is 0, the block starts running if the conditions hold and have held
+for the two previous crossings, and stops if they no longer hold. ``STATUS.RUNNING``
+gives the state. A pause is therefore a write of 0 to ``CTRL.RUN``, which takes
+effect at the next bunch 0. While paused:
+
+* no crossing is accepted, and the after-veto word is 0;
+* the dead counters, cause counters and per-bunch counters stop;
+* emulators keep stepping until empty;
+* the history ring keeps being written until 1,024 records without an accept have been written in a row, and then stops. ``STATUS.RULES_IDLE`` is then 1, every rule count is 0, and rule configuration may be written.
+
+Configuration written while paused is stored and read back as written.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Every core register returns to its reset value, the block is unlocked, and the outputs go to 0 while it is asserted. ``CTRL.RUN`` is 0 and the hold-off count is 262,080 crossings (64 events of 4,095 crossings), because the front-end buffers are not reset with the block. After the block locks, the history ring is written in every crossing, and after 1,024 records it counts as swept. Every APB transfer that begins while the core is in reset ends with ``PSLVERR`` and no effect. The APB side is unaffected otherwise.
+   * - ``apb_presetn`` alone
+     - The APB bridge returns to idle: ``PREADY`` stays low while the reset is asserted, so no transfer completes, and a transfer in progress is abandoned with no effect on core registers. The core goes on deciding with its current configuration.
+   * - both
+     - as both rows above
+
+Both resets are asserted asynchronously and released by two-flop synchronizers, each
+in its own clock domain. A transfer may begin in the first ``apb_pclk`` cycle after
+``apb_presetn`` rises; it waits until the bridge leaves reset. A transfer that begins
+within 8 ``apb_pclk`` cycles after ``core_rst_n`` rises may either end with
+``PSLVERR`` and no effect or complete normally; which one is free. Later transfers
+complete normally.
+
+APB access
+----------
+
+The APB4 slave accepts 32-bit transfers with ``PREADY`` wait states. A transfer takes
+at most 16 ``apb_pclk`` cycles from ``PSEL`` to ``PREADY``. ``PREADY`` is high only
+in the last cycle of a transfer. ``PPROT`` is ignored. A transfer ends with
+``PSLVERR`` high, ``PRDATA`` 0 and no effect when:
+
+* the core is in reset;
+* the address is not word-aligned, or is not in the register map (including an emulator index at or above ``EMULATORS`` and a bunch index above 3,563);
+* a write has ``PSTRB`` other than ``4'b1111``;
+* a write goes to a read-only register;
+* a write carries a field value outside its range;
+* a write goes to ``RULE_CFG`` while ``STATUS.RULES_IDLE`` is 0.
+
+Reads never change state. A read of a counter that is counting returns its value at
+some core cycle during the transfer.
+
+Register map
+------------
+
+Addresses are byte addresses. RW registers read back as written, with unused bits 0.
+The reset values below are those of a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x50445401
+     - block identifier and version
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``RUN``
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - see below
+     - state bits
+   * - 0x000C
+     - ``HOLDOFF``
+     - RW
+     - 262,080
+     - bits 17:0: crossings left in the hold-off; a write sets the count
+   * - 0x0010
+     - ``COMMAND``
+     - WO
+     - 0
+     - bit 0 ``CLEAR_DEAD``, bit 1 ``CLEAR_BUNCH``, bit 2 ``CLEAR_HIGH_WATER``, bit 3 ``CLEAR_PHASE_ERROR``; reads return 0
+   * - 0x0014
+     - ``INFO``
+     - RO
+     - see below
+     - bits 7:0 ``EMULATORS``, bits 15:8 rules (4), bits 23:16 busy lines (48)
+   * - 0x0018
+     - ``BUNCH_NOW``
+     - RO
+     - 0
+     - bits 11:0: bunch ID of the latest locked crossing
+   * - 0x001C
+     - ``EVENT_NOW``
+     - RO
+     - 0
+     - event number of the latest accept, as on ``accept_event``
+   * - 0x0020
+     - ``RING_POINTER``
+     - RO
+     - 0
+     - bits 9:0: index of the next history record to be written
+   * - 0x0040 + 4r
+     - ``RULE_CFG[r]``, r = 0 to 3
+     - RW
+     - 0x00010000
+     - bits 9:0 *N*, bits 26:16 *W* (1 to 1,024), bit 31 enable
+   * - 0x0050 + 4r
+     - ``RULE_COUNT[r]``
+     - RO
+     - 0
+     - bits 10:0: accepts in the previous *W−1* recorded crossings
+   * - 0x0060
+     - ``BUSY_MASK_LO``
+     - RW
+     - 0
+     - mask bits of busy lines 31 to 0; 1 ignores the line
+   * - 0x0064
+     - ``BUSY_MASK_HI``
+     - RW
+     - 0
+     - bits 15:0: mask bits of busy lines 47 to 32
+   * - 0x0068
+     - ``BUSY_STATE_LO``
+     - RO
+     - 0
+     - busy lines 31 to 0 as last sampled
+   * - 0x006C
+     - ``BUSY_STATE_HI``
+     - RO
+     - 0
+     - bits 15:0: busy lines 47 to 32 as last sampled
+   * - 0x0080 + 4k
+     - ``CAUSE_DEAD[k]``, k = 0 to 6
+     - RO
+     - 0
+     - running crossings with cause k asserted: busy, full, preventive, rule 0, rule 1, rule 2, rule 3
+   * - 0x0100 + 4i
+     - ``BUSY_DEAD[i]``, i = 0 to 47
+     - RO
+     - 0
+     - running crossings in which busy line i was high, masked or not
+   * - 0x0400 + 16e
+     - ``EMU_CFG[e]``
+     - RW
+     - 0x00000001
+     - bits 6:0 depth *D* (1 to 64), bits 14:8 threshold *T* (0 to 64, 0 = none), bit 31 enable
+   * - 0x0404 + 16e
+     - ``EMU_READOUT[e]``
+     - RW
+     - 1
+     - bits 11:0 readout time *R* in crossings (1 to 4,095)
+   * - 0x0408 + 16e
+     - ``EMU_STATE[e]``
+     - RO
+     - 0
+     - bits 6:0 occupancy, bits 14:8 high-water mark, bits 27:16 countdown, bit 30 threshold flag, bit 31 full flag
+   * - 0x040C + 16e
+     - ``EMU_DEAD[e]``
+     - RO
+     - 0
+     - running crossings in which this emulator's full flag was set
+   * - 0x0800 + 4w
+     - ``ITEM_MASK[w]``, w = 0 to 15
+     - RW
+     - 0xFFFFFFFF
+     - bit j masks item *32w+j*; 1 blocks the item
+   * - 0x0840 + 4w
+     - ``ITEM_PRIORITY[w]``
+     - RW
+     - 0
+     - bit j: 1 makes item *32w+j* high priority
+   * - 0x1000 + 4i
+     - ``HISTORY[i]``, i = 0 to 1,023
+     - RO
+     - undefined until swept
+     - history record *i*: bits 7:0 first half, bits 15:8 second half
+   * - 0x4000 + 4b
+     - ``BUNCH_COUNT[b]``, b = 0 to 3,563
+     - RO
+     - undefined until cleared
+     - bits 15:0 live count, bits 31:16 accept count of bunch *b*
+
+``EMULATORS`` is the number of emulators built; the register map reserves room for 48.
+
+``STATUS`` bits (all others read 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``RUNNING``
+     - crossings are being decided
+   * - 1
+     - ``LOCKED``
+     - the phase is locked to ``item_first``
+   * - 2
+     - ``HOLDOFF``
+     - the hold-off count is not 0
+   * - 3
+     - ``RING_SWEPT``
+     - 1,024 records have been written since the last core reset
+   * - 4
+     - ``RULES_IDLE``
+     - the history ring is stopped and every rule count is 0
+   * - 5
+     - ``EMULATORS_EMPTY``
+     - every emulator has occupancy 0
+   * - 6
+     - ``SWEEP_BUSY``
+     - a ``CLEAR_BUNCH`` sweep is in progress
+   * - 7
+     - ``PHASE_ERROR``
+     - sticky: ``item_first`` broke its pattern since the last core reset or ``CLEAR_PHASE_ERROR``
+
+Counters
+^^^^^^^^
+
+Dead, cause and emulator dead counters are 32 bits, count running crossings only, and
+wrap. ``COMMAND.CLEAR_DEAD`` sets them all to 0. Per-bunch counts are 16 bits and wrap.
+The live count of a bunch counts its running crossings in which ``veto_lp`` was 0, and
+the accept count its accepted crossings. A per-bunch count read while running may
+leave out up to the three latest crossings of that bunch; read while paused it is
+exact.
+
+``COMMAND.CLEAR_BUNCH`` starts a sweep that sets every per-bunch count to 0; it takes
+at most 8,000 core cycles, and ``STATUS.SWEEP_BUSY`` is 1 until it ends. A bunch whose
+row is cleared while its crossing is being counted keeps that one crossing, so after a
+sweep during running each count is at most the counts since the sweep began and at
+least those since it ended. APB reads during a sweep return either the old value or a
+value counted from 0.
+
+Event number
+^^^^^^^^^^^^
+
+The event number of an accept is the ECR count in bits 31:24 and the number of
+accepts since the last ECR (or core reset) in bits 23:0, so the first accept after
+either is numbered 0 in its low bits. An ECR strobe in crossing *n* increments the ECR
+count (modulo 256) and restarts the low bits before crossing *n* is decided: if
+crossing *n* is accepted, its low bits are 0.
+
+Bunch ID
+^^^^^^^^
+
+The bunch ID counts locked crossings from 0 to 3,563 and wraps. An orbit strobe in
+crossing *n* makes the bunch ID of crossing *n* 0. The first locked crossing after a
+core reset is bunch 0.
+
+History ring
+^^^^^^^^^^^^
+
+The ring holds 1,024 records, one for each crossing in which it is written. The ring
+is written in every locked crossing while the block is running, and after that until
+1,024 records without an accept have been written in a row. Record *i* is at
+``HISTORY[i]``, and ``RING_POINTER`` gives the index of the next record to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Record contents
+   * - 0
+     - accept
+   * - 1 to 7
+     - causes busy, full, preventive, rule 0, rule 1, rule 2, rule 3 of that crossing
+   * - 8
+     - accept
+   * - 9
+     - a present high-priority item was seen
+   * - 10
+     - a present low-priority item was seen
+   * - 11
+     - orbit marker: the crossing is bunch 0
+   * - 12
+     - paused: the crossing was not decided
+   * - 13 to 15
+     - 0
+
+Causes and hit bits are recorded whether the crossing was decided or not. A read of
+the record being written in the same crossing returns the old or the new record;
+which one is free.
+
+Order of requests that meet
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - APB read of ``BUNCH_COUNT`` against the per-bunch read-modify-write
+     - both proceed; the read returns a value that is at most three crossings old
+   * - ``CLEAR_BUNCH`` sweep against the read-modify-write of the same row
+     - the crossing being counted is kept; older counts are cleared
+   * - APB read of ``HISTORY`` against the ring write
+     - both proceed; old or new record, as above
+   * - configuration write while running (masks, priorities, emulator settings)
+     - takes effect from a crossing between the first whose beats arrive after the transfer begins and the first whose beats arrive after it ends; which one is free
+   * - ``RULE_CFG`` write while the ring runs
+     - refused with ``PSLVERR``
+   * - counter read while counting
+     - value at some core cycle during the transfer
+   * - ``CLEAR_DEAD`` while running
+     - every dead and cause counter restarts from 0 at the same crossing
