@@ -1,0 +1,123 @@
+Phasmid-DTU design review
+=========================
+
+Before design work the plan was checked against the statement of work by working
+concrete cases through it: area and pins against the floorplan, timing budgets across
+corners, the clock and power plans, and the design's own hazards. Each fault below was
+shown with a failing case, and its fix is part of the Phasmid-DTU specification. The
+last column names the run or check that covers it, where ``+test=NAME`` is a run of
+the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 33 8 29 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A rule with *W* = 1 and *N* = 1 must never veto, but its leaving bit came from
+       the ring, which cannot return the accept just made. The read gave the entry
+       from 1,024 crossings earlier, so the first accept stayed in the count and
+       vetoed low-priority items for 1,023 crossings. *W* = 2 had at most one read
+       slot, over a half-cycle path.
+     - high
+     - Two registers hold the last two accepts and give the leaving bit for *W* of 1
+       and 2. The ring serves *W* of 3 and more.
+     - ``+test=rules`` with *W* = 1, 2, 3 and 1,024 at *N* = 0, 1 and 1,023, against
+       the model in every cycle
+   * - 2
+     - With *W* = 1,024 and *N* = 100 in steady traffic, a core reset alone cleared the
+       count while the ring still held 100 accepts, or power-up contents. The first
+       old accept to leave wrapped the count and vetoed every low-priority item until
+       the next reset. A *W* write while running, and a pause that gated the rules
+       with old accepts left in the ring, did the same.
+     - high
+     - The ring is swept before the block may run after a core reset. After a pause
+       the ring and rules run until 1,024 records without an accept are written, and
+       only then are gated. ``RULE_CFG`` writes are refused with ``PSLVERR`` until the
+       ring has stopped.
+     - ``+test=rules``: core reset in mid-traffic at *W* = 1,024, pause and resume at
+       *W* = 4 timed to meet the stale entry, and a ``RULE_CFG`` write while running
+   * - 3
+     - Crossing *n−1* is accepted and fills an emulator, so crossing *n* is vetoed,
+       and crossing *n* has a high-priority item in beat 1. Beat 1 was held only until
+       cycle *2n+3* and met the veto of crossing *n−1* there, so readout saw the item
+       survive on a vetoed crossing.
+     - high
+     - Both beats are copied into a second pair of beat registers and gated by the
+       registered veto of their own crossing.
+     - every run compares the after-veto word with the model in every crossing.
+       ``+test=workload`` and ``+test=replay`` contain crossings whose veto differs
+       from the previous one.
+   * - 4
+     - An emulator at 64 of 64 with a readout time of 4,095 crossings, then a 1 us
+       core reset. After release it showed 0 and would pass 64 accepts into a
+       front-end buffer that was still nearly full.
+     - high
+     - After a core reset the run bit is clear, and no accept is formed until a
+       hold-off sized for a full buffer at the longest readout has expired. Software
+       may shorten it when it knows the front ends are empty.
+     - ``+test=emulators`` (no accept in the hold-off after a reset with full
+       emulators, the default read back, a shortened hold-off) and ``+test=resets``
+   * - 5
+     - Software paused for a fill, waited for the drain, and wrote an emulator depth
+       and a mask bit. The registers sat behind closed unit gates, so nothing was
+       stored, yet the transfers ended without error. A ``BUNCH_COUNT`` read could not
+       complete with the macro clock stopped. The first decision after the resume
+       used a busy flag from before the pause.
+     - high
+     - Configuration registers have write-enable clock gates of their own. Any APB
+       access opens the macro clocks. The unit gates open two crossings before the
+       first decision after a resume.
+     - ``+test=pause``: every register class written and read back in a drained
+       pause, bunch counts read while paused, first decisions after the resume
+   * - 6
+     - Bunch 700 is read in crossing *c* and written back in *c+2*. A clear sweep that
+       zeroed its row in *c+1* was undone by the write-back, and a sweep write on the
+       write-back edge asked port 0 for two writes. Bunches 3,563 and 0 share macro 0
+       at every orbit wrap (3,564 = 7 × 509 + 1), not only after an early orbit
+       strobe.
+     - medium
+     - APB reads and sweep writes are arbitrated per macro, port and edge against the
+       pipeline. A pending write-back to a cleared row stores only its own crossing's
+       bits. The interface document says what a read of a pending row returns.
+     - ``+test=bunch``: full orbits across the wrap, a clear during traffic, APB
+       reads that contend with the pipeline, against the model
+   * - 7
+     - The accept, seven veto causes and two hit bits make ten bits, and a history
+       macro word has eight.
+     - medium
+     - The record is split over the two macros. One holds the accept and the causes,
+       the other the accept, the hit bits, the orbit marker and the paused flag.
+     - ``+test=history``: ``HISTORY`` reads against the model after a known sequence
+   * - 8
+     - The clock, chip select and some address pins of the unused port 1 of the bunch
+       macros face the core boundary, behind obstructions on met1 to met4, and their
+       ties could not be routed inside the core.
+     - medium
+     - The core is inset at least 15 um from the die on every side, and the ties run
+       through that margin.
+     - scripts/check_floorplan.py in CI, which fails on an unconnected macro pin, and
+       no open on these pins in the first routed run
+   * - 9
+     - With 5% OCV alone the SDC failed the sign-off derate rule on all nine macros,
+       which have only a typical view. The 0.04 ns transition limit on the 133 driven
+       address and mask pins cannot be met by any driver through a wire.
+     - medium
+     - The macros carry a 10% derate. Each such pin gets a strong driver placed
+       against it and is listed as a macro pin with the SDC's limit and the reason.
+     - ``signoff run --early`` in CI for the derate and macro-pin limits, and the
+       electrical check of the first full sign-off run
+   * - 10
+     - The mask, priority and counter registers get clock gates inferred from their
+       write or count enables. In shift those enables are 0, so the flops got no shift
+       clock and their chains read constants.
+     - medium
+     - Every clock gate, inferred or instantiated, is an sdlclkp with its test enable
+       on ``scan_en``.
+     - the scan shift simulation through every chain on the final netlist, and
+       scripts/check_floorplan.py in CI, which fails on a gate without the test
+       enable

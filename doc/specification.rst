@@ -1,0 +1,682 @@
+Phasmid-DTU specification
+=========================
+
+Phasmid-DTU is the dead-time and throttle unit of a Level-1 central trigger ASIC. In
+every bunch crossing (40.08 MHz) it takes 512 trigger items in two 256-bit beats,
+masks them, splits them by priority and vetoes them. High-priority items see the busy
+lines and the full flags of 40 derandomizer emulators. Low-priority items also see a
+preventive threshold and four window rules that read a history ring. The accept is the
+OR of the surviving items. It leaves on the north edge with its bunch ID and event
+number, and the after-veto word leaves on the east edge for readout. The block runs on
+an 80.16 MHz core clock, which gives two core cycles per crossing, and it is built
+flat in sky130hd as one level, ``phasmid_dtu``, of about 34,000 cells and nine SRAM
+macros. Seven macros hold a live and an accept count for each of the 3,564 bunches,
+and two hold the history ring. Software reaches the block over APB4 on its own clock.
+The scheme of masked, prioritized items throttled by busy and preventive dead-time
+follows the central trigger processor described in *Commissioning of the ATLAS Level-1
+Central Trigger* (section "The CTP") and *Hardware studies for the upgrade of the
+ATLAS Central Trigger Processor* (section "CTP trigger path").
+
+What you see at the ports and in the registers is specified in the Phasmid-DTU
+interface document (the interface document below) and is not repeated here.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 52
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Source
+   * - ``core_clk``
+     - 12.475 ns (80.16 MHz)
+     - 50 ns
+     - chip PLL, rising edge only
+   * - ``apb_pclk``
+     - 40 ns (25 MHz)
+     - 50 ns
+     - APB clock of the chip, asynchronous to ``core_clk``
+
+Both clocks carry 0.37 ns of setup and 0.05 ns of hold uncertainty in every mode.
+There are two modes. In ``func``, ``scan_en`` and ``scan_mode`` are held at 0 by case
+analysis. In ``shift`` both are 1 and the tester drives both clock ports at 20 MHz.
+Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, and
+sign-off times both checks at both corners.
+
+The crossing rate is ``core_clk`` divided by two, but the block contains no divided
+clock. Every crossing-rate register runs on ``core_clk`` with an enable from
+``crossing_timing``, and the phase travels with the data at the boundary on
+``item_first``, ``accept_first`` and ``after_veto_first``.
+
+Crossings between the two domains use a toggle handshake. The APB bridge sets the
+request fields and then flips a request toggle, which the core end takes through a
+two-flop ``sync_cell``. The fields are stable for at least two core cycles before the
+synchronized toggle flips and are sampled directly. The acknowledge returns the
+same way. The constraints bound every path between the domains by ``set_max_delay``
+of one core period without clock latency and remove its hold check. They use no clock
+groups and no full false paths.
+
+Each domain has its own reset, asserted asynchronously and released by a two-flop
+``reset_sync`` in its own clock. Each side also passes an *alive* level, from a flop
+that its reset clears, through a ``sync_cell`` into the other domain. This is how a
+reset of one side alone reaches both ends of the handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - What it does inside the block
+   * - ``core_rst_n`` alone
+     - Every core register returns to its reset value and the crossing phase is
+       unlocked. No crossing is decided until the block has locked, the hold-off has
+       expired, the ring has been swept and ``CTRL.RUN`` is set again. The hold-off
+       exists because the front-end buffers that the emulators model are not reset
+       with the block. When the core's alive level falls, the APB bridge ends every
+       transfer with ``PSLVERR`` and sends nothing to the core. Macro contents are not
+       reset. The ring is rewritten after lock, and the bunch counts stay undefined
+       until software clears them.
+   * - ``apb_presetn`` alone
+     - The APB bridge returns to idle and holds ``PREADY`` low. The APB side's alive
+       level falls, and the core end then drops any pending request and holds its
+       acknowledge toggle at 0. Configuration and the decision pipeline are untouched,
+       and the core goes on deciding.
+
+No port accepts a transfer while the logic behind it is in reset. The item port
+decides nothing until the core is out of reset and running, and the APB port either
+holds ``PREADY`` low or answers with an error. The visible details, including the
+short window after a core reset in which either outcome is allowed, are in the
+section Resets of the interface document.
+
+Pipeline
+--------
+
+For crossing *n* the first beat is at the pins in core cycle *2n* and the second in
+*2n+1*. The table gives what the block does in each cycle for that crossing. An event
+at "the end" of a cycle happens at the rising edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Items and after-veto word
+     - Accept loop and outputs
+   * - *2n*
+     - beat 0 at the pins, registered at the end
+     -
+   * - *2n+1*
+     - beat 1 at the pins, registered at the end. Beat 0 is masked, split by priority
+       and reduced to its two hit bits, and its present items are held in the second
+       pair of beat registers until *2n+4*.
+     - busy lines and strobes of crossing *n* registered at the end, and the accept of
+       crossing *n−1*
+   * - *2n+2*
+     - beat 1 masked and split by priority, its present items held in the second
+       pair until *2n+5*
+     - every emulator, the four rule counts and the event counter take the accept of
+       *n−1*, and their state registers update at the end. The masked busy lines are
+       ORed into the registered busy flag.
+   * - *2n+3*
+     - beat 1's hit bits reduced in parallel with the veto
+     - full and threshold flags compared from the new state, ``veto_hp`` and
+       ``veto_lp`` formed, accept, veto pair and cause word registered at the end
+   * - *2n+4*
+     - beat 0 gated by the veto pair of crossing *n*, registered in the mid-die stage
+     - accept, bunch ID and event number of *n* at the north pins. The emulators take
+       this accept for crossing *n+1*. The history record of *n* is written.
+   * - *2n+5*
+     - beat 1 gated, into the mid-die stage. Beat 0 moves to the east output
+       registers.
+     - accept of *n* held at the pins
+   * - *2n+6*
+     - after-veto beat 0 at the east pins
+     -
+   * - *2n+7*
+     - after-veto beat 1 at the east pins
+     -
+
+The accept is at the pins three cycles after the second beat, which leaves one cycle
+inside the four-cycle bound of the statement of work.
+
+Accept loop
+^^^^^^^^^^^
+
+The accept of one crossing must reach every emulator and rule count before the next
+crossing is gated, which makes the loop from the accept register back to itself two
+core cycles long. It closes in one crossing because neither half carries more than
+about a dozen gate levels.
+
+In *2n+2* the accept register fans out through a short buffer tree to the 40
+emulators, the four rules and the event counter. Each emulator computes its new
+occupancy (a 7-bit add and subtract) and its new countdown (a 12-bit compare,
+decrement and select). In *2n+3* each emulator compares its occupancy with its depth
+and threshold. The 40 full flags, 40 threshold flags and four rule flags are ORed with
+the busy flag into ``veto_hp`` and ``veto_lp``, and the accept is formed as
+``(hp_any & ~veto_hp) | (lp_any & ~veto_lp)``.
+
+The items never enter the loop. Each beat is reduced to a high-priority and a
+low-priority hit bit before or alongside the veto, so the 512-wide OR never waits for
+it, and the veto drives two gates instead of 512. The after-veto word needs the veto
+per item and is formed off the loop. Both beats' present items are copied into a
+second pair of beat registers before the first pair is overwritten, and are gated in
+*2n+4* and *2n+5* by the registered veto pair of their own crossing.
+
+The accept at the north pins comes from its own register, loaded with the same value
+as the register that feeds the loop. The output budget then does not carry the loop's
+fan-out. Synthesis must keep both registers.
+
+Units
+-----
+
+One module is in each file, and ``EMULATORS`` (40 planned, 32 to 48 accepted) is the
+only sizing parameter. Sizes are sky130hd estimates before scan and clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 10 14
+
+   * - Unit
+     - Behaviour
+     - Flops
+     - Cells
+   * - ``item_gate``
+     - beat registers at the west pins, 512 mask and 512 priority bits, the hit-bit
+       OR trees, the second pair of beat registers, after-veto gating and its output
+       pipeline with the mid-die stage
+     - 2,800
+     - 5,900
+   * - ``decision``
+     - veto combination, accept register and its port copy, cause word, accept
+       outputs, history record
+     - 60
+     - 300
+   * - ``derand_emulator`` (40, in ``emulator_bank``)
+     - depth, readout time and threshold, occupancy and countdown, full and threshold
+       flags, 32-bit dead counter, occupancy high-water mark
+     - 85 each
+     - 370 each
+   * - ``window_rules``
+     - four rules with their running counts, the history ring and its sweep
+     - 150
+     - 700
+   * - ``busy_merge``
+     - 48 busy registers at the north pins, mask, OR into the busy flag, 48 32-bit
+       dead counters
+     - 1,630
+     - 9,000
+   * - ``cause_counters``
+     - seven 32-bit dead counters (busy, full, preventive, rules 0 to 3)
+     - 230
+     - 1,100
+   * - ``bunch_counters``
+     - per-bunch read-modify-write over seven macros, clear sweep, APB access
+     - 150
+     - 900
+   * - ``crossing_timing``
+     - phase lock, bunch ID, event number and ECR count, hold-off, crossing enables
+     - 60
+     - 250
+   * - ``apb_bridge``, ``register_bus``
+     - APB4 slave, toggle handshake, unit decode, pipelined read mux, run control
+     - 400
+     - 1,000
+   * - wrappers
+     - ``sram_512x32``, ``sram_1024x8``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync``
+     -
+     -
+   * - total
+     -
+     - 8,880
+     - 33,950
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 24 32
+
+   * - Instances
+     - Macro
+     - Contents
+     - Ports
+   * - ``u_bunch_ram_0`` to ``u_bunch_ram_6``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - live count (bits 15:0) and accept count (bits 31:16). Bunch *b* is row
+       *b* div 7 of macro *b* mod 7.
+     - port 0 for every access, port 1 tied off with its chip select inactive
+   * - ``u_history_ram_0``, ``u_history_ram_1``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - one half of each 16-bit history record
+     - port 0 writes records and serves APB reads, port 1 reads the leaving entries
+
+The macros capture address and data at a rising edge and give read data after the
+following falling edge. Every read is therefore registered at the next rising edge by
+a capture register beside the macro, half a cycle after the data appears. Each port's
+clock is gated by its own select, and a macro is clocked only on the edges that access
+it. In ``scan_mode`` every chip select is held inactive.
+
+Core edges alternate between two parities, one for each cycle of a crossing. Where
+a schedule below puts one kind of access on one parity and another kind on the other,
+the two never meet on one edge, even when they reach the same macro in consecutive
+crossings.
+
+Bunch counters
+^^^^^^^^^^^^^^
+
+Each crossing reads its bunch's row on port 0 on an edge of one parity, adds its live
+and accept bits once the decision is known, and writes the row back on an edge of the
+other parity. Macro 0 holds rows 0 to 509, since 3,564 is 7 × 509 + 1, and the other
+macros rows 0 to 508. Bunches 3,563 and 0 both live in macro 0. At every orbit wrap
+two consecutive crossings therefore use one macro, and an early orbit strobe can do
+the same. Because reads and write-backs sit on different parities, port 0 is never
+asked for two operations on one edge. A read of a row whose write-back is still
+pending (bunch 0 in two crossings in a row) takes the pending data instead of the
+macro's.
+
+The pipeline uses one macro on each edge, which leaves six free for APB reads and
+the clear sweep. APB reads and sweep writes are granted per macro, port and
+edge, after the pipeline and in that order. When the sweep clears a row whose
+write-back is pending, the write-back stores only its own crossing's bits. A sweep
+that clears one row per macro on each free edge ends well inside the bound that the
+interface document gives.
+
+History ring
+^^^^^^^^^^^^
+
+Copy 0 holds the accept and the seven causes of a crossing, and copy 1 the accept, the
+two hit bits, the orbit marker and the paused flag, because ten bits do not fit an
+8-bit word. Since both copies hold the accept, each serves two rules (copy 0 rules 0
+and 1, copy 1 rules 2 and 3). Port 0 writes the record on edges of one parity and
+serves APB reads of ``HISTORY`` on the other. Port 1 reads the leaving entry of one
+rule on each edge, one crossing before the count needs it.
+
+A rule's count is stepped as ``count += accept(n−1) − accept(n−W)``. For *W* = 1 the
+leaving bit is the accept just made, and for *W* = 2 it belongs to a record that is
+written on the very edge where the read would have to be made. Neither can come from
+the ring in time, so two registers hold the last two accepts and give the leaving bit
+for those windows. For *W* of 3 and more the bit comes from the ring. For *W* = 1,024
+the leaving entry sits in the slot that a coming record overwrites, and the schedule
+reads it before that write.
+
+After a core reset the ring is written in every locked crossing, with the accept bit 0
+since nothing is decided, and it counts as swept after 1,024 records. Because the
+block cannot run before then, no rule can subtract an accept that it did not add.
+While the block runs, every locked crossing is recorded. After it stops, records are
+written until 1,024 in a row carry no accept, and then the ring stops. At that point
+every count is 0 and rule configuration may be written. The visible rules are in the
+sections History ring and Run control of the interface document.
+
+Run control and the paused state
+--------------------------------
+
+Run control sits in ``register_bus``. The running state is a register that may change
+only in a crossing whose bunch ID is 0, so that every count covers whole orbits. The
+block starts running there when ``CTRL.RUN``, an expired hold-off, a swept ring and
+the phase lock have held for that crossing and the two before it. It stops there when
+any of them has dropped. The unit clock gates open as soon as the conditions hold, at
+least two crossings before the first decision, so the busy flag, the hit bits and the
+emulator flags of that decision all come from registers that were clocked in time.
+
+A pause is a write of 0 to ``CTRL.RUN`` and takes effect at the next bunch 0. From
+then on the block winds down in this order:
+
+* No crossing is accepted and the after-veto word is 0. The dead, cause and per-bunch
+  counters stop, and the gates of those counters close.
+* The emulators keep stepping until every occupancy is 0. An empty emulator that sees
+  no accept stays empty, and the emulator gate closes then.
+* The ring and the rules keep running until the ring stops, as above. ``item_gate``
+  and ``busy_merge`` stay clocked while records are written, because each record holds
+  the crossing's hit bits and causes.
+
+Configuration written while paused is stored through the write-enable gates described
+below, and is read back as written.
+
+Clock gating and power
+----------------------
+
+Every unit has its own clock gate at the root of its subtree, which is open while the
+unit has work as described above. Configuration registers (masks, priorities, emulator
+and rule settings, busy mask) sit behind write-enable gates of their own, apart from
+the unit gates. A write is stored whatever the unit gate does. A unit's read-data
+register is clocked by a gate that opens on a register access. Each macro port is
+clocked only when it is selected, and any APB access to a macro selects it. Registers
+with a load or count enable get gates inferred by synthesis. Every gate, instantiated
+or inferred, is a sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``.
+
+While the block is paused and drained, only ``crossing_timing``, run control and the
+synchronizers stay clocked in the core domain (about 150 flops), with the APB bridge
+on its own clock. The clock tree is built below the gates, and the rest of the idle
+clock power is the trunk from ``core_clk`` to the clock pins of the gates.
+``core_clk`` enters in the south pin channel, below the centre of the middle band
+where most gates stand. Keep the trunk short and place each gate at the root of its
+own subtree, because this trunk is most of the idle figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Target
+     - Limit
+     - Measured on
+   * - core flops behind a clock gate
+     - at least 90%
+     - the final netlist. A flop counts when every path from a clock port to its
+       clock pin passes a gate. The unit estimates give about 8,580 of 8,880 (97%),
+       counting the APB bridge as ungated.
+   * - standard-cell power while paused
+     - at most 15% of full load
+     - the workload run on the final netlist with extracted parasitics. Full load is
+       its sustained phase and idle its paused phase after the drain. The clock tree
+       is included and the macros are left out.
+
+Both figures come from the project's own scripts, since sign-off does not measure
+them, and both must hold again on the change order's RC.
+
+Scan
+----
+
+Mux-D scan replaces every flop with its scan twin after synthesis and is stitched by
+location after a first global placement. There are 16 chains. Fifteen are in the
+``core_clk`` domain and hold about 580 flops each, and one (chain 15) holds the
+``apb_pclk`` domain. No chain mixes clocks, and none needs a lockup latch. No chain
+ends on a synchronizer's first stage, because the crossing check would then see that
+stage drive a port.
+
+``scan_mode`` bypasses both reset synchronizers, so that the tester controls every
+asynchronous reset from the reset ports, and holds every macro chip select inactive,
+so that shifting never writes a macro. Since every clock gate's test enable is on
+``scan_en``, every flop gets its shift clock. In shift, every port is timed against
+the 50 ns tester clock with 10 ns outside the block. A shift simulation on the final
+netlist passes a pattern through every chain.
+
+Floorplan
+---------
+
+The widest buses run west to east, the items in and the after-veto word out. The
+macros therefore stand in two rows along the north and south core edges and leave
+the middle band to that flow. Every macro has its port-0 data pins on its south edge
+and its port-0 clock, chip select and write enable on its west edge, 40 to 50 um from
+the port-0 corner. The rows face port 0 toward the middle band, and the westmost macro
+of each row is mirrored so that those control pins face a channel rather than the core
+edge.
+
+Size
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - 32x512 macro
+     - 683.1 × 416.54 um, 0.2845 mm²
+     - kit LEF
+   * - 8x1024 macro
+     - 455.3 × 446.46 um, 0.2033 mm²
+     - kit LEF
+   * - macro area
+     - 2.398 mm²
+     - 7 × 0.2845 + 2 × 0.2033
+   * - cell area
+     - about 0.40 mm²
+     - 8,880 flops at about 22.5 um² and 25,070 other cells at about 8 um², before
+       scan
+   * - core area
+     - 6.218 mm²
+     - (2.398 + 0.40) / 0.45
+   * - die
+     - 3,090 × 2,060 um
+     - exactly 3:2, with the core inset 15 um on every side
+   * - core
+     - 3,060 × 2,030 um, 6.212 mm²
+     - 45.0% at the start, 45.9% after scan adds 6.3 um² to each flop
+
+The core is then rounded down to whole sites (0.46 um) and rows (2.72 um), and its
+bottom and top are moved by less than a row so that the macros' top edges fall where
+the router reaches their pins cleanly. The floorplan script repeats this derivation
+from the synthesized cell area, and the figures move with it. The tree, taps and
+timing repair add several points of utilization after placement.
+
+The core inset of at least 15 um is not for the cells. Port 1 of the bunch macros is
+unused, and its clock, chip select and some address pins lie on the edges that face
+the core boundary, behind the macro's obstructions on met1 to met4. Their tie-offs are
+routed through that margin.
+
+Macro rows and channels
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Widths are in um, from west to east along the core. Channels between macros are at
+least 60 um wide, and every macro carries a placement halo. The capture registers and
+the strong drivers of the address pins are placed in the channels beside the pins
+they serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Region
+     - Contents, west to east
+     - Widths
+   * - north row
+     - bunch macro (MY), gap for the north pins, bunch macro (R0), channel, bunch
+       macro (R0)
+     - 683.1, 950.7, 683.1, 60, 683.1
+   * - middle band
+     - ``item_gate`` against the west pins. Decision, emulators and cause counters in
+       the centre, ``busy_merge`` and ``crossing_timing`` under the north gap, APB
+       bridge and register bus over the south channel. The two history macros (R0)
+       side by side east of centre, 60 um apart, with ``window_rules`` around their
+       pin edges. The after-veto output registers against the east pins.
+     - 1,196.92 high
+   * - south row
+     - bunch macro (R180), channel, bunch macro (MX), channel for the south pins,
+       bunch macro (MX), channel, bunch macro (MX)
+     - 683.1, 60, 683.1, 207.6, 683.1, 60, 683.1
+
+The north gap spans 683.1 to 1,633.8 um, west of the core's centre line at 1,530 um,
+and the south pin channel (1,426.2 to 1,633.8 um) is centred on that line. The history
+macros stand at mid-height in the middle band, which leaves 375 um above and below
+them for the buses that run east.
+
+Pins are placed by query on their names, on the sides that the interface document
+gives. Their counts set the space they need at three routing tracks per pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 38
+
+   * - Side
+     - Pins
+     - Count
+     - Space needed
+   * - west
+     - items and ``item_first``
+     - 257
+     - 524 um of met3 in the 1,196.92 um band
+   * - east
+     - after-veto word, ``after_veto_first``, ``after_veto_accept``
+     - 258
+     - 526 um of met3 in the band
+   * - north
+     - accept outputs (46), busy lines (48), strobes (2)
+     - 96
+     - 132 um of met2 in the 950.7 um gap
+   * - south
+     - APB (94), core clock and reset (2), scan (34)
+     - 130
+     - 179 um of met2 in the 207.6 um channel
+
+Power grid
+^^^^^^^^^^
+
+The grid is on met4 and met5 over met1 rails along the rows. Vertical met4 stripes
+stop at the macro halos, and horizontal met5 straps run across the whole die, over the
+macros, where they meet each macro's met4 rings (``vccd1`` and ``vssd1``, joined to
+``VPWR`` and ``VGND``). The grid is fed only at the ends of the met5 straps on the
+west and east die edges, where the chip's straps join it, and sign-off takes those
+ends as its sources. Signals use met1 to met4, and met5 carries nothing but the grid.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers. Every input goes
+straight to a register and every output comes straight from one. The whole budget
+is for the buffer, the wire and the register. The port registers must sit close to
+the mean arrival of the tree. With no minimum delay outside, the short input paths
+must also cover the port registers' hold time, and hold repair adds delay there if
+they do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Delay outside
+     - Left inside after 0.37 ns uncertainty
+   * - items and ``item_first``
+     - 5.6 ns in
+     - 6.505 ns, pin to register setup
+   * - busy lines and strobes
+     - 6.2 ns in
+     - 5.905 ns
+   * - accept outputs
+     - 6.8 ns out
+     - 5.305 ns, clock to pin with 20 fF
+   * - after-veto outputs
+     - 5.0 ns out
+     - 7.105 ns
+   * - APB
+     - 16 ns in and out
+     - 23.63 ns of the 40 ns period
+   * - every port in shift
+     - 10 ns in and out
+     - 39.63 ns of the 50 ns period
+
+Every port is driven by a sky130_fd_sc_hd__buf_4 and loaded with 20 fF. Cells and nets
+carry a 5% derate, early and late. The macros have only a typical Liberty view, so
+they carry a 10% derate, early and late, at every corner, and every figure that rests
+on their timing is an estimate.
+
+The counter and ring reads are the half-cycle paths. The read data leaves the macro
+after the falling edge, at most 0.529 ns later in the typical view (0.582 ns with the
+derate), and is captured at the next rising edge. Of the 6.2375 ns half period, 5.29
+ns then remain for the wire and the capture register's setup after the uncertainty.
+That is why the capture registers sit beside the macros. The estimate holds only as
+far as the typical view does at the slow corner.
+
+The address and mask pins of the macros have a 0.04 ns transition limit in their
+Liberty that no kit cell meets through a wire. There are 133 such driven pins, 7 × (9
+address + 4 mask) on the bunch macros and 2 × (10 + 1 + 10) on the history macros.
+Each gets a strong driver placed against it. The pins are listed in the sign-off
+configuration as macro pins, held to the SDC's transition limit, with this reason.
+
+The frozen block keeps setup margin for the change order's 12% rise of met1 to met3
+capacitance. Only the wire part of a load grows, and a path slows by 12% of the share
+of its delay that those wires cause. With that share at 40% at most, a full-cycle path
+(12.105 ns after uncertainty) slows by at most 0.58 ns, and a half-cycle path by at
+most 0.28 ns. Close the frozen block with at least 0.6 ns of setup slack on full-cycle
+paths and 0.3 ns on half-cycle paths. Because the 40% is a planning figure, time the
+first routed database once more with the change order's RC before the block is frozen.
+
+IR drop
+-------
+
+The limit is 3% of the supply on each rail, which is 54 mV on ``VPWR`` and 54 mV on
+``VGND`` at the 1.80 V of the power analysis. The macros are counted at 4 mW for each
+32x512 and 2 mW for each 8x1024, 32 mW in all, on top of the cells' own power.
+
+The 3% is this block's share, measured from the ends of the met5 straps with those
+ends held ideal. The chip's grid drops its own share between its bumps and the strap
+ends, and the two drops add at the cells. The chip must therefore hold the voltage at
+the strap ends within its total budget less these 3%. With a chip budget of 5%, for
+example, the chip's own grid may drop 2% at the strap ends. If the chip needs a
+smaller share from the block, the block's grid is widened to meet it, since a limit
+can be tightened but never relaxed.
+
+Inside the block, half of the 3% goes to the met5 straps and half to the met4 stripes,
+the vias and the met1 rails. A strap fed at both ends under an even load drops I·R/8
+at its middle, where I is the current that it carries and R its end-to-end resistance.
+Across the 3,090 um die on met5 (0.0285 Ω per square), 27 mV holds when the straps of
+one net are at least 22.7 um wide in total for each 100 mW of block power (56 mA). Set
+the strap width and pitch from this once the workload run gives the power.
+
+Change order
+------------
+
+After sign-off the kit bans a2111o, a2111oi, o2111a, o2111ai and mux4 in every drive
+strength, and dlygate4sd1_1. It also raises met1 to met3 capacitance per unit length
+by 12%, applied by script to the layer RC and the extraction rules. The frozen block
+uses the stock library. Its RTL and scripts stay as they are, so that make rebuilds
+its database.
+
+The change order is a script on the frozen routed database. It reads the database and
+the new RC, finds every instance of a banned master by query, and replaces each with a
+small equivalent of allowed cells (for example, a mux4 by three mux2, an a2111o by an
+a211o and an or2, an o2111a by an o211a and an and2). Delay cells of type
+dlygate4sd1_1, which hold repair placed, become the next allowed delay cell. Unchanged
+cells are locked while the new ones are legalized, the touched nets are routed again
+incrementally, and setup and hold are repaired on the new RC. The equivalence checker
+then proves the changed netlist equal to the frozen one. An RTL or test change, if one
+is needed, is a patch in eco/ that make applies to a copy. The change order has its
+own sign-off configuration (signoff/phasmid_dtu_eco.toml) with the same limits, a
+``[frozen]`` table that holds the outline and pins, and its own targets. No banned
+instance may remain, and every target, the idle ratio included, must hold on the new
+RC.
+
+The frozen block prepares for this in two ways. It keeps the setup margin derived
+under Timing budgets. It also leaves room near the register read muxes, where mux4
+cells gather. Every mux4 gets a placement padding of three sites on each side (7.5
+um²), which is the area that three mux2_1 cells need beyond one mux4_1.
+
+Decisions taken where the plan was silent
+-----------------------------------------
+
+The interface document makes these decisions, in the sections named in parentheses,
+and the RTL and the testbench follow it:
+
+* The block locks to the first ``item_first`` after a core reset and never realigns.
+  A break of the pattern sets a sticky status bit and the phase is kept (Clocks and
+  crossings).
+* The running state changes only at bunch 0, after its conditions have held for three
+  crossings, so counts cover whole orbits (Run control).
+* The ring is written in every locked crossing while running and afterwards until
+  1,024 records in a row carry no accept, and then stops (History ring).
+* A transfer ends with ``PSLVERR`` and no effect while the core is in reset, and for a
+  misaligned or unmapped address, a partial write strobe, a write to a read-only
+  register, an out-of-range field or a rule write while the ring runs (APB access).
+* A field value outside its range is refused, never clipped (APB access).
+* The event number is the ECR count and the accepts since the last ECR, and an ECR
+  applies before its own crossing is decided (Event number).
+* Busy lines and strobes are sampled in the second cycle of a crossing (Decision
+  timing).
+* The after-veto word follows its accept by two cycles, in *2n+6* and *2n+7* (Decision
+  timing).
+
+Synthesis results and emulator count
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Planned
+   * - emulators (``EMULATORS``)
+     - 40, with 32 to 48 accepted
+   * - cells
+     - about 34,000 (30,990 at 32 emulators, 36,910 at 48)
+   * - flops
+     - about 8,880
+
+Each emulator adds about 370 cells and 85 flops, and the emulator count moves the size
+more than any other choice. The sign-off ceiling is 68,000 cells. The synthesized
+count by unit is recorded in the run table in runs/, and the figures here are taken
+from the first synthesis.
