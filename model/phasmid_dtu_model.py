@@ -1,0 +1,588 @@
+# Phasmid-DTU reference model
+
+from dataclasses import dataclass
+
+ITEMS = 512
+BEAT_BITS = 256
+BEAT_MASK = (1 << BEAT_BITS) - 1
+BUSY_LINES = 48
+BUSY_MASK_ALL = (1 << BUSY_LINES) - 1
+RULES = 4
+CAUSES = 7
+BUNCHES = 3564
+RING_RECORDS = 1024
+EMULATOR_SLOTS = 48
+HOLDOFF_RESET = 262080
+BLOCK_ID = 0x50445401
+
+# Cause numbers as in CAUSE_DEAD and the history record
+CAUSE_BUSY = 0
+CAUSE_FULL = 1
+CAUSE_PREVENTIVE = 2
+CAUSE_RULE0 = 3
+
+# Register addresses
+ADDRESS_ID = 0x0000
+ADDRESS_CTRL = 0x0004
+ADDRESS_STATUS = 0x0008
+ADDRESS_HOLDOFF = 0x000C
+ADDRESS_COMMAND = 0x0010
+ADDRESS_INFO = 0x0014
+ADDRESS_BUNCH_NOW = 0x0018
+ADDRESS_EVENT_NOW = 0x001C
+ADDRESS_RING_POINTER = 0x0020
+ADDRESS_RULE_CFG = 0x0040
+ADDRESS_RULE_COUNT = 0x0050
+ADDRESS_BUSY_MASK_LO = 0x0060
+ADDRESS_BUSY_MASK_HI = 0x0064
+ADDRESS_BUSY_STATE_LO = 0x0068
+ADDRESS_BUSY_STATE_HI = 0x006C
+ADDRESS_CAUSE_DEAD = 0x0080
+ADDRESS_BUSY_DEAD = 0x0100
+ADDRESS_EMULATOR = 0x0400
+ADDRESS_ITEM_MASK = 0x0800
+ADDRESS_ITEM_PRIORITY = 0x0840
+ADDRESS_HISTORY = 0x1000
+ADDRESS_BUNCH_COUNT = 0x4000
+
+# STATUS bits
+STATUS_RUNNING = 1 << 0
+STATUS_LOCKED = 1 << 1
+STATUS_HOLDOFF = 1 << 2
+STATUS_RING_SWEPT = 1 << 3
+STATUS_RULES_IDLE = 1 << 4
+STATUS_EMULATORS_EMPTY = 1 << 5
+STATUS_SWEEP_BUSY = 1 << 6
+STATUS_PHASE_ERROR = 1 << 7
+
+# COMMAND bits
+COMMAND_CLEAR_DEAD = 1 << 0
+COMMAND_CLEAR_BUNCH = 1 << 1
+COMMAND_CLEAR_HIGH_WATER = 1 << 2
+COMMAND_CLEAR_PHASE_ERROR = 1 << 3
+
+COUNTER_MASK = 0xFFFFFFFF
+BUNCH_COUNT_MASK = 0xFFFF
+EVENT_LOW_MASK = 0xFFFFFF
+
+
+@dataclass
+class Crossing:
+    accept: int = 0
+    bunch: int = 0
+    event: int = 0
+    after_veto0: int = 0
+    after_veto1: int = 0
+    decided: bool = False
+    causes: int = 0
+    veto_hp: int = 0
+    veto_lp: int = 0
+    hp_seen: int = 0
+    lp_seen: int = 0
+    present_high: int = 0
+    present_low: int = 0
+    record: int | None = None
+
+
+class Emulator:
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.depth = 1
+        self.threshold = 0
+        self.enabled = False
+        self.readout = 1
+        self.occupancy = 0
+        self.countdown = 0
+        self.high_water = 0
+        self.dead = 0
+
+    @property
+    def full(self):
+        return int(self.enabled and self.occupancy >= self.depth)
+
+    @property
+    def threshold_flag(self):
+        return int(self.enabled and self.threshold > 0 and self.occupancy >= self.threshold)
+
+    def step(self, accept):
+        if not self.enabled:
+            self.occupancy = 0
+            self.countdown = 0
+            return
+
+        done = int(self.occupancy > 0 and self.countdown == 1)
+        occupancy = self.occupancy + accept - done
+        if occupancy == 0:
+            countdown = 0
+        elif self.occupancy == 0 or done:
+            countdown = self.readout
+        else:
+            countdown = self.countdown - 1
+
+        self.occupancy = occupancy
+        self.countdown = countdown
+        self.high_water = max(self.high_water, occupancy)
+
+    def config_word(self):
+        return self.depth | (self.threshold << 8) | (int(self.enabled) << 31)
+
+    def state_word(self):
+        return (self.occupancy
+                | (self.high_water << 8)
+                | (self.countdown << 16)
+                | (self.threshold_flag << 30)
+                | (self.full << 31))
+
+
+class Rule:
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.limit = 0
+        self.window = 1
+        self.enabled = False
+        self.count = 0
+
+    def config_word(self):
+        return self.limit | (self.window << 16) | (int(self.enabled) << 31)
+
+    @property
+    def veto(self):
+        return int(self.enabled and self.count >= self.limit)
+
+
+class PhasmidDtuModel:
+
+    def __init__(self, emulators=40):
+        if not 1 <= emulators <= EMULATOR_SLOTS:
+            raise ValueError(f"EMULATORS must be 1 to {EMULATOR_SLOTS}, not {emulators}")
+        self.emulator_count = emulators
+        self.emulators = [Emulator() for _ in range(emulators)]
+        self.rules = [Rule() for _ in range(RULES)]
+
+        # memories keep their contents through a core reset
+        self.history = [0] * RING_RECORDS
+        self.bunch_live = [0] * BUNCHES
+        self.bunch_accepts = [0] * BUNCHES
+
+        self.in_reset = False
+        self._reset_core()
+
+    # Core reset
+
+    def _reset_core(self):
+        self.locked = False
+        self.phase_error = False
+        self.ctrl_run = 0
+        self.holdoff = HOLDOFF_RESET
+        self.busy_mask = 0
+        self.busy_state = 0
+        self.item_mask_words = [0xFFFFFFFF] * 16
+        self.item_priority_words = [0] * 16
+        self._update_item_config()
+        for emulator in self.emulators:
+            emulator.reset()
+        for rule in self.rules:
+            rule.reset()
+
+        self.running = False
+        self.condition_history = [False, False]
+        self.bunch = 0
+        self.ecr_count = 0
+        self.event_low = 0
+        self.event_latest = 0
+        self.previous_accept = 0
+
+        self.cause_dead = [0] * CAUSES
+        self.busy_dead = [0] * BUSY_LINES
+
+        # Decision: rule counts restart at 0, so only records written since
+        # the reset may leave a window. Older accept bits are dropped here.
+        self.ring_pointer = 0
+        self.ring_accepts = [0] * RING_RECORDS
+        self.records_since_reset = 0
+        self.accept_free_records = 0
+
+    # Assert or release core_rst_n, which holds the block in its reset state
+    def core_reset(self, asserted=True):
+        self.in_reset = asserted
+        if asserted:
+            self._reset_core()
+
+    def pulse_core_reset(self):
+        self.core_reset(True)
+        self.core_reset(False)
+
+    # Flag a break in the item_first pattern without relocking
+    def phase_slip(self):
+        if self.locked:
+            self.phase_error = True
+
+    # Derived state
+
+    @property
+    def ring_swept(self):
+        return self.records_since_reset >= RING_RECORDS
+
+    @property
+    def ring_stopped(self):
+        # Decision: the sweep after a core reset counts as the ring running,
+        # so RULES_IDLE stays 0 (and RULE_CFG is refused) until it ends,
+        # also before the block locks.
+        return not self.running and self.accept_free_records >= RING_RECORDS
+
+    @property
+    def rules_idle(self):
+        return self.ring_stopped and all(rule.count == 0 for rule in self.rules)
+
+    def _run_conditions(self):
+        return bool(self.ctrl_run and self.holdoff == 0 and self.ring_swept and self.locked)
+
+    def status(self):
+        word = 0
+        if self.running:
+            word |= STATUS_RUNNING
+        if self.locked:
+            word |= STATUS_LOCKED
+        if self.holdoff:
+            word |= STATUS_HOLDOFF
+        if self.ring_swept:
+            word |= STATUS_RING_SWEPT
+        if self.rules_idle:
+            word |= STATUS_RULES_IDLE
+        if all(emulator.occupancy == 0 for emulator in self.emulators):
+            word |= STATUS_EMULATORS_EMPTY
+        if self.phase_error:
+            word |= STATUS_PHASE_ERROR
+        return word
+
+    def _update_item_config(self):
+        mask = 0
+        priority = 0
+        for word in range(16):
+            mask |= self.item_mask_words[word] << (32 * word)
+            priority |= self.item_priority_words[word] << (32 * word)
+        self.item_mask = mask
+        self.item_priority = priority
+
+    # Crossing step
+
+    def step(self, beat0=0, beat1=0, busy=0, strobe_orbit=0, strobe_ecr=0):
+        if self.in_reset:
+            return Crossing()
+
+        # lock on the first crossing
+        first_crossing = not self.locked
+        self.locked = True
+
+        # bunch ID
+        if strobe_orbit or first_crossing:
+            self.bunch = 0
+        else:
+            self.bunch = (self.bunch + 1) % BUNCHES
+        bunch = self.bunch
+
+        # sample busy lines
+        busy &= BUSY_MASK_ALL
+        self.busy_state = busy
+
+        # Run control at bunch 0. Decision: the conditions of a crossing are
+        # those left by the crossing before (hold-off count, sweep) and by
+        # writes since. Starting needs them in this crossing and the two
+        # before it, and a running block stops only when they fail here.
+        condition = self._run_conditions()
+        if bunch == 0:
+            if self.running:
+                self.running = condition
+            else:
+                self.running = condition and all(self.condition_history)
+        decided = self.running
+
+        # event counter reset before the decision
+        if strobe_ecr:
+            self.ecr_count = (self.ecr_count + 1) & 0xFF
+            self.event_low = 0
+
+        # emulators take the previous accept
+        full = 0
+        preventive = 0
+        for emulator in self.emulators:
+            emulator.step(self.previous_accept)
+            full |= emulator.full
+            preventive |= emulator.threshold_flag
+
+        # causes
+        busy_cause = int((busy & ~self.busy_mask) != 0)
+        causes = busy_cause << CAUSE_BUSY
+        causes |= full << CAUSE_FULL
+        causes |= preventive << CAUSE_PREVENTIVE
+        for index, rule in enumerate(self.rules):
+            causes |= rule.veto << (CAUSE_RULE0 + index)
+        veto_hp = busy_cause | full
+        veto_lp = int(causes != 0)
+
+        # item gate
+        items = (beat0 & BEAT_MASK) | ((beat1 & BEAT_MASK) << BEAT_BITS)
+        present = items & ~self.item_mask
+        high = present & self.item_priority
+        low = present & ~self.item_priority
+        survivors = 0
+        if decided:
+            if not veto_hp:
+                survivors |= high
+            if not veto_lp:
+                survivors |= low
+        accept = int(survivors != 0)
+
+        # Decision: accept_event keeps the number of the latest accept, so an
+        # ECR alone does not change it until the next accept.
+        if accept:
+            self.event_latest = (self.ecr_count << 24) | self.event_low
+            self.event_low = (self.event_low + 1) & EVENT_LOW_MASK
+
+        # counters of running crossings
+        if decided:
+            self._count_crossing(bunch, busy, causes, veto_lp, accept)
+
+        # history ring
+        record = None
+        if decided or self.accept_free_records < RING_RECORDS:
+            record = (accept
+                      | (causes << 1)
+                      | (accept << 8)
+                      | (int(high != 0) << 9)
+                      | (int(low != 0) << 10)
+                      | (int(bunch == 0) << 11)
+                      | (int(not decided) << 12))
+            self._write_record(record, accept)
+
+        # hold-off counts locked crossings
+        if self.holdoff:
+            self.holdoff -= 1
+
+        self.previous_accept = accept
+        self.condition_history = [self.condition_history[1], condition]
+
+        return Crossing(
+            accept=accept,
+            bunch=bunch,
+            event=self.event_latest,
+            after_veto0=survivors & BEAT_MASK,
+            after_veto1=survivors >> BEAT_BITS,
+            decided=decided,
+            causes=causes,
+            veto_hp=veto_hp,
+            veto_lp=veto_lp,
+            hp_seen=int(high != 0),
+            lp_seen=int(low != 0),
+            present_high=high,
+            present_low=low,
+            record=record,
+        )
+
+    def _count_crossing(self, bunch, busy, causes, veto_lp, accept):
+        for cause in range(CAUSES):
+            if causes >> cause & 1:
+                self.cause_dead[cause] = (self.cause_dead[cause] + 1) & COUNTER_MASK
+        line = 0
+        while busy:
+            if busy & 1:
+                self.busy_dead[line] = (self.busy_dead[line] + 1) & COUNTER_MASK
+            busy >>= 1
+            line += 1
+        for emulator in self.emulators:
+            if emulator.full:
+                emulator.dead = (emulator.dead + 1) & COUNTER_MASK
+        if not veto_lp:
+            self.bunch_live[bunch] = (self.bunch_live[bunch] + 1) & BUNCH_COUNT_MASK
+        if accept:
+            self.bunch_accepts[bunch] = (self.bunch_accepts[bunch] + 1) & BUNCH_COUNT_MASK
+
+    def _write_record(self, record, accept):
+        index = self.ring_pointer
+        self.history[index] = record
+        self.ring_accepts[index] = accept
+
+        # slide each window: the record W-1 places back leaves
+        for rule in self.rules:
+            leaving = self.ring_accepts[(index - rule.window + 1) % RING_RECORDS]
+            rule.count += accept - leaving
+
+        self.ring_pointer = (index + 1) % RING_RECORDS
+        self.records_since_reset = min(self.records_since_reset + 1, RING_RECORDS)
+        if accept:
+            self.accept_free_records = 0
+        else:
+            self.accept_free_records = min(self.accept_free_records + 1, RING_RECORDS)
+
+    # APB access
+
+    def _emulator_index(self, address):
+        offset = address - ADDRESS_EMULATOR
+        index = offset >> 4
+        if index >= self.emulator_count:
+            return None
+        return index, offset & 0xF
+
+    def apb_read(self, address):
+        data = None if self.in_reset or address & 3 else self._read(address)
+        if data is None:
+            return 0, 1
+        return data, 0
+
+    def _read(self, address):
+        if address == ADDRESS_ID:
+            return BLOCK_ID
+        if address == ADDRESS_CTRL:
+            return self.ctrl_run
+        if address == ADDRESS_STATUS:
+            return self.status()
+        if address == ADDRESS_HOLDOFF:
+            return self.holdoff
+        if address == ADDRESS_COMMAND:
+            return 0
+        if address == ADDRESS_INFO:
+            return self.emulator_count | (RULES << 8) | (BUSY_LINES << 16)
+        if address == ADDRESS_BUNCH_NOW:
+            return self.bunch
+        if address == ADDRESS_EVENT_NOW:
+            return self.event_latest
+        if address == ADDRESS_RING_POINTER:
+            return self.ring_pointer
+        if ADDRESS_RULE_CFG <= address < ADDRESS_RULE_CFG + 4 * RULES:
+            return self.rules[(address - ADDRESS_RULE_CFG) >> 2].config_word()
+        if ADDRESS_RULE_COUNT <= address < ADDRESS_RULE_COUNT + 4 * RULES:
+            return self.rules[(address - ADDRESS_RULE_COUNT) >> 2].count & 0x7FF
+        if address == ADDRESS_BUSY_MASK_LO:
+            return self.busy_mask & 0xFFFFFFFF
+        if address == ADDRESS_BUSY_MASK_HI:
+            return self.busy_mask >> 32
+        if address == ADDRESS_BUSY_STATE_LO:
+            return self.busy_state & 0xFFFFFFFF
+        if address == ADDRESS_BUSY_STATE_HI:
+            return self.busy_state >> 32
+        if ADDRESS_CAUSE_DEAD <= address < ADDRESS_CAUSE_DEAD + 4 * CAUSES:
+            return self.cause_dead[(address - ADDRESS_CAUSE_DEAD) >> 2]
+        if ADDRESS_BUSY_DEAD <= address < ADDRESS_BUSY_DEAD + 4 * BUSY_LINES:
+            return self.busy_dead[(address - ADDRESS_BUSY_DEAD) >> 2]
+        if ADDRESS_EMULATOR <= address < ADDRESS_EMULATOR + 16 * EMULATOR_SLOTS:
+            found = self._emulator_index(address)
+            if found is None:
+                return None
+            index, register = found
+            emulator = self.emulators[index]
+            return (emulator.config_word(), emulator.readout,
+                    emulator.state_word(), emulator.dead)[register >> 2]
+        if ADDRESS_ITEM_MASK <= address < ADDRESS_ITEM_MASK + 64:
+            return self.item_mask_words[(address - ADDRESS_ITEM_MASK) >> 2]
+        if ADDRESS_ITEM_PRIORITY <= address < ADDRESS_ITEM_PRIORITY + 64:
+            return self.item_priority_words[(address - ADDRESS_ITEM_PRIORITY) >> 2]
+        if ADDRESS_HISTORY <= address < ADDRESS_HISTORY + 4 * RING_RECORDS:
+            return self.history[(address - ADDRESS_HISTORY) >> 2]
+        if ADDRESS_BUNCH_COUNT <= address < ADDRESS_BUNCH_COUNT + 4 * BUNCHES:
+            bunch = (address - ADDRESS_BUNCH_COUNT) >> 2
+            return self.bunch_live[bunch] | (self.bunch_accepts[bunch] << 16)
+        return None
+
+    def apb_write(self, address, data, strobe=0xF):
+        if self.in_reset or address & 3 or strobe != 0xF:
+            return 1
+        data &= 0xFFFFFFFF
+        return 0 if self._write(address, data) else 1
+
+    def _write(self, address, data):
+        # Decision: bits outside every field are ignored and read back 0. Only
+        # fields narrower in range than in bits (D, T, R, W) refuse a value.
+        if address == ADDRESS_CTRL:
+            self.ctrl_run = data & 1
+            return True
+        if address == ADDRESS_HOLDOFF:
+            self.holdoff = data & 0x3FFFF
+            return True
+        if address == ADDRESS_COMMAND:
+            self._command(data)
+            return True
+        if ADDRESS_RULE_CFG <= address < ADDRESS_RULE_CFG + 4 * RULES:
+            return self._write_rule(self.rules[(address - ADDRESS_RULE_CFG) >> 2], data)
+        if address == ADDRESS_BUSY_MASK_LO:
+            self.busy_mask = (self.busy_mask & ~0xFFFFFFFF) | data
+            return True
+        if address == ADDRESS_BUSY_MASK_HI:
+            self.busy_mask = (self.busy_mask & 0xFFFFFFFF) | ((data & 0xFFFF) << 32)
+            return True
+        if ADDRESS_EMULATOR <= address < ADDRESS_EMULATOR + 16 * EMULATOR_SLOTS:
+            found = self._emulator_index(address)
+            if found is None:
+                return False
+            index, register = found
+            return self._write_emulator(self.emulators[index], register, data)
+        if ADDRESS_ITEM_MASK <= address < ADDRESS_ITEM_MASK + 64:
+            self.item_mask_words[(address - ADDRESS_ITEM_MASK) >> 2] = data
+            self._update_item_config()
+            return True
+        if ADDRESS_ITEM_PRIORITY <= address < ADDRESS_ITEM_PRIORITY + 64:
+            self.item_priority_words[(address - ADDRESS_ITEM_PRIORITY) >> 2] = data
+            self._update_item_config()
+            return True
+
+        # read-only registers and holes
+        return False
+
+    def _write_rule(self, rule, data):
+        if not self.rules_idle:
+            return False
+        window = (data >> 16) & 0x7FF
+        if not 1 <= window <= RING_RECORDS:
+            return False
+        rule.limit = data & 0x3FF
+        rule.window = window
+        rule.enabled = bool(data >> 31 & 1)
+        return True
+
+    def _write_emulator(self, emulator, register, data):
+        if register == 0:
+            depth = data & 0x7F
+            threshold = (data >> 8) & 0x7F
+            if not 1 <= depth <= 64 or threshold > 64:
+                return False
+            emulator.depth = depth
+            emulator.threshold = threshold
+            emulator.enabled = bool(data >> 31 & 1)
+
+            # Decision: a disabled emulator is emptied at once, not at its next step.
+            if not emulator.enabled:
+                emulator.occupancy = 0
+                emulator.countdown = 0
+            return True
+        if register == 4:
+            readout = data & 0xFFF
+            if readout == 0:
+                return False
+            emulator.readout = readout
+            return True
+        return False
+
+    def _command(self, data):
+        if data & COMMAND_CLEAR_DEAD:
+            self.cause_dead = [0] * CAUSES
+            self.busy_dead = [0] * BUSY_LINES
+            for emulator in self.emulators:
+                emulator.dead = 0
+
+        # Decision: the sweep is taken as done at once, so SWEEP_BUSY reads 0.
+        if data & COMMAND_CLEAR_BUNCH:
+            self.bunch_live = [0] * BUNCHES
+            self.bunch_accepts = [0] * BUNCHES
+
+        # Decision: the mark restarts from the present occupancy.
+        if data & COMMAND_CLEAR_HIGH_WATER:
+            for emulator in self.emulators:
+                emulator.high_water = emulator.occupancy
+
+        if data & COMMAND_CLEAR_PHASE_ERROR:
+            self.phase_error = False
