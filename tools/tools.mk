@@ -1,0 +1,21 @@
+# Tool commands
+
+# Pin the thread count, since placement and repair results depend on it.
+THREADS := 4
+
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+PNR := laypnr -threads $(THREADS) -no_splash -exit
+
+SIM := poppy
+
+EQUIV := tools/equiv.sh
+export EQUIV_BUDGET_S := 3600
+
+VIEWER := openroad -no_splash -exit
+
+SIGNOFF := signoff
+
+# Router messages for a constraint whose objects do not exist
+PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
