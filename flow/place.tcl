@@ -1,0 +1,26 @@
+# Phasmid-DTU placement
+
+source flow/load.tcl
+
+# Keep tie cells off their neighbours, which breaks a well rule beside some cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Repair slew, load and fanout on the placed wires
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement
+
+# Record the routing layers that the database carries
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set layers [open $::env(FLOW_OUT).layers w]
+puts $layers "[[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+close $layers
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
+write_verilog $::env(FLOW_OUT).v
