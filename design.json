@@ -57,7 +57,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=replay",
+      "+test=rules",
+      "+test=emulators",
+      "+test=holdoff",
+      "+test=pause",
+      "+test=bunch",
+      "+test=history",
+      "+test=apb",
+      "+test=resets",
+      "+test=timing"
     ]
   },
   "spec": "doc/specification.rst",

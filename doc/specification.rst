@@ -172,8 +172,8 @@ fan-out. Synthesis must keep both registers.
 Units
 -----
 
-One module is in each file, and ``EMULATORS`` (40 planned, 32 to 48 accepted) is the
-only sizing parameter. Sizes are sky130hd estimates before scan and clock tree.
+One module is in each file, and ``EMULATORS`` (40 planned, 34 built, 32 to 48
+accepted) is the only sizing parameter. Sizes are sky130hd estimates before scan and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ only sizing parameter. Sizes are sky130hd estimates before scan and clock tree.
        outputs, history record
      - 60
      - 300
-   * - ``derand_emulator`` (40, in ``emulator_bank``)
+   * - ``derand_emulator`` (34, in ``emulator_bank``)
      - depth, readout time and threshold, occupancy and countdown, full and threshold
        flags, 32-bit dead counter, occupancy high-water mark
      - 85 each
@@ -663,20 +663,28 @@ and the RTL and the testbench follow it:
 Synthesis results and emulator count
 ------------------------------------
 
+The first synthesis at ss_100C_1v60, with 40 emulators, gave 36,050 cells, 6% over the
+planned 34,000. The same RTL was then synthesized with 33 to 37 emulators (run record
+"Synthesis: cell count by unit and the emulator count" in runs/).
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
      - Planned
+     - Built
    * - emulators (``EMULATORS``)
      - 40, with 32 to 48 accepted
+     - 34
    * - cells
-     - about 34,000 (30,990 at 32 emulators, 36,910 at 48)
-   * - flops
+     - about 34,000
+     - 33,941
+   * - registers
      - about 8,880
+     - 9,042
 
-Each emulator adds about 370 cells and 85 flops, and the emulator count moves the size
-more than any other choice. The sign-off ceiling is 68,000 cells. The synthesized
-count by unit is recorded in the run table in runs/, and the figures here are taken
-from the first synthesis.
+``EMULATORS`` is 34, the count that comes nearest the planned size. Each emulator adds
+about 400 cells with its share of the read mux, but the total does not move evenly
+with the count, because synthesis moves logic across unit borders. The sign-off
+ceiling is 68,000 cells. The count is taken again at RTL freeze.

@@ -1,7 +1,7 @@
 // Phasmid-DTU top
 
 module phasmid_dtu #(
-  parameter int EMULATORS = 40
+  parameter int EMULATORS = 34
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
