@@ -60,8 +60,8 @@ the top-level testbench.
      - After a core reset the run bit is clear, and no accept is formed until a
        hold-off sized for a full buffer at the longest readout has expired. Software
        may shorten it when it knows the front ends are empty.
-     - ``+test=emulators`` (no accept in the hold-off after a reset with full
-       emulators, the default read back, a shortened hold-off) and ``+test=resets``
+     - ``+test=holdoff``: a core reset with emulators at 64 of 64, no accept in the
+       hold-off, the default read back, a shortened hold-off
    * - 5
      - Software paused for a fill, waited for the drain, and wrote an emulator depth
        and a mask bit. The registers sat behind closed unit gates, so nothing was

@@ -262,7 +262,7 @@ Resets
    * - ``core_rst_n`` alone
      - Every core register returns to its reset value, the block is unlocked, and the outputs go to 0 while it is asserted. ``CTRL.RUN`` is 0 and the hold-off count is 262,080 crossings (64 events of 4,095 crossings), because the front-end buffers are not reset with the block. After the block locks, the history ring is written in every crossing, and after 1,024 records it counts as swept. Every APB transfer that begins while the core is in reset ends with ``PSLVERR`` and no effect. The APB side is unaffected otherwise.
    * - ``apb_presetn`` alone
-     - The APB bridge returns to idle: ``PREADY`` stays low while the reset is asserted, so no transfer completes, and a transfer in progress is abandoned with no effect on core registers. The core goes on deciding with its current configuration.
+     - The APB bridge returns to idle: ``PREADY`` stays low while the reset is asserted, so no transfer completes. A transfer in progress is abandoned. If it is a write that has already been passed to the core, the write may still take effect; which one is free. The core goes on deciding with its current configuration.
    * - both
      - as both rows above
 
@@ -289,7 +289,8 @@ in the last cycle of a transfer. ``PPROT`` is ignored. A transfer ends with
 * a write goes to ``RULE_CFG`` while ``STATUS.RULES_IDLE`` is 0.
 
 Reads never change state. A read of a counter that is counting returns its value at
-some core cycle during the transfer.
+some core cycle during the transfer. Write data bits outside every field of a register
+are ignored, and read back as 0.
 
 Register map
 ------------
@@ -475,8 +476,8 @@ Dead, cause and emulator dead counters are 32 bits, count running crossings only
 wrap. ``COMMAND.CLEAR_DEAD`` sets them all to 0. Per-bunch counts are 16 bits and wrap.
 The live count of a bunch counts its running crossings in which ``veto_lp`` was 0, and
 the accept count its accepted crossings. A per-bunch count read while running may
-leave out up to the three latest crossings of that bunch; read while paused it is
-exact.
+leave out the crossings of that bunch in the last three crossings before the read;
+read while paused it is exact.
 
 ``COMMAND.CLEAR_BUNCH`` starts a sweep that sets every per-bunch count to 0; it takes
 at most 8,000 core cycles, and ``STATUS.SWEEP_BUSY`` is 1 until it ends. A bunch whose
@@ -506,7 +507,9 @@ History ring
 
 The ring holds 1,024 records, one for each crossing in which it is written. The ring
 is written in every locked crossing while the block is running, and after that until
-1,024 records without an accept have been written in a row. Record *i* is at
+1,024 records without an accept have been written in a row. After a core reset the
+ring is written the same way, with real records that hold no accept, so the 1,024
+records that sweep it leave every accept bit 0. Record *i* is at
 ``HISTORY[i]``, and ``RING_POINTER`` gives the index of the next record to be written.
 
 .. list-table::
