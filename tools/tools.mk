@@ -19,3 +19,9 @@ SIGNOFF := signoff
 
 # Router messages for a constraint whose objects do not exist
 PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# Layout stages from the clock tree on
+# The router and the routed repairs depend on the thread count as placement
+# does, so it is pinned for these stages too.
+LAYOUT_THREADS := 8
+LAYOUT_PNR := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
