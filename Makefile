@@ -10,7 +10,7 @@ SHELL := /bin/bash
 # Design
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-EMULATORS ?= 40
+EMULATORS ?= 34
 
 # Kit views
 PDK_ROOT ?= /opt/pdk
@@ -53,7 +53,7 @@ $(foreach stage,$(STAGES),\
 
 stamp = $(STAMPS)/$(1)-$($(1)_HASH)
 
-.PHONY: synth views floorplan macros pins pdn taps scan place report picture \
+.PHONY: model-tests bench synth views floorplan macros pins pdn taps scan place report picture \
         ci ci-flow flow-checks equiv early check-floorplan clean-flow
 
 # Run-time SRAM views
@@ -130,7 +130,18 @@ $(STAMPS)/picture-$(PICTURE_HASH): | $(call stamp,07_place)
 	touch $@
 
 # CI: synthesis and layout through placement, then the flow's own checks
-ci: ci-flow check-floorplan equiv early
+ci: model-tests bench ci-flow check-floorplan equiv early
+
+# Reference model tests
+model-tests:
+	@echo "== reference model tests"
+	python3 -m pytest -q tests
+
+# Design rules, testbench and mutants on the RTL
+BENCH_CHECKS ?= lock,design,bench
+bench:
+	@echo "== sign-off of the design and testbench: $(BENCH_CHECKS)"
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only $(BENCH_CHECKS) --out build/signoff_bench
 
 ci-flow: place flow-checks
 
@@ -160,3 +171,199 @@ check-floorplan: $(call stamp,07_place)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps
+
+# Clock tree, routing and finishing at both corners
+export FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+export RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export ANTENNA_LEFS := $(SRAMS:%=$(FLOW_DIR)/lef/%.lef)
+export HANDOFF_DIR := build/handoff
+KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+PYTHON ?= python3
+
+.PHONY: lefs cts groute route finish gds final handoff signoff signoff-timing signoff-layout
+
+# Run-time SRAM LEFs
+# The kit's SRAM LEFs state no antenna values. The copies give every input
+# a gate area, so that the router protects the nets into them.
+LEF_HASH := $(call chain,$(SRAMS),$(MACRO_LEFS))
+lefs: $(FLOW_DIR)/lef/$(LEF_HASH).stamp
+$(FLOW_DIR)/lef/$(LEF_HASH).stamp:
+	@echo "== lefs: SRAM LEFs with the gate area of their inputs"
+	mkdir -p $(FLOW_DIR)/lef
+	rm -f $(FLOW_DIR)/lef/*.stamp
+	for ram in $(SRAMS); do \
+	  sed '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$$ram.lef > $(FLOW_DIR)/lef/$$ram.lef; \
+	  inputs=$$(grep -c 'DIRECTION INPUT' $(FLOW_DIR)/lef/$$ram.lef); \
+	  areas=$$(grep -c 'ANTENNAGATEAREA' $(FLOW_DIR)/lef/$$ram.lef); \
+	  echo "$$ram: gate area on $$areas of $$inputs inputs"; \
+	  test $$inputs -gt 0 -a $$areas -eq $$inputs; \
+	done
+	touch $@
+
+# Stages after placement, on the layout thread count
+ROUTE_STAGES := 08_cts 09_groute 10_route 11_finish
+ROUTE_COMMON := flow/session.tcl flow/stage_report.tcl flow/config.mk $(FUNC_SDC)
+08_cts_FILES := flow/sram_drivers.tcl
+$(foreach stage,$(ROUTE_STAGES),\
+  $(eval $(stage)_HASH := $(call chain,$(previous_hash) $(LAYOUT_PNR) $(FAST_LIB) $(RC_RULES_DIR) $(LEF_HASH),flow/$(word 2,$(subst _, ,$(stage))).tcl $(ROUTE_COMMON) $($(stage)_FILES)))\
+  $(eval previous_hash := $($(stage)_HASH)))
+
+define route_stage_rule
+$(call stamp,$(1)): | $(2) $(FLOW_DIR)/lef/$(LEF_HASH).stamp
+	@echo "== $(1)"
+	mkdir -p $(STAMPS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	rm -f $(STAMPS)/$(1)-*
+	FLOW_IN=$(3) FLOW_OUT=$(FLOW_DIR)/$(1) \
+	  $(LAYOUT_PNR) flow/$(word 2,$(subst _, ,$(1))).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
+	touch $$@
+endef
+$(foreach stage,$(ROUTE_STAGES),\
+  $(eval $(call route_stage_rule,$(stage),$(previous_stamp),$(previous_db)))\
+  $(eval previous_stamp := $(call stamp,$(stage)))\
+  $(eval previous_db := $(FLOW_DIR)/$(stage).odb))
+
+cts: $(call stamp,08_cts)
+groute: $(call stamp,09_groute)
+route: $(call stamp,10_route)
+finish: $(call stamp,11_finish)
+
+# GDS merged with the layouts of the cells and SRAMs
+GDS_HASH := $(call chain,$(11_finish_HASH),flow/gds.py)
+gds: $(STAMPS)/gds-$(GDS_HASH)
+$(STAMPS)/gds-$(GDS_HASH): | $(call stamp,11_finish)
+	@echo "== gds"
+	rm -f $(STAMPS)/gds-*
+	cp $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.def
+	cp $(FLOW_DIR)/11_finish.v $(FLOW_DIR)/final.v
+	$(PYTHON) flow/gds.py --def $(FLOW_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(ANTENNA_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
+	  --top $(DESIGN_TOP) --out $(FLOW_DIR)/final.gds 2>&1 | tee $(FLOW_DIR)/logs/gds.log
+	touch $@
+
+# Routed timing by mode and corner, and the clock tree by corner, each
+# corner in a session of its own
+CORNER_LIBS := slow:$(SLOW_LIB) fast:$(FAST_LIB) typical:$(TYPICAL_LIB)
+FINAL_HASH := $(call chain,$(11_finish_HASH),flow/timing.tcl flow/clock_report.tcl $(SHIFT_SDC))
+final: gds $(STAMPS)/final-$(FINAL_HASH)
+$(STAMPS)/final-$(FINAL_HASH): | $(call stamp,11_finish)
+	@echo "== routed timing and clock tree"
+	rm -f $(STAMPS)/final-*
+	for entry in $(CORNER_LIBS); do \
+	  corner=$${entry%%:*}; \
+	  for mode in func shift; do \
+	    [ $$corner = typical ] && continue; \
+	    MODE=$$mode CORNER=$$corner CORNER_LIB=$${entry#*:} FLOW_IN=$(FLOW_DIR)/11_finish.odb \
+	      SPEF=$(FLOW_DIR)/11_finish_$$corner.spef \
+	      $(LAYOUT_PNR) flow/timing.tcl 2>&1 | tee $(FLOW_DIR)/logs/timing_$${mode}_$$corner.log; \
+	  done; \
+	  CORNER=$$corner CORNER_LIB=$${entry#*:} FLOW_IN=$(FLOW_DIR)/11_finish.odb \
+	    SPEF=$(FLOW_DIR)/11_finish_$$corner.spef REPORT=$(FLOW_DIR)/reports/clock_$$corner.txt \
+	    $(LAYOUT_PNR) flow/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/clock_$$corner.log; \
+	done
+	touch $@
+
+# Hand-off views: GDS, LEF abstract, a timing model and SPEF per corner,
+# netlist, and constraints by mode
+HANDOFF_HASH := $(call chain,$(GDS_HASH),flow/views.tcl flow/abstract.tcl $(SHIFT_SDC))
+handoff: $(STAMPS)/handoff-$(HANDOFF_HASH)
+$(STAMPS)/handoff-$(HANDOFF_HASH): | $(STAMPS)/gds-$(GDS_HASH)
+	@echo "== hand-off views"
+	rm -f $(STAMPS)/handoff-*
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	for entry in $(CORNER_LIBS); do \
+	  corner=$${entry%%:*}; \
+	  cp $(FLOW_DIR)/11_finish_$$corner.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; \
+	  CORNER=$$corner CORNER_LIB=$${entry#*:} FLOW_IN=$(FLOW_DIR)/11_finish.odb \
+	    SPEF=$(FLOW_DIR)/11_finish_$$corner.spef \
+	    $(LAYOUT_PNR) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$$corner.log; \
+	done
+	for mode in func shift; do \
+	  MODE=$$mode FLOW_IN=$(FLOW_DIR)/11_finish.odb SPEF=$(FLOW_DIR)/11_finish_slow.spef \
+	    $(LAYOUT_PNR) flow/abstract.tcl 2>&1 | tee $(FLOW_DIR)/logs/abstract_$$mode.log; \
+	done
+	ls -l $(HANDOFF_DIR)
+	touch $@
+
+# Sign-off from a clean checkout of the committed project, then the
+# project's own checks on the routed design; both run, and either fails it
+SIGNOFF_CHECKOUT := build/checkout
+signoff:
+	rm -rf $(SIGNOFF_CHECKOUT)
+	git clone --quiet . $(SIGNOFF_CHECKOUT)
+	$(MAKE) -C $(SIGNOFF_CHECKOUT) final
+	status=0; \
+	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(CURDIR)/build/signoff_full) || status=1; \
+	$(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=final || status=1; \
+	exit $$status
+
+# Sign-off groups of the working layout, while iterating
+signoff-timing: final
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff_timing
+
+signoff-layout: final
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only placement,macros,grid,routing,antenna --out build/signoff_layout
+
+# Project checks
+# The project's own scripts for the targets that sign-off does not measure. They
+# read the placed design by default; CHECK_STAGE=final reads the routed one.
+CHECK_STAGE ?= placed
+SIMULATE ?= tools/simulate.sh
+CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+CELL_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CHECK_MODELS := --cell-models $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v \
+                --sram-models $(SRAMS:%=$(SRAM_DIR)/verilog/%.v)
+CHECK_TOOLS := SIM="$(SIM)" SIMULATE="$(SIMULATE)" PNR="$(PNR)"
+ifeq ($(CHECK_STAGE),final)
+CHECK_NETLIST := $(FLOW_DIR)/final.v
+CHECK_DEF := $(FLOW_DIR)/final.def
+CHECK_DB := $(FLOW_DIR)/11_finish.odb
+CHECK_PARASITICS := --spef $(FLOW_DIR)/11_finish_typical.spef
+else ifeq ($(CHECK_STAGE),placed)
+CHECK_NETLIST := $(FLOW_DIR)/07_place.v
+CHECK_DEF := $(FLOW_DIR)/07_place.def
+CHECK_DB := $(FLOW_DIR)/07_place.odb
+CHECK_PARASITICS :=
+else
+$(error CHECK_STAGE must be placed or final)
+endif
+
+.PHONY: project-checks check-gated-flops check-idle-power check-scan-shift check-xprop check-outline
+
+# Run all five, and fail at the end if any failed
+project-checks:
+	@failed=""; \
+	for check in gated-flops idle-power scan-shift xprop outline; do \
+	  $(MAKE) --no-print-directory check-$$check CHECK_STAGE=$(CHECK_STAGE) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks on the $(CHECK_STAGE) design failed:$$failed"; exit 1; fi; \
+	echo "project checks on the $(CHECK_STAGE) design passed"
+
+check-gated-flops:
+	@echo "== clock-gated core flops, $(CHECK_STAGE) netlist"
+	$(PYTHON) scripts/gated_flops.py $(CHECK_NETLIST) --lef $(CHECK_LEFS)
+
+check-idle-power: views
+	@echo "== paused-run power, $(CHECK_STAGE) netlist"
+	$(CHECK_TOOLS) $(PYTHON) scripts/idle_power.py $(CHECK_NETLIST) --db $(CHECK_DB) $(CHECK_PARASITICS) \
+	  --lef $(CHECK_LEFS) $(CHECK_MODELS) --threads $(THREADS) --work build/checks/idle_power_$(CHECK_STAGE)
+
+check-scan-shift:
+	@echo "== scan shift through every chain, $(CHECK_STAGE) netlist"
+	$(CHECK_TOOLS) $(PYTHON) scripts/scan_shift.py $(CHECK_NETLIST) --lef $(CHECK_LEFS) $(CHECK_MODELS) \
+	  --threads $(THREADS) --work build/checks/scan_shift_$(CHECK_STAGE)
+
+check-xprop:
+	@echo "== unknown control outputs after reset, $(CHECK_STAGE) netlist"
+	$(CHECK_TOOLS) $(PYTHON) scripts/xprop.py $(CHECK_NETLIST) --lef $(CHECK_LEFS) $(CHECK_MODELS) \
+	  --threads $(THREADS) --work build/checks/xprop_$(CHECK_STAGE)
+
+check-outline:
+	@echo "== outline and utilization, starting and $(CHECK_STAGE) DEF"
+	$(PYTHON) scripts/outline.py $(FLOW_DIR)/01_floorplan.def --start --lef $(CHECK_LEFS)
+	$(PYTHON) scripts/outline.py $(CHECK_DEF) --lef $(CHECK_LEFS)

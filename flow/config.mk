@@ -17,3 +17,19 @@ export SCAN_CHAINS = 16
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+export SRAM_DRIVER = sky130_fd_sc_hd__buf_8
+export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export MUX4_PADDING = 3
+export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SLEW = 0.18
+export SETUP_MARGIN = 0.6
+export HOLD_MARGIN = 0.05
+
+# Global route
+export ROUTE_ADJUSTMENTS = met1-met4 0
+export ANTENNA_MARGIN = 30
+
+# Finishing
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

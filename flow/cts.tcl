@@ -1,0 +1,119 @@
+# Phasmid-DTU clock tree
+
+source flow/session.tcl
+estimate_parasitics -placement
+read_sdc $::env(FUNC_SDC)
+
+# Buffer every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
+# Drive the SRAM pins from cells against them
+source flow/sram_drivers.tcl
+
+# Build the tree below the clock gates
+# The gate of each SRAM port is a leaf, so that the macro's clock pin
+# lands with the registers and not on an early tree of its own.
+set_cts_config -leaf_gates $sram_gates
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+
+# Buffer each SRAM clock pin, whose load is too heavy for its gate alone
+set clock_buffers {}
+foreach pair $gates {
+    lassign $pair gate iterm
+    set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+    lassign [facing $iterm [$buffer_master getWidth] [$buffer_master getHeight]] x y
+    set name [string map {. _ / _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+    set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+        -load_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name "sram_clock_$name" -net_name "sram_clock_$name"]
+    lappend clock_buffers [get_full_name $buffer]
+}
+detailed_placement
+foreach name $clock_buffers {
+    set_dont_touch $name
+}
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# Repair limits with the test ports free
+# Both modes hold scan_en and scan_mode by case analysis, which hides their
+# nets from every repair, while sign-off holds each net to its slew limit.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+read_sdc $::env(FUNC_SDC)
+
+# Repair setup and hold at both corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Take down the scan_en buffers that placement left
+# Every load of scan_en is a scan or test enable, which takes it upright;
+# the loads are joined to the port's own buffer again before a new tree is
+# built.
+set block [ord::get_db_block]
+set scan_enable [[$block findInst scan_en_buffer] findITerm X]
+set scan_enable [$scan_enable getNet]
+set nets [list [list $scan_enable 0]]
+set loads {}
+set repeaters {}
+while {[llength $nets]} {
+    set next {}
+    foreach entry $nets {
+        lassign $entry net inverted
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clk)?(buf|inv|bufinv)_} $master] && ![$inst isDoNotTouch]} {
+                lappend repeaters $inst
+                foreach pin [$inst getITerms] {
+                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                        lappend next [list [$pin getNet] [expr {$inverted ^ [regexp {inv} $master]}]]
+                    }
+                }
+            } else {
+                if {$inverted} {
+                    error "[$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+                }
+                lappend loads $iterm
+            }
+        }
+    }
+    set nets $next
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $scan_enable
+}
+foreach inst $repeaters {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+puts "took down [llength $repeaters] scan_en repeaters over [llength $loads] loads"
+
+# Build the scan_en tree for slew and load, with the test ports free
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(FUNC_SDC)
+
+detailed_placement
+check_placement
+
+# Report timing, the tree and the cells
+source flow/stage_report.tcl
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
+write_verilog $::env(FLOW_OUT).v

@@ -1,0 +1,63 @@
+# Phasmid-DTU finishing
+
+source flow/session.tcl
+
+# Fill the rows and join the fillers to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# List the ties of the unused SRAM ports, many of which face the core edge
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set report [open $::env(FLOW_DIR)/reports/sram_ties.txt w]
+puts $report [format "%-50s %-10s %s" pin net "wire outside the core"]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![regexp {^(clk1|csb1|addr1)} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {__conb_} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set wire [$net getWire]
+        set outside no
+        if {$wire eq "NULL"} {
+            set outside unrouted
+        } elseif {[[$wire getBBox] xMin] < [$core xMin] || [[$wire getBBox] yMin] < [$core yMin]
+                || [[$wire getBBox] xMax] > [$core xMax] || [[$wire getBBox] yMax] > [$core yMax]} {
+            set outside yes
+        }
+        puts $report [format "%-50s %-10s %s" "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName] $outside]
+    }
+}
+close $report
+
+# Check that every net is routed whole by metal, the SRAM ties among them
+set faults [check_wiring -verbose]
+if {$faults} {
+    error "$faults wiring faults, listed above"
+}
+
+# Write the layout before extraction, which drops the router's patches
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(FLOW_OUT).v
+
+# Extract each corner with its own rules
+foreach {corner rules} {slow max fast min typical nom} {
+    extract_parasitics -ext_model_file $::env(RC_RULES_DIR)/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(FLOW_OUT)_$corner.spef
+}
+read_spef -corner slow $::env(FLOW_OUT)_slow.spef
+read_spef -corner fast $::env(FLOW_OUT)_fast.spef
+
+# Time both corners on their own wires
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source flow/stage_report.tcl

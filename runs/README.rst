@@ -1,0 +1,120 @@
+Layout runs
+===========
+
+Phasmid-DTU is routed flat in sky130hd, from the placed database through the clock
+tree, global and detailed route, fill and the merged GDS. Each row below is one
+run of that flow, or one trial of a single stage on a copy of its database. Slack
+is in ns and comes from the flow's own extraction unless the row says sign-off.
+Setup is the worst at ss_100C_1v60 and hold the worst at ff_n40C_1v95, both in the
+functional mode, which binds in both checks. TNS is the setup total. Overflow is
+the global route's, in tracks. DRC counts the router's markers after detailed
+routing, and area is the share of the core that cells, taps and macros take,
+without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 8 6 8 9 6 12
+
+   * - Run
+     - Change
+     - Reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - cts-a
+     - first tree, 40 emulators (record: route_sram_clock)
+     - clock tree
+     - 0.82
+     - 0
+     - 0.03
+     - not run
+     - not run
+     - not kept
+   * - cts-b
+     - SRAM clock gates as leaves (record: route_sram_clock)
+     - clock tree
+     - 0.79
+     - 0
+     - 0.05
+     - not run
+     - not run
+     - not kept
+   * - cts-c
+     - scan_en tree rebuilt (record: route_scan_enable)
+     - clock tree
+     - 2.22
+     - 0
+     - 0.05
+     - not run
+     - not run
+     - not kept
+   * - groute-a
+     - capacity cut by 0.2 on met1 to met4 (record: route_capacity)
+     - global route
+     - 2.06
+     - 0
+     - 0.05
+     - 729
+     - not run
+     - 50.1 %
+   * - groute-b
+     - no cut of capacity (record: route_capacity)
+     - detailed route
+     - 1.81
+     - 0
+     - 0.043
+     - 0
+     - 0
+     - 50.1 %
+   * - route-1
+     - whole flow to GDS, 40 emulators (record: route_signoff_timing)
+     - GDS
+     - 1.855
+     - 0
+     - 0.046
+     - 0
+     - 0
+     - not kept
+   * - route-1, sign-off
+     - timing groups on route-1 (record: route_signoff_timing)
+     - sign-off
+     - 2.039
+     - 0
+     - 0.044
+     - 0
+     - 0
+     - not kept
+   * - route-2
+     - port buffers, test ports free for limit repair (record: route_signoff_timing)
+     - GDS
+     - 1.528
+     - 0
+     - 0.095
+     - 0
+     - 0
+     - 49.8 %
+   * - route-2, sign-off
+     - timing and layout groups on route-2
+     - sign-off
+     - 1.639
+     - 0
+     - 0.091
+     - 0
+     - 0
+     - 49.8 %
+   * - route-3
+     - 34 emulators, clock slew aim 0.18 ns
+     - GDS
+     - 1.887
+     - 0
+     - 0.115
+     - 0
+     - 0
+     - 49.4 %
+
+The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
+database with 40 emulators, with their slack taken from placement estimates (cts)
+or global-route estimates (groute). The route runs were made by ``make final``.
