@@ -138,7 +138,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # Design rules, testbench and mutants on the RTL
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	@echo "== sign-off of the design and testbench: $(BENCH_CHECKS)"
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only $(BENCH_CHECKS) --out build/signoff_bench
