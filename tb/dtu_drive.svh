@@ -116,6 +116,7 @@
     c.first0 = 1;
     c.first1 = 0;
     c.tag = -1;
+    c.mark = -1;
     return c;
   endfunction
 

@@ -57,6 +57,10 @@
   bit          m_ring_stopped;
   int          m_count [RULES];
 
+  // Records of marked crossings, so a test can read back exactly the crossings it sent
+  int          m_mark_record [MARKS];
+  longint      m_mark_cross  [MARKS];
+
   // Dead counters of busy lines, causes and emulators, in that order
   bit [31:0]   m_dead [DEAD_COUNTERS];
   bit [31:0]   m_dead_base [32][DEAD_COUNTERS];
@@ -413,6 +417,10 @@
     sweeping = m_records < RING;
     active = sweeping || decided || m_zero_run < RING;
     if (active) begin
+      if (c.mark >= 0) begin
+        m_mark_record[c.mark] = m_ptr;
+        m_mark_cross[c.mark] = m_cross;
+      end
       m_hist_old[m_ptr] = m_hist[m_ptr];
       m_hist_oldkind[m_ptr] = m_hist_kind[m_ptr];
       m_hist[m_ptr] = record;

@@ -808,6 +808,22 @@
     traffic(40, "orbits of 8 crossings");
     pause_block(0);
     for (int b = 0; b < 9; b++) check_reg(a_bunch_count(b));
+
+    // Resume into a strobe in every crossing, so bunch 0 follows a paused bunch 0 and then
+    // a running one, then pause and resume on orbits of two
+    g_orbit_period = 1;
+    start_running();
+    traffic(30, "resumed with a strobe in every crossing");
+    g_orbit_period = 2;
+    traffic(30, "orbits of 2 crossings");
+    pause_block(0);
+    for (int b = 0; b < 3; b++) check_reg(a_bunch_count(b));
+    start_running();
+    g_orbit_period = 1;
+    traffic(30, "orbits of 1 crossing after a resume");
+    pause_block(0);
+    for (int b = 0; b < 3; b++) check_reg(a_bunch_count(b));
+    g_orbit_period = 8;
     start_running();
     g_orbit_period = 0;
     for (int k = 0; k < 30; k++) begin
@@ -842,32 +858,77 @@
 
   // History ring
 
-  // Sixteen neighbouring items a crossing, every item once, then their records read back
+  // Read back the record of a marked crossing. An APB read takes about sixteen crossings,
+  // so a test must read its records before the ring comes round to them again.
+  task automatic check_marked_record(input int mark, input bit vetoed_ok);
+    int index;
+    index = m_mark_record[mark];
+    if (index < 0 || m_hist_x[index] != m_mark_cross[mark]) begin
+      schedule_error($sformatf("record of marked crossing %0d was overwritten before its read", mark));
+      return;
+    end
+    if (!vetoed_ok && m_hist[index][7:1] != 0)
+      schedule_error($sformatf("marked crossing %0d was vetoed (record %h), so its after-veto word shows no items", mark, m_hist[index]));
+    check_reg(a_history(index));
+    if (m_hist_x[index] != m_mark_cross[mark])
+      schedule_error($sformatf("record of marked crossing %0d was overwritten during its read", mark));
+  endtask
+
+  task automatic clear_marks();
+    for (int k = 0; k < MARKS; k++) m_mark_record[k] = -1;
+  endtask
+
+  // Wait under quiet traffic until every rule count is 0 and every emulator is empty
+  task automatic wait_vetoes_clear();
+    int guard;
+    bit clear;
+    guard = 0;
+    clear = 0;
+    while (!clear) begin
+      clear = emulators_empty();
+      for (int r = 0; r < RULES; r++) if (m_count[r] != 0) clear = 0;
+      if (!clear) begin
+        wait_crossings(1);
+        guard++;
+        if (guard > 4 * RING) begin
+          schedule_error("rule counts and emulators did not empty under quiet traffic");
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Sixteen neighbouring items a crossing, every item once, then each record read back.
+  // The crossings are spaced past the longest emulator readout, so none is vetoed and the
+  // after-veto word shows every present item at the pins as well.
   task automatic item_class_pass(input string label, input bit [31:0] priority_word, input bit [31:0] mask_word);
     crossing_t c;
-    int first_record;
+    int spacing;
     $display("[%0t] item classes: %s", $time, label);
     for (int w = 0; w < 16; w++) begin
       write_reg(a_item_priority(w), priority_word);
       write_reg(a_item_mask(w), mask_word);
     end
-    wait_crossings(2);
     g_quiet_depth++;
     g_quiet = 1;
-    wait_crossings(4);
-    first_record = m_ptr;
+    wait_vetoes_clear();
+    spacing = 2;
+    for (int e = 0; e < EMULATOR_COUNT; e++)
+      if (m_emu_en[e] && m_emu_readout[e] + 2 > spacing) spacing = m_emu_readout[e] + 2;
+    clear_marks();
     for (int n = 0; n < 32; n++) begin
       c = empty_crossing();
       if (n < 16) c.beat0[n*16 +: 16] = 16'hFFFF;
       else c.beat1[(n-16)*16 +: 16] = 16'hFFFF;
+      c.mark = n;
       g_queue.push_back(c);
-      g_queue.push_back(empty_crossing());
-      g_queue.push_back(empty_crossing());
+      for (int k = 1; k < spacing; k++) g_queue.push_back(empty_crossing());
     end
     while (g_queue.size() > 0) @(negedge core_clk);
+    wait_crossings(2);
+    for (int n = 0; n < 32; n++) check_marked_record(n, 0);
     g_quiet_depth--;
     if (g_quiet_depth == 0) g_quiet = 0;
-    for (int i = 0; i < 100; i++) check_reg(a_history((first_record + i) % RING));
   endtask
 
   task automatic test_history();
@@ -878,28 +939,32 @@
     check_reg(A_RING_POINTER);
     for (int i = 0; i < 16; i++) check_reg(a_history(rand_below(RING)));
 
-    // Send a known sequence of high, low and both priorities, busy and empty crossings
+    // Send a known sequence of high, low and both priorities, busy and empty crossings,
+    // in three rounds that are each read back before the ring overwrites them
     if (g_items_dirty) rebuild_item_lists();
-    for (int n = 0; n < 120; n++) begin
-      int item;
-      c = empty_crossing();
-      if (n % 3 != 2 && g_hp_items.size() > 0) begin
-        item = g_hp_items[n % g_hp_items.size()];
-        if (item < 256) c.beat0[item] = 1; else c.beat1[item - 256] = 1;
+    for (int round = 0; round < 3; round++) begin
+      clear_marks();
+      for (int k = 0; k < 40; k++) begin
+        int n;
+        int item;
+        n = round * 40 + k;
+        c = empty_crossing();
+        if (n % 3 != 2 && g_hp_items.size() > 0) begin
+          item = g_hp_items[n % g_hp_items.size()];
+          if (item < 256) c.beat0[item] = 1; else c.beat1[item - 256] = 1;
+        end
+        if (n % 2 == 0 && g_lp_items.size() > 0) begin
+          item = g_lp_items[(n * 7) % g_lp_items.size()];
+          if (item < 256) c.beat0[item] = 1; else c.beat1[item - 256] = 1;
+        end
+        if (n % 11 == 5) c.busy = '1;
+        c.mark = k;
+        g_queue.push_back(c);
       end
-      if (n % 2 == 0 && g_lp_items.size() > 0) begin
-        item = g_lp_items[(n * 7) % g_lp_items.size()];
-        if (item < 256) c.beat0[item] = 1; else c.beat1[item - 256] = 1;
-      end
-      if (n % 11 == 5) c.busy = '1;
-      g_queue.push_back(c);
-    end
-    while (g_queue.size() > 0) @(negedge core_clk);
-    check_reg(A_RING_POINTER);
-    begin
-      int newest;
-      newest = m_ptr;
-      for (int i = 0; i < 120; i++) check_reg(a_history((newest - 124 + i + RING) % RING));
+      while (g_queue.size() > 0) @(negedge core_clk);
+      wait_crossings(2);
+      check_reg(A_RING_POINTER);
+      for (int k = 0; k < 40; k++) check_marked_record(k, 1);
     end
     item_class_pass("every item high priority", 32'hFFFF_FFFF, 32'h0);
     item_class_pass("every item low priority", 32'h0, 32'h0);
@@ -1066,6 +1131,30 @@
     check_reg(a_emu_cfg(0));
     check_reg(a_emu_readout(0));
     for (int r = 0; r < RULES; r++) check_reg(a_rule_cfg(r));
+
+    // Refuse each kind of transfer right after a read that returned data. The core's
+    // last answer is then still held, and it must not reach PRDATA with PSLVERR.
+    $display("[%0t] refused transfers after reads with data", $time);
+    for (int k = 0; k < 13; k++) begin
+      check_reg(k % 2 ? A_INFO : A_ID);
+      case (k)
+        0: expect_refused(0, A_ID + 16'd1, 0, 0);
+        1: expect_refused(0, a_item_mask(6) + 16'd2, 0, 0);
+        2: expect_refused(1, A_CTRL + 16'd3, 32'h1, 4'hF);
+        3: expect_refused(1, a_item_mask(5), 32'h0, 4'b0111);
+        4: expect_refused(1, a_item_mask(5), 32'h0, 4'b0000);
+        5: expect_refused(0, 16'h0030, 0, 0);
+        6: expect_refused(1, 16'h0030, 32'h1, 4'hF);
+        7: expect_refused(1, A_STATUS, 32'h1, 4'hF);
+        8: expect_refused(1, a_emu_cfg(1), emu_word(1, 65, 0), 4'hF);
+        9: expect_refused(0, a_emu_state(EMULATOR_COUNT), 0, 0);
+        10: expect_refused(1, a_emu_cfg(EMULATOR_COUNT), emu_word(1, 8, 0), 4'hF);
+        11: expect_refused(0, a_bunch_count(BUNCHES), 0, 0);
+        default: expect_refused(1, a_rule_cfg(2), rule_word(1, 4, 8), 4'hF);
+      endcase
+    end
+    check_reg(a_emu_cfg(1));
+    check_reg(a_rule_cfg(2));
 
     // Try random addresses
     for (int k = 0; k < 100; k++) begin

@@ -12,6 +12,7 @@ module phasmid_dtu_tb;
   localparam int SNAPS = 64;
   localparam int HOLDOFF_DEFAULT = 262080;
   localparam int REPLAY_MAX = 16384;
+  localparam int MARKS = 64;
 
   typedef struct packed {
     bit [255:0] beat0;
@@ -22,6 +23,7 @@ module phasmid_dtu_tb;
     bit         first0;
     bit         first1;
     int         tag;
+    int         mark;
   } crossing_t;
 
   // Ports
