@@ -162,7 +162,8 @@ equiv: $(call stamp,07_place)
 	$(EQUIV) $(FLOW_DIR)/07_place.v $(FLOW_DIR)/equiv
 
 # Early sign-off of constraints and taps on the placed DEF
-early: $(call stamp,07_place)
+# The sign-off configuration names the run-time SRAM LEFs, so they are made first.
+early: $(call stamp,07_place) lefs
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/07_place.def
 
 # Floorplan and scan targets

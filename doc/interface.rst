@@ -288,6 +288,7 @@ in the last cycle of a transfer. ``PPROT`` is ignored. A transfer ends with
 * a write carries a field value outside its range;
 * a write goes to ``RULE_CFG`` while ``STATUS.RULES_IDLE`` is 0.
 
+``PRDATA`` is 0 except in the last cycle of a read that completes without error.
 Reads never change state. A read of a counter that is counting returns its value at
 some core cycle during the transfer. Write data bits outside every field of a register
 are ignored, and read back as 0.
