@@ -439,6 +439,27 @@ Size
      - 3,060 × 2,030 um, 6.212 mm²
      - 45.0% at the start, 45.9% after scan adds 6.3 um² to each flop
 
+At RTL freeze the floorplan script takes the synthesized cell area of the frozen
+RTL, 375,081 um² before scan, with the macro area of 2,398,316 um², so the core must
+hold (0.3751 + 2.3983) / 0.45 = 6.163 mm². A 3:2 die with 15 um insets that holds
+that core is 3,078 × 2,052 um. Snapping the core to the site and row grids, and its
+top and bottom so that the macros' top edges fall on the router's grid, gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Frozen design
+     - Value
+   * - die
+     - 3,078.03 × 2,052.02 um, 6.316 mm², aspect 1.500
+   * - core
+     - 3,047.50 × 2,015.52 um at (15.18, 16.32), 6.142 mm²
+   * - utilization at the floorplan
+     - 45.15% (cells, taps and macros over the core)
+   * - utilization routed
+     - 49.4%, after scan, taps, the clock tree and repair
+
 The core is then rounded down to whole sites (0.46 um) and rows (2.72 um), and its
 bottom and top are moved by less than a row so that the macros' top edges fall where
 the router reaches their pins cleanly. The floorplan script repeats this derivation
@@ -688,3 +709,12 @@ planned 34,000. The same RTL was then synthesized with 33 to 37 emulators (run r
 about 400 cells with its share of the read mux, but the total does not move evenly
 with the count, because synthesis moves logic across unit borders. The sign-off
 ceiling is 68,000 cells. The count is taken again at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 25de9f6, the commit that set ``EMULATORS`` to 34. At
+that point the testbench covered 99.2% of the RTL's lines and 98.7% of its branches
+with no exclusion, and coverage runs in CI from then on. A later change to rtl/ needs
+a reason from a report, a review or a failing test, and the commit that makes it
+gives that reason.
