@@ -368,3 +368,14 @@ check-outline:
 	@echo "== outline and utilization, starting and $(CHECK_STAGE) DEF"
 	$(PYTHON) scripts/outline.py $(FLOW_DIR)/01_floorplan.def --start --lef $(CHECK_LEFS)
 	$(PYTHON) scripts/outline.py $(CHECK_DEF) --lef $(CHECK_LEFS)
+
+# Layout picture for the README
+# doc/layout.png is generated from the final DEF by this target and committed.
+doc-picture: final
+	@echo "== README picture from the final layout"
+	mkdir -p $(FLOW_DIR)/doc_picture
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/doc_picture/layout.png PICTURE_WIDTH=800 \
+	  timeout 600 $(VIEWER) flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/doc_picture.log
+	cp $(FLOW_DIR)/doc_picture/layout.png doc/layout.png
+.PHONY: doc-picture
+

@@ -8,7 +8,11 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(FLOW_IN)
 
 # Show cells, macros and pins over the met5 straps, without rails and stripes
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
     -display_option {Layers/met1 false} \
     -display_option {Layers/met4 false} \
     -display_option {Layers/via false} \
@@ -17,7 +21,7 @@ save_image -width 1600 \
     $::env(PICTURE)
 
 # Show the wire demand that placement leaves, as a second picture
-save_image -width 1600 \
+save_image -width $width \
     -display_option {Layers/* false} \
     -display_option {Instances/* false} \
     -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] \
