@@ -25,3 +25,6 @@ PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 # does, so it is pinned for these stages too.
 LAYOUT_THREADS := 8
 LAYOUT_PNR := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+
+# Steps of the layout stages that take laypnr's own commands
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
