@@ -13,8 +13,7 @@ source flow/sram_drivers.tcl
 # Build the tree below the clock gates
 # The gate of each SRAM port is a leaf, so that the macro's clock pin
 # lands with the registers and not on an early tree of its own.
-set_cts_config -leaf_gates $sram_gates
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+build_clock_tree $sram_gates $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW)
 
 # Buffer each SRAM clock pin, whose load is too heavy for its gate alone
 set clock_buffers {}

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 close $report
 
 # Check that every net is routed whole by metal, the SRAM ties among them
-set faults [check_wiring -verbose]
+set faults [wiring_faults]
 if {$faults} {
     error "$faults wiring faults, listed above"
 }

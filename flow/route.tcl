@@ -13,10 +13,8 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 # Extract with the slow corner's rules and repair on the routed wires
 # One set of rules serves both corners here, and the wider wires bind
 # setup; the finishing stage times hold again on the narrow ones.
-set rules "$::env(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre"
-extract_parasitics -ext_model_file $rules -for_timing
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $rules]
+repair_routed $::env(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+    $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 
 check_antennas -report_file $::env(FLOW_DIR)/reports/route_antennas.rpt
 source flow/stage_report.tcl

@@ -12,6 +12,7 @@ foreach lib $::env(MACRO_LIBS) {
 
 read_db $::env(FLOW_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_HOOKS)
 
 # Pad tie cells against the well rule, and read muxes for the change order
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

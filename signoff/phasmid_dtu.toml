@@ -43,11 +43,6 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
-[[allow]]
-what = "unread_input"
-names = ["apb_penable", "apb_pprot"]
-reason = "the APB bridge takes a transfer on PSEL alone and ignores PPROT, as the interface document's APB access section states; the ports stay for a whole APB4 interface"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
