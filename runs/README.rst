@@ -8,8 +8,8 @@ is in ns and comes from the flow's own extraction unless the row says sign-off.
 Setup is the worst at ss_100C_1v60 and hold the worst at ff_n40C_1v95, both in the
 functional mode, which binds in both checks. TNS is the setup total. Overflow is
 the global route's, in tracks. DRC counts the router's markers after detailed
-routing, and area is the share of the core that cells, taps and macros take,
-without fill.
+routing, or the kit's deck in a whole sign-off, and area is the share of the core
+that cells, taps and macros take, without fill.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,35 @@ without fill.
      - 0
      - 0
      - 49.4 %
+   * - route-3, sign-off
+     - whole sign-off (record: route_signoff_full)
+     - sign-off, failed
+     - 1.996
+     - 0
+     - 0.125
+     - 0
+     - 0
+     - 49.4 %
+   * - route-4
+     - netlist without fill, stop on overflow, paddings in every stage
+     - GDS
+     - 1.887
+     - 0
+     - 0.115
+     - 0
+     - 0
+     - 49.4 %
+   * - route-4, sign-off
+     - whole sign-off, figures recorded (record: route_signoff_full)
+     - sign-off, passed
+     - 1.996
+     - 0
+     - 0.125
+     - 0
+     - 0
+     - 49.4 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)
-or global-route estimates (groute). The route runs were made by ``make final``.
+or global-route estimates (groute). The route runs were made by ``make final``, and
+their sign-off rows by ``signoff run`` on the same build.

@@ -5,14 +5,10 @@ The first global route (trial groute-a, 40 emulators) took the platform's cut of
 on the capacity of every signal layer. It ended its congestion rounds early with
 overflow left at the mouth of the south pin channel and at the south-west corner of
 the first history macro, where the address drivers and the clock gate of port 0
-stand:
-
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow: 729 tracks on 666 gcell edges, 0 edges short of tracks.
-   met3            539875        156702           29.03%             2 /  0 / 446
-   [INFO GRT-9011] Tightest area (1545.6, 800.4) (1573.2, 828.0) um: 114% of what detailed routing can fill; 1.5% of the die is above 100%.
-   [INFO GRT-9010] 720 gcell edges exceed the adjusted capacity by 784 tracks; all have free tracks.
+stand. Overflow was 729 tracks on 666 gcell edges, 446 of them on met3, and the
+tightest gcells, at (1545.6, 800.4) um, held 114 % of what detailed routing can
+fill. The router's lines are in *Log excerpts of the layout tools*, section
+*Routing capacity*.
 
 Every edge over its adjusted capacity still had free tracks, so the cut and not the
 layout was short. The same database was routed globally at smaller cuts, and then in
@@ -48,12 +44,8 @@ cut is now 0 (``ROUTE_ADJUSTMENTS``).
 The router goes on after overflow without an error, and writes its congestion report
 only when edges are over capacity. The global route stage therefore stops itself when
 that report is written, after the first route and after the incremental route of the
-repairs. The stop was seen to work on a scratch copy of the stage's first steps
-with the cut of 0.2:
-
-.. code-block:: text
-
-   Error: gr_fail2.tcl, 16 global route left overflow: see /tmp/rt/flow/reports/groute_congestion.rpt
+repairs. The stop was seen to end a scratch copy of the stage's first steps with
+the cut of 0.2, as the same section of the log excerpts shows.
 
 The tightest places stay above 100 % of what detailed routing can fill on 2 to 4 %
 of the die, so a later change that fills the south channel or the history macro

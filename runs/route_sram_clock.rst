@@ -6,18 +6,15 @@ with the stock settings apart from the skew and slew limits. Each SRAM port is
 clocked through a clock gate of its own wrapper, and that gate drives nothing but
 the macro's clock pin. The tree builder balanced the gate's input against the
 other clock gates, near the root, and so the macro was clocked about 2 ns before
-the registers that launch its address and capture its read data:
+the registers that launch its address and capture its read data. The tree builder
+reported the clock gates reached 2.7 ns before the last register, with the registers
+at 3.0 to 3.2 ns, and the earliest clock pin of the whole tree was the clock pin of
+``u_bunch_counters.u_bunch_ram_3`` at 1.05 ns. The lines are in *Log excerpts of
+the layout tools*, section *SRAM clock pins*.
 
-.. code-block:: text
-
-   [WARNING CTS-0927] core_clk reaches a clock gate or divider 2707.0 ps before its last register.
-   [INFO CTS-0901]  Latency 3031.4 - 3179.7 ps, skew 148.3 ps, largest slew at a register 199.7 ps
-      1.05         network latency u_bunch_counters.u_bunch_ram_3.u_macro/clk0
-           3.35    network latency u_window_rules.u_history_ram_1.u_macro/clk1
-
-In trial cts-b the eleven SRAM port gates were named as leaf gates of the tree
-(``set_cts_config -leaf_gates``), so that their inputs are balanced with the
-register clock pins. The macro clock pins then arrived with the registers, but the
+In trial cts-b the eleven SRAM port gates were named as leaf gates of the tree,
+through the tool layer's clock tree hook, so that their inputs are balanced with
+the register clock pins. The macro clock pins then arrived with the registers, but the
 sdlclkp_4 of each gate drove the 0.175 pF of the macro's clock pin from where
 placement had left it, and the slew there reached 0.52 ns at ss_100C_1v60.
 

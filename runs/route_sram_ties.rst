@@ -8,8 +8,8 @@ so that these ties can be routed through the margin.
 
 The finishing stage lists every tied port-1 pin of the SRAMs in
 ``build/flow/reports/sram_ties.txt`` with whether its wire leaves the core, and then
-checks the whole layout for opens by metal (``check_wiring``), stopping on any. In
-route-3 the report reads:
+checks the whole layout for opens by metal, stopping on any. In route-3 the report
+reads:
 
 .. list-table::
    :header-rows: 1
@@ -23,17 +23,10 @@ route-3 the report reads:
      - 41
      - 0
 
-.. code-block:: text
-
-   [INFO DRT-9905] check_wiring: 0 faults.
-
-The check was seen to fail on a copy of the finished database with the wire of one
-tie taken away:
-
-.. code-block:: text
-
-   Open net31321 li1 (15.71, 39.55)
-   [INFO DRT-9905] check_wiring: 1 faults.
+The check of the wiring found no fault in route-3, and was seen to fail, with one
+open on that net, on a copy of the finished database with the wire of the ``csb1``
+tie of the first bunch macro taken away. The lines are in *Log excerpts of the
+layout tools*, section *Ties of the unused SRAM ports*.
 
 Sign-off's routing check, which traces opens on every signal net, passed on route-2
 and route-3.
