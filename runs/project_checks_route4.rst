@@ -22,16 +22,17 @@ corner's extracted parasitics, in 89 seconds.
    :header-rows: 1
 
    * - Paused power against full load
+     - route-1 (40 emulators)
      - route-2 (40 emulators)
-     - route-3 (34 emulators)
      - route-4 (34 emulators)
    * - ratio
      - 15.03%
      - 14.77%
      - 13.74%
 
-The route-2 and route-3 figures were taken while their layouts were current and are
-not kept. Route-2 missed the target, so the figure was watched from then on. The
+The route-1 and route-2 figures were taken while their layouts were current, and the
+layouts are not kept. Route-1 missed the target, so the figure was watched from then
+on. The
 ungated part of the clock tree, 79 buffers and inverters from ``core_clk`` to the 27
 root clock gates and 49 always-clocked flops, takes 1.29 mW of the 2.73 mW paused
 figure. The margin of 1.3 points is small, and the change order must be checked
