@@ -100,8 +100,9 @@ the top-level testbench.
      - medium
      - The core is inset at least 15 um from the die on every side, and the ties run
        through that margin.
-     - scripts/check_floorplan.py in CI, which fails on an unconnected macro pin, and
-       no open on these pins in the first routed run
+     - the finishing stage's wiring check, which stops on any open and lists every
+       tied port-1 pin (77 routed, 36 through the margin, in route-3), and
+       sign-off's routing check for opens
    * - 9
      - With 5% OCV alone the SDC failed the sign-off derate rule on all nine macros,
        which have only a typical view. The 0.04 ns transition limit on the 133 driven
