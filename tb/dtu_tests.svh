@@ -173,7 +173,7 @@
     $display("[%0t] bunch sweep done within %0d cycles (%0d polls)", $time, cycle - start, polls);
   endtask
 
-  // Configuration helpers
+  // Configuration tasks
 
   task automatic write_masks(input int mask_pm, input int hp_pm);
     for (int w = 0; w < 16; w++) begin
