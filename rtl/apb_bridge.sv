@@ -41,6 +41,7 @@ module apb_bridge (
   logic [1:0] settle;
   logic settled;
   logic malformed;
+  logic load_request;
 
   // Synchronize the core status and acknowledge
   sync_cell u_alive_sync (
@@ -93,17 +94,17 @@ module apb_bridge (
               state <= FINISH;
               apb_pready <= 1'b1;
               apb_pslverr <= 1'b1;
-            end else begin
+            end else if (settled) begin
               state <= SEND;
             end
           end
         end
         SEND: begin
-          if (settled & ~alive) begin
+          if (~alive) begin
             state <= FINISH;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
-          end else if (settled) begin
+          end else begin
             state <= WAIT;
             request_toggle <= ~request_toggle;
           end
@@ -138,18 +139,23 @@ module apb_bridge (
     end
   end
 
-  // Hold the request fields from before the toggle until the acknowledge
-  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      request_write <= 1'b0;
-      request_address <= 16'd0;
-      request_write_data <= 32'd0;
-    end else if ((state == IDLE) & apb_psel & ~malformed) begin
+  // Hold the request fields from before the toggle until the next request
+  // The fields have no reset and load only once the bridge has settled, never in
+  // reset. An APB reset can arrive while the core is taking a request, and a
+  // cleared field would then reach the core as part of a mixed request.
+  assign load_request = (state == IDLE) & apb_psel & ~malformed & settled & alive;
+
+  always_ff @(posedge apb_pclk) begin
+    if (load_request) begin
       request_write <= apb_pwrite;
       request_address <= apb_paddr;
       request_write_data <= apb_pwdata;
     end
   end
+
+  // Check that the request fields change only where a request is loaded
+  request_fields_held: assert property (@(posedge apb_pclk)
+    !$past(load_request) |-> $stable({request_write, request_address, request_write_data}));
 
   // Take the read data
   // The acknowledge data is stable from before the toggle flips, so it is

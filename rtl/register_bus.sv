@@ -201,18 +201,17 @@ module register_bus #(
   assign unit_answer = (state == WAIT) & (unit_done != '0);
   assign answer_load = ((state == DECODE) & (local_access | (unit_decode == '0))) | unit_answer;
 
+  // The answer fields have no reset and their gate stays shut in reset, because the
+  // APB side may be taking them when a core reset arrives.
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (~rst_n | answer_load),
+    .enable      (answer_load),
     .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
 
-  always_ff @(posedge answer_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acknowledge_read_data <= 32'd0;
-      acknowledge_error <= 1'b0;
-    end else if (unit_answer) begin
+  always_ff @(posedge answer_clk) begin
+    if (unit_answer) begin
       acknowledge_read_data <= (unit_error != '0) ? 32'd0 : unit_word;
       acknowledge_error <= (unit_error != '0);
     end else begin
@@ -220,6 +219,10 @@ module register_bus #(
       acknowledge_error <= ~local_access | local_refused;
     end
   end
+
+  // Check that the answer fields change only where an answer is loaded
+  answer_fields_held: assert property (@(posedge clk) disable iff (scan_en)
+    !$past(answer_load) |-> $stable({acknowledge_read_data, acknowledge_error}));
 
   // Serve one request at a time
   always_ff @(posedge clk or negedge rst_n) begin

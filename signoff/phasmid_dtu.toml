@@ -82,9 +82,9 @@ reason = "the request and acknowledge toggles and each side's alive level, each 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_write_data"]
-reason = "request fields are set before the request toggle flips and held until the acknowledge; the core takes them only after its synchronized toggle flips"
+reason = "request fields load one APB cycle before the request toggle flips and hold until the next request; they have no reset, so an APB reset never changes them while the core may still take them; the core takes them only after its synchronized toggle flips"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_bus.acknowledge_read_data", "u_register_bus.acknowledge_error"]
-reason = "answer fields are set before the acknowledge toggle flips and held until the next request; the bridge takes them only after its synchronized acknowledge flips"
+reason = "answer fields load before the acknowledge toggle flips and hold until the next answer; they have no reset and their gate is shut in reset, so a core reset never changes them while the bridge may still take them; the bridge takes them only after its synchronized acknowledge flips"
