@@ -325,21 +325,24 @@ CHECK_NETLIST := $(FLOW_DIR)/final.v
 CHECK_DEF := $(FLOW_DIR)/final.def
 CHECK_DB := $(FLOW_DIR)/11_finish.odb
 CHECK_PARASITICS := --spef $(FLOW_DIR)/11_finish_typical.spef
+CHECK_SLOW_PARASITICS := --spef $(FLOW_DIR)/11_finish_slow.spef
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_NETLIST := $(FLOW_DIR)/07_place.v
 CHECK_DEF := $(FLOW_DIR)/07_place.def
 CHECK_DB := $(FLOW_DIR)/07_place.odb
 CHECK_PARASITICS :=
+CHECK_SLOW_PARASITICS :=
 else
 $(error CHECK_STAGE must be placed or final)
 endif
 
-.PHONY: project-checks check-gated-flops check-idle-power check-scan-shift check-xprop check-outline
+.PHONY: project-checks check-gated-flops check-idle-power check-scan-shift check-xprop check-outline \
+        check-sram-read
 
-# Run all five, and fail at the end if any failed
+# Run all six, and fail at the end if any failed
 project-checks:
 	@failed=""; \
-	for check in gated-flops idle-power scan-shift xprop outline; do \
+	for check in gated-flops idle-power scan-shift xprop outline sram-read; do \
 	  $(MAKE) --no-print-directory check-$$check CHECK_STAGE=$(CHECK_STAGE) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "project checks on the $(CHECK_STAGE) design failed:$$failed"; exit 1; fi; \
@@ -368,6 +371,11 @@ check-outline:
 	@echo "== outline and utilization, starting and $(CHECK_STAGE) DEF"
 	$(PYTHON) scripts/outline.py $(FLOW_DIR)/01_floorplan.def --start --lef $(CHECK_LEFS)
 	$(PYTHON) scripts/outline.py $(CHECK_DEF) --lef $(CHECK_LEFS)
+
+check-sram-read: views
+	@echo "== SRAM half-cycle reads at the slow corner, $(CHECK_STAGE) database"
+	$(CHECK_TOOLS) $(PYTHON) scripts/sram_read_margin.py --db $(CHECK_DB) $(CHECK_SLOW_PARASITICS) \
+	  --work build/checks/sram_read_$(CHECK_STAGE)
 
 # Layout picture for the README
 # doc/layout.png is generated from the final DEF by this target and committed.

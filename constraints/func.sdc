@@ -6,6 +6,13 @@ create_clock -name apb_pclk -period 40.0 [get_ports apb_pclk]
 set_clock_uncertainty -setup 0.37 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Duty cycle of core_clk
+# The PLL clock may be high for 45% to 55% of the period. Only the SRAM reads
+# launch on the falling edge, so 5% of the period (0.62 ns) is added to the setup
+# uncertainty between opposite edges instead of being spent on every path.
+set_clock_uncertainty -setup 0.994 -fall_from [get_clocks core_clk] -rise_to [get_clocks core_clk]
+set_clock_uncertainty -setup 0.994 -rise_from [get_clocks core_clk] -fall_to [get_clocks core_clk]
+
 # Scan is off in the functional mode.
 set_case_analysis 0 [get_ports scan_en]
 # The test mode is off, so the reset synchronizers and SRAM selects work normally.

@@ -67,7 +67,9 @@ Clocks, resets and modes
 
 ``core_clk`` (80.16 MHz) comes from the chip PLL and ``apb_pclk`` (25 MHz) from the
 control bus. They are asynchronous, and every path between them passes a synchronizer
-or the APB handshake. Port budgets were signed off against the mean arrival of each
+or the APB handshake. ``core_clk`` must reach the block's pin with a duty cycle of 45%
+to 55%. The SRAM reads take half a cycle from the falling edge, and the block's
+constraints allow for that range and no more. Port budgets were signed off against the mean arrival of each
 clock at the block's registers, so the top must balance its clock to the block's
 clock pins by the latency that the timing model gives, and hold the input and output
 budgets of the interface document outside the block: items 5.6 ns, busy lines and
