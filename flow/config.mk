@@ -4,6 +4,8 @@
 export CORE_UTILIZATION = 45
 export DIE_ASPECT = 1.5
 export CORE_MARGIN = 15
+# Cell area before scan of the RTL at freeze, which sizes the outline
+export FROZEN_CELL_AREA = 375081
 export SIGNAL_LAYERS = met1-met4
 
 # Macros

@@ -29,7 +29,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+
+# Size the core from the cell area at RTL freeze, so that a later RTL change
+# leaves the frozen outline as it is
+set sizing_area $::env(FROZEN_CELL_AREA)
+set core_target [expr {($sizing_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 
 # Size the die at its aspect ratio so that the core, inset by the margin on
 # every side, has the target area: (aspect * h - 2m) (h - 2m) = core area.
@@ -81,6 +85,7 @@ set core_width [expr {[microns $core_right] - [microns $core_left]}]
 set core_height [expr {[microns $core_top] - [microns $core_bottom]}]
 set report [open $::env(FLOW_DIR)/reports/floorplan.txt w]
 puts $report [format "cell area         %10.0f um2" $cell_area]
+puts $report [format "frozen cell area  %10.0f um2" $sizing_area]
 puts $report [format "macro area        %10.0f um2" $macro_area]
 puts $report [format "core target       %10.0f um2 at %s%%" $core_target $::env(CORE_UTILIZATION)]
 puts $report [format "die               %10.3f x %.3f um" [microns $die_width] [microns $die_height]]
