@@ -7,6 +7,50 @@ read_sdc $::env(FUNC_SDC)
 # Buffer every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
+# Buffer the inputs that buffer_ports passed over
+# It skips a port that already drives a single buffer, and a later repair can
+# remove that buffer and join the port to logic again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    lappend port_nets $net
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set loads {}
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set buffered [regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]
+        }
+    }
+    if {[llength $loads] == 0 || ([llength $loads] == 1 && $buffered)} {
+        continue
+    }
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $loads \
+        -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+        -buffer_name "port_buffer_[$bterm getName]" -net_name "port_[$bterm getName]"
+    puts "buffered input [$bterm getName] ahead of [llength $loads] loads"
+}
+
+# Hold every port net as it is, so that no repair takes a port buffer away
+foreach net $port_nets {
+    $net setDoNotTouch 1
+}
+
 # Drive the SRAM pins from cells against them
 source flow/sram_drivers.tcl
 
