@@ -22,6 +22,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+ECO_DIR := build/eco
 STAMPS := $(FLOW_DIR)/stamps
 
 export DESIGN_TOP EMULATORS THREADS PLATFORM_DIR SYNTH_DIR FLOW_DIR
@@ -291,16 +292,19 @@ $(STAMPS)/handoff-$(HANDOFF_HASH): | $(STAMPS)/gds-$(GDS_HASH)
 	ls -l $(HANDOFF_DIR)
 	touch $@
 
-# Sign-off from a clean checkout of the committed project, then the
-# project's own checks on the routed design; both run, and either fails it
+# Sign-off from a clean checkout of the committed project: the frozen block
+# and its change order, each with the project's own checks on its routed
+# design; all run, and any failure fails it
 SIGNOFF_CHECKOUT := build/checkout
 signoff:
 	rm -rf $(SIGNOFF_CHECKOUT)
 	git clone --quiet . $(SIGNOFF_CHECKOUT)
-	$(MAKE) -C $(SIGNOFF_CHECKOUT) final
+	$(MAKE) -C $(SIGNOFF_CHECKOUT) final eco-final
 	status=0; \
 	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(CURDIR)/build/signoff_full) || status=1; \
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=final || status=1; \
+	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP)_eco.toml --out $(CURDIR)/build/signoff_eco) || status=1; \
+	$(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=eco || status=1; \
 	exit $$status
 
 # Sign-off groups of the working layout, while iterating
@@ -332,17 +336,27 @@ CHECK_DEF := $(FLOW_DIR)/07_place.def
 CHECK_DB := $(FLOW_DIR)/07_place.odb
 CHECK_PARASITICS :=
 CHECK_SLOW_PARASITICS :=
+else ifeq ($(CHECK_STAGE),eco)
+CHECK_NETLIST := $(ECO_DIR)/final.v
+CHECK_DEF := $(ECO_DIR)/final.def
+CHECK_DB := $(ECO_DIR)/12_eco.odb
+CHECK_PARASITICS := --spef $(ECO_DIR)/12_eco_typical.spef
+CHECK_SLOW_PARASITICS := --spef $(ECO_DIR)/12_eco_slow.spef
 else
-$(error CHECK_STAGE must be placed or final)
+$(error CHECK_STAGE must be placed, final or eco)
+endif
+PROJECT_CHECKS := gated-flops idle-power scan-shift xprop outline sram-read
+ifeq ($(CHECK_STAGE),eco)
+PROJECT_CHECKS += banned-cells
 endif
 
 .PHONY: project-checks check-gated-flops check-idle-power check-scan-shift check-xprop check-outline \
-        check-sram-read
+        check-sram-read check-banned-cells
 
-# Run all six, and fail at the end if any failed
+# Run them all, and fail at the end if any failed
 project-checks:
 	@failed=""; \
-	for check in gated-flops idle-power scan-shift xprop outline sram-read; do \
+	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory check-$$check CHECK_STAGE=$(CHECK_STAGE) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "project checks on the $(CHECK_STAGE) design failed:$$failed"; exit 1; fi; \
@@ -377,6 +391,10 @@ check-sram-read: views
 	$(CHECK_TOOLS) $(PYTHON) scripts/sram_read_margin.py --db $(CHECK_DB) $(CHECK_SLOW_PARASITICS) \
 	  --work build/checks/sram_read_$(CHECK_STAGE)
 
+check-banned-cells:
+	@echo "== cells that the kit update bans, $(CHECK_STAGE) netlist"
+	$(PYTHON) scripts/banned_cells.py $(CHECK_NETLIST) --banned $(ECO_BANNED_CELLS)
+
 # Layout picture for the README
 # doc/layout.png is generated from the final DEF by this target and committed.
 doc-picture: final
@@ -387,3 +405,94 @@ doc-picture: final
 	cp $(FLOW_DIR)/doc_picture/layout.png doc/layout.png
 .PHONY: doc-picture
 
+
+# Change order
+# The kit update bans some cells and raises the capacitance of met1 to met3.
+# It is taken as an ECO on the frozen routed database, which the targets
+# above rebuild; nothing above reads what is made here.
+ECO_STAMPS := $(ECO_DIR)/stamps
+export ECO_KIT_DIR := $(ECO_DIR)/kit
+export ECO_BANNED_CELLS := sky130_fd_sc_hd__a2111o_* sky130_fd_sc_hd__a2111oi_* sky130_fd_sc_hd__o2111a_* \
+  sky130_fd_sc_hd__o2111ai_* sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__dlygate4sd1_1
+ECO_HANDOFF_DIR := build/handoff_eco
+
+.PHONY: eco-kit eco eco-gds eco-final eco-handoff eco-signoff
+
+# Kit update: extraction rules and layer RC with the heavier wires
+ECO_KIT_HASH := $(call chain,kit,eco/kit_update.py $(PLATFORM_DIR)/setRC.tcl \
+  $(foreach corner,min nom max,$(RC_RULES_DIR)/rules.openrcx.sky130A.$(corner).calibre))
+eco-kit: $(ECO_KIT_DIR)/$(ECO_KIT_HASH).stamp
+$(ECO_KIT_DIR)/$(ECO_KIT_HASH).stamp:
+	@echo "== kit update: met1 to met3 capacitance"
+	rm -rf $(ECO_KIT_DIR)
+	$(PYTHON) eco/kit_update.py --rules-dir $(RC_RULES_DIR) --layer-rc $(PLATFORM_DIR)/setRC.tcl --out $(ECO_KIT_DIR)
+	touch $@
+
+# The ECO on the frozen layout
+ECO_HASH := $(call chain,$(11_finish_HASH) $(ECO_KIT_HASH) $(ECO_BANNED_CELLS),flow/eco.tcl $(ROUTE_COMMON))
+eco: $(ECO_STAMPS)/eco-$(ECO_HASH)
+$(ECO_STAMPS)/eco-$(ECO_HASH): | $(call stamp,11_finish) $(ECO_KIT_DIR)/$(ECO_KIT_HASH).stamp
+	@echo "== change order on the frozen layout"
+	mkdir -p $(ECO_STAMPS) $(ECO_DIR)/logs $(ECO_DIR)/reports
+	rm -f $(ECO_STAMPS)/*
+	FLOW_DIR=$(ECO_DIR) FLOW_IN=$(FLOW_DIR)/11_finish.odb FLOW_OUT=$(ECO_DIR)/12_eco \
+	  $(LAYOUT_PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/12_eco.log
+	touch $@
+
+# GDS of the ECO
+ECO_GDS_HASH := $(call chain,$(ECO_HASH),flow/gds.py)
+eco-gds: $(ECO_STAMPS)/gds-$(ECO_GDS_HASH)
+$(ECO_STAMPS)/gds-$(ECO_GDS_HASH): | $(ECO_STAMPS)/eco-$(ECO_HASH)
+	@echo "== gds of the change order"
+	cp $(ECO_DIR)/12_eco.def $(ECO_DIR)/final.def
+	cp $(ECO_DIR)/12_eco.v $(ECO_DIR)/final.v
+	$(PYTHON) flow/gds.py --def $(ECO_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(ANTENNA_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
+	  --top $(DESIGN_TOP) --out $(ECO_DIR)/final.gds 2>&1 | tee $(ECO_DIR)/logs/gds.log
+	touch $@
+
+# Routed timing of the ECO by mode and corner, on the kit update's wires
+ECO_FINAL_HASH := $(call chain,$(ECO_HASH),flow/timing.tcl flow/clock_report.tcl $(SHIFT_SDC))
+eco-final: eco-gds $(ECO_STAMPS)/final-$(ECO_FINAL_HASH)
+$(ECO_STAMPS)/final-$(ECO_FINAL_HASH): | $(ECO_STAMPS)/eco-$(ECO_HASH)
+	@echo "== routed timing and clock tree of the change order"
+	for entry in $(CORNER_LIBS); do \
+	  corner=$${entry%%:*}; \
+	  for mode in func shift; do \
+	    [ $$corner = typical ] && continue; \
+	    FLOW_DIR=$(ECO_DIR) MODE=$$mode CORNER=$$corner CORNER_LIB=$${entry#*:} FLOW_IN=$(ECO_DIR)/12_eco.odb \
+	      SPEF=$(ECO_DIR)/12_eco_$$corner.spef \
+	      $(LAYOUT_PNR) flow/timing.tcl 2>&1 | tee $(ECO_DIR)/logs/timing_$${mode}_$$corner.log; \
+	  done; \
+	  FLOW_DIR=$(ECO_DIR) CORNER=$$corner CORNER_LIB=$${entry#*:} FLOW_IN=$(ECO_DIR)/12_eco.odb \
+	    SPEF=$(ECO_DIR)/12_eco_$$corner.spef REPORT=$(ECO_DIR)/reports/clock_$$corner.txt \
+	    $(LAYOUT_PNR) flow/clock_report.tcl 2>&1 | tee $(ECO_DIR)/logs/clock_$$corner.log; \
+	done
+	touch $@
+
+# Hand-off views of the ECO
+ECO_HANDOFF_HASH := $(call chain,$(ECO_GDS_HASH),flow/views.tcl flow/abstract.tcl $(SHIFT_SDC))
+eco-handoff: $(ECO_STAMPS)/handoff-$(ECO_HANDOFF_HASH)
+$(ECO_STAMPS)/handoff-$(ECO_HANDOFF_HASH): | $(ECO_STAMPS)/gds-$(ECO_GDS_HASH)
+	@echo "== hand-off views of the change order"
+	rm -rf $(ECO_HANDOFF_DIR)
+	mkdir -p $(ECO_HANDOFF_DIR)
+	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(ECO_DIR)/final.v $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).v
+	for entry in $(CORNER_LIBS); do \
+	  corner=$${entry%%:*}; \
+	  cp $(ECO_DIR)/12_eco_$$corner.spef $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; \
+	  HANDOFF_DIR=$(ECO_HANDOFF_DIR) CORNER=$$corner CORNER_LIB=$${entry#*:} FLOW_IN=$(ECO_DIR)/12_eco.odb \
+	    SPEF=$(ECO_DIR)/12_eco_$$corner.spef \
+	    $(LAYOUT_PNR) flow/views.tcl 2>&1 | tee $(ECO_DIR)/logs/views_$$corner.log; \
+	done
+	for mode in func shift; do \
+	  HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODE=$$mode FLOW_IN=$(ECO_DIR)/12_eco.odb SPEF=$(ECO_DIR)/12_eco_slow.spef \
+	    $(LAYOUT_PNR) flow/abstract.tcl 2>&1 | tee $(ECO_DIR)/logs/abstract_$$mode.log; \
+	done
+	ls -l $(ECO_HANDOFF_DIR)
+	touch $@
+
+# Sign-off groups of the working ECO
+eco-signoff: eco-final
+	$(SIGNOFF) run signoff/$(DESIGN_TOP)_eco.toml --out build/signoff_eco
