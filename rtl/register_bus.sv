@@ -71,7 +71,7 @@ module register_bus #(
   logic             request_delayed;
   logic             request_seen;
   logic             alive_sync;
-  logic [2:0]       alive_count;
+  logic [4:0]       alive_count;
   logic             abandoned;
   logic             new_request;
 
@@ -113,22 +113,24 @@ module register_bus #(
     end
   end
 
-  // Hold the alive level low for eight cycles after reset
-  // The APB side samples it through two flops at 25 MHz, so a reset pulse of
-  // a few core cycles must still read as low on at least two APB edges.
+  // Hold the alive level low for 32 cycles after reset
+  // The APB side samples it through two flops at 25 MHz and then forces its
+  // request toggle to 0, which a toggle flipped just before the reset must not
+  // outlive. The core takes no request until the level rises, 34 core cycles
+  // after the reset ends, by when that forced 0 has long been synchronized.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alive_count <= 3'd0;
+      alive_count <= 5'd0;
       core_alive <= 1'b0;
     end else begin
-      if (alive_count != 3'd7) begin
-        alive_count <= alive_count + 3'd1;
+      if (alive_count != 5'd31) begin
+        alive_count <= alive_count + 5'd1;
       end
-      core_alive <= (alive_count == 3'd7);
+      core_alive <= (alive_count == 5'd31);
     end
   end
 
-  assign new_request = alive_sync & (state == IDLE) & (request_delayed != request_seen);
+  assign new_request = core_alive & alive_sync & (state == IDLE) & (request_delayed != request_seen);
 
   // Decode the unit
   always_comb begin
