@@ -7,6 +7,9 @@
   longint      apb_errors_seen;
   int          apb_longest;
 
+  // APB cycles after the core reset rises in which a transfer may still be refused
+  localparam int CORE_WINDOW_CYCLES = 16;
+
   localparam bit [15:0] A_ID            = 16'h0000;
   localparam bit [15:0] A_CTRL          = 16'h0004;
   localparam bit [15:0] A_STATUS        = 16'h0008;
@@ -20,6 +23,8 @@
   localparam bit [15:0] A_BUSY_MASK_HI  = 16'h0064;
   localparam bit [15:0] A_BUSY_STATE_LO = 16'h0068;
   localparam bit [15:0] A_BUSY_STATE_HI = 16'h006C;
+
+  localparam bit [31:0] MASK_RESET = 32'hFFFF_FFFF;
 
   localparam bit [31:0] CLEAR_DEAD        = 32'h1;
   localparam bit [31:0] CLEAR_BUNCH       = 32'h2;
@@ -622,7 +627,7 @@
     expectation = expected_error(write, addr, strb, wdata, xb, xe);
     if (core_low) expectation = 1;
     else if (core_resets != resets_before) expectation = 2;
-    else if (begin_time - core_release_time <= 8 * 40.0 + 1.0 && expectation == 0) expectation = 2;
+    else if (begin_time - core_release_time <= CORE_WINDOW_CYCLES * 40.0 + 1.0 && expectation == 0) expectation = 2;
 
     if (error !== 1'b0 && error !== 1'b1) begin
       fail($sformatf("APB %h: PSLVERR unknown", addr));

@@ -18,6 +18,7 @@
   bit [47:0]   g_busy_state;
   int          g_busy_left [BUSY_LINES];
   int          g_busy_length;     // longest busy pulse in crossings
+  bit          l_stimulus;        // items for the live configuration writes
 
   crossing_t   g_queue [$];
   crossing_t   g_current;
@@ -41,11 +42,19 @@
   int          e_tag_accept   [16];
   int          e_tag_av       [16];
   bit          e_decided      [16];
+  bit          e_live         [16];
 
   longint      cycle;
   longint      check_from_cycle;
   longint      errors;
   longint      output_checks;
+  longint      pin_accepts;
+
+  // Cycles in which the accept and after-veto pins must stay at 0
+  longint      w_accept_from;
+  longint      w_after_veto_from;
+  longint      w_quiet_to;
+  longint      w_quiet_cycles;
 
   // Workload figures
   bit          f_measure;
@@ -150,7 +159,9 @@
     int item;
     c = empty_crossing();
     if (g_items_dirty) rebuild_item_lists();
-    if (!g_quiet) begin
+    if (l_stimulus && !g_quiet) begin
+      live_crossing(c);
+    end else if (!g_quiet) begin
       if (rand_below(1000) < g_active_pm) begin
         count = 1 + rand_below(g_items_max);
         for (int k = 0; k < count; k++) begin
@@ -217,6 +228,7 @@
       if (k < 6) e_tag_accept[slot] = tag;
       else e_tag_av[slot] = tag;
       if (k == 4) e_decided[slot] = decided;
+      e_live[slot] = live_tagging();
     end
   endtask
 
@@ -232,6 +244,7 @@
       e_tag_accept[s] = -1;
       e_tag_av[s] = -1;
       e_decided[s] = 0;
+      e_live[s] = 0;
     end
   endtask
 
@@ -261,18 +274,35 @@
   task automatic check_outputs();
     int slot;
     slot = int'(cycle % 16);
+    if (accept === 1'b1 && accept_first === 1'b1) pin_accepts++;
+    if (cycle < w_quiet_to) begin
+      if (cycle >= w_accept_from && accept !== 1'b0)
+        fail($sformatf("cycle %0d: accept %b while paused", cycle, accept));
+      if (cycle >= w_after_veto_from && (after_veto_accept !== 1'b0 || after_veto_data !== '0))
+        fail($sformatf("cycle %0d: after_veto_accept %b data %h while paused", cycle, after_veto_accept, after_veto_data));
+      if (cycle >= w_accept_from) w_quiet_cycles++;
+    end
     if (cycle >= check_from_cycle) begin
       output_checks++;
-      if (accept !== e_accept[slot] || accept_first !== e_accept_first[slot] ||
-          accept_bunch !== e_bunch[slot] || accept_event !== e_event[slot])
-        fail($sformatf("cycle %0d accept outputs: expected accept %0b first %0b bunch %0d event %h, seen accept %b first %b bunch %0d event %h",
-                       cycle, e_accept[slot], e_accept_first[slot], e_bunch[slot], e_event[slot],
-                       accept, accept_first, accept_bunch, accept_event));
-      if (after_veto_data !== e_av_data[slot] || after_veto_first !== e_av_first[slot] ||
-          after_veto_accept !== e_av_accept[slot])
-        fail($sformatf("cycle %0d after-veto outputs: expected first %0b accept %0b data %h, seen first %b accept %b data %h",
-                       cycle, e_av_first[slot], e_av_accept[slot], e_av_data[slot],
-                       after_veto_first, after_veto_accept, after_veto_data));
+      // A crossing that met a live configuration write is judged on its own
+      if (e_live[slot]) begin
+        if (accept_first !== e_accept_first[slot] || accept_bunch !== e_bunch[slot])
+          fail($sformatf("cycle %0d accept outputs: expected first %0b bunch %0d, seen first %b bunch %0d",
+                         cycle, e_accept_first[slot], e_bunch[slot], accept_first, accept_bunch));
+        if (after_veto_first !== e_av_first[slot])
+          fail($sformatf("cycle %0d after-veto outputs: expected first %0b, seen %b", cycle, e_av_first[slot], after_veto_first));
+      end else begin
+        if (accept !== e_accept[slot] || accept_first !== e_accept_first[slot] ||
+            accept_bunch !== e_bunch[slot] || accept_event !== e_event[slot])
+          fail($sformatf("cycle %0d accept outputs: expected accept %0b first %0b bunch %0d event %h, seen accept %b first %b bunch %0d event %h",
+                         cycle, e_accept[slot], e_accept_first[slot], e_bunch[slot], e_event[slot],
+                         accept, accept_first, accept_bunch, accept_event));
+        if (after_veto_data !== e_av_data[slot] || after_veto_first !== e_av_first[slot] ||
+            after_veto_accept !== e_av_accept[slot])
+          fail($sformatf("cycle %0d after-veto outputs: expected first %0b accept %0b data %h, seen first %b accept %b data %h",
+                         cycle, e_av_first[slot], e_av_accept[slot], e_av_data[slot],
+                         after_veto_first, after_veto_accept, after_veto_data));
+      end
       if (e_tag_accept[slot] >= 0) compare_replay(slot, e_tag_accept[slot], e_accept_first[slot] ? 0 : 1);
       if (e_tag_av[slot] >= 0) compare_replay(slot, e_tag_av[slot], e_av_first[slot] ? 2 : 3);
 
@@ -304,6 +334,8 @@
     e_tag_accept[slot] = -1;
     e_tag_av[slot] = -1;
     e_decided[slot] = 0;
+    e_live[slot] = 0;
+    live_capture();
   endtask
 
   // Drive the item side and step the model once per crossing

@@ -104,6 +104,7 @@
 
   // Figures and totals
   longint      m_accepts;
+  longint      m_low_accepts;
   longint      m_decided;
   int          m_schedule_errors;
 
@@ -192,6 +193,7 @@
     m_cross = 0;
     m_last_running_x = -1000;
     m_accepts = 0;
+    m_low_accepts = 0;
     m_decided = 0;
     m_schedule_errors = 0;
     for (int b = 0; b < BUNCHES; b++) m_bunch_beat1_cycle[b] = 0;
@@ -216,6 +218,13 @@
   function automatic bit emulators_empty();
     for (int e = 0; e < EMULATOR_COUNT; e++)
       if (m_occ[e] != 0) return 0;
+    return 1;
+  endfunction
+
+  // Rules of one crossing count nothing, so their counts are 0 even before the ring is swept
+  function automatic bit short_windows();
+    for (int r = 0; r < RULES; r++)
+      if (m_rule_w[r] > 1) return 0;
     return 1;
   endfunction
 
@@ -270,7 +279,7 @@
     s_bunch[slot] = m_bunch;
     s_event[slot] = m_event;
     s_ptr[slot] = m_ptr;
-    s_count_known[slot] = m_locked && m_records >= RING;
+    s_count_known[slot] = (m_locked && m_records >= RING) || short_windows();
     for (int r = 0; r < RULES; r++) s_count[slot][r] = m_count[r];
     s_running[slot] = m_running;
     for (int d = 0; d < DEAD_COUNTERS; d++) s_dead[slot][d] = m_dead[d];
@@ -310,6 +319,7 @@
     int next;
     int slot;
     int leaving;
+    int record_index;
 
     m_cross++;
     first = !m_locked;
@@ -396,6 +406,7 @@
       m_event = {m_ecr, m_since};
       m_since = m_since + 1;
       m_accepts++;
+      if (|(survive & ~m_prio)) m_low_accepts++;
     end
     if (decided) begin
       m_decided++;
@@ -416,6 +427,7 @@
     record[12] = !decided;
     sweeping = m_records < RING;
     active = sweeping || decided || m_zero_run < RING;
+    record_index = active ? m_ptr : -1;
     if (active) begin
       if (c.mark >= 0) begin
         m_mark_record[c.mark] = m_ptr;
@@ -480,6 +492,7 @@
 
     // Schedule the expected outputs
     set_outputs(first_cycle, decided, accepted, m_bunch[11:0], m_event, survive, c.tag);
+    live_note(first_cycle, items, record_index, accepted, m_bunch);
 
     take_snapshot();
     m_last_accept = accepted;

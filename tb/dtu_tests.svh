@@ -51,10 +51,40 @@
     #(period_ns * 0.3);
     core_rst_n = 1;
     core_release_time = $realtime;
-    if (unlocked_cycles >= 0) begin
-      wait_cycles(unlocked_cycles);
-      start_crossings();
-    end
+    fork
+      begin
+        bit error;
+        string outcome;
+        access_after_core_reset(error);
+        outcome = error ? "refused" : "answered";
+        $display("[%0t] first read after the core reset %s", $time, outcome);
+      end
+      if (unlocked_cycles >= 0) begin
+        wait_cycles(unlocked_cycles);
+        start_crossings();
+      end
+    join
+    wait_core_window();
+  endtask
+
+  // Read a configuration register in the first APB cycle after the core reset rises.
+  // The transfer may be refused, and a read that completes is checked as usual.
+  task automatic access_after_core_reset(output bit error);
+    bit [31:0] data;
+    bit [15:0] addr;
+    case (core_resets % 4)
+      0: addr = A_ID;
+      1: addr = A_CTRL;
+      2: addr = a_item_mask(core_resets % 16);
+      default: addr = a_rule_cfg(core_resets % RULES);
+    endcase
+    reg_access(0, addr, 32'h0, 4'h0, data, error);
+  endtask
+
+  // Wait until a transfer begun at the next APB cycle must complete normally
+  task automatic wait_core_window();
+    @(negedge apb_pclk);
+    while ($realtime + 40.0 - core_release_time <= CORE_WINDOW_CYCLES * 40.0 + 1.0) @(negedge apb_pclk);
   endtask
 
   task automatic core_reset_pulse(input int low_cycles, input bit noise);
@@ -68,7 +98,7 @@
 
   // Registers of a block that is out of reset but not yet locked
   task automatic inspect_unlocked();
-    repeat (9) @(negedge apb_pclk);
+    wait_core_window();
     check_reg(A_STATUS);
     check_reg(A_RING_POINTER);
     check_reg(A_BUNCH_NOW);
@@ -450,6 +480,8 @@
     write_reg(A_COMMAND, CLEAR_DEAD);
     start_running();
     traffic(300, "all rules N=0");
+    live_configuration_writes(120);
+    traffic(100, "all rules N=0 after the live writes");
 
     rules_phase("all rules N=1", rule_word(1, 1, 1), rule_word(1, 1, 2), rule_word(1, 1, 3), rule_word(1, 1, 1024), 1100);
     g_active_pm = 1000;
@@ -506,23 +538,99 @@
     check_reg(a_rule_cfg(0));
     wait_rules_idle();
 
-    // Reset the core in steady traffic with W=1024
-    write_rules(rule_word(1, 100, 1024), rule_word(0, 0, 1), rule_word(0, 0, 1), rule_word(0, 0, 1));
+    // Reset the core in steady traffic with the ring full of accepts
+    write_rules(rule_word(1, 400, 1024), rule_word(1, 350, 1000), rule_word(0, 0, 1), rule_word(0, 0, 1));
     start_running();
     g_active_pm = 600;
-    traffic(1500, "W=1024 N=100 before the reset");
+    traffic(1500, "W=1024 N=400 and W=1000 N=350 before the reset");
     check_reg(a_rule_count(0));
-    core_reset_pulse(80, 1);
-    write_reg(A_HOLDOFF, 0);
-    write_masks(100, 300);
-    wait_rules_idle();
-    check_reg(a_rule_count(0));
-    write_rules(rule_word(1, 100, 1024), rule_word(0, 0, 1), rule_word(0, 0, 1), rule_word(0, 0, 1));
-    start_running();
-    traffic(1500, "W=1024 N=100 after the reset");
-    check_reg(a_rule_count(0));
+    check_reg(a_rule_count(1));
+    reset_with_short_holdoff();
+
+    // Thin the traffic so that high-priority accepts alone stay under 350 in 1,000.
+    // Low-priority items must then get through between the vetoes of rule 1.
+    g_active_pm = 400;
+    for (int k = 0; k < 4; k++) begin
+      longint low_before;
+      low_before = m_low_accepts;
+      traffic(500, "W=1024 N=400 and W=1000 N=350 after the reset");
+      check_reg(a_rule_count(0));
+      check_reg(a_rule_count(1));
+      if (m_low_accepts == low_before) schedule_error("no low-priority accept in 500 crossings after the reset");
+    end
     pause_block(0);
     read_dead_counters();
+  endtask
+
+  // Reset the core with accepts in the ring and ask for the run with a hold-off of 100 at
+  // once. The ring sweep alone then holds the run back, and the rules come out of reset
+  // with W=1, so no count may move before the first accept.
+  task automatic reset_with_short_holdoff();
+    bit [31:0] status;
+    bit [31:0] data;
+    bit error;
+    longint accepts_before;
+    int polls;
+    bit held;
+    int ring_accepts;
+    ring_accepts = 0;
+    for (int i = 0; i < RING; i++) ring_accepts += int'(m_hist[i][0]);
+    $display("[%0t] core reset with %0d accepts in the ring, then HOLDOFF 100 and RUN", $time, ring_accepts);
+    assert_core_reset(1);
+    wait_cycles(80);
+    release_core_reset(-1);
+    inspect_unlocked();
+    write_reg(A_HOLDOFF, 100);
+    write_reg(A_CTRL, 1);
+    write_masks(100, 300);
+    accepts_before = pin_accepts;
+    start_crossings();
+
+    // Poll through the sweep: no accept, every count at 0, and rule writes refused
+    status = 0;
+    polls = 0;
+    held = 0;
+    while (!status[ST_RING_SWEPT]) begin
+      if (!held && m_locked && m_xlock >= RING - 200) begin
+        g_hold_strobes++;
+        held = 1;
+      end
+      read_status(status);
+      for (int r = 0; r < RULES; r++) begin
+        read_reg(a_rule_count(r), data);
+        if (data != 0) fail($sformatf("RULE_COUNT[%0d] %0d during the sweep", r, data));
+      end
+      if (polls % 4 == 1 && m_xlock < RING - 100) begin
+        reg_access(1, a_rule_cfg(polls % RULES), rule_word(1, 100, 1000), 4'hF, data, error);
+        if (!error) fail("RULE_CFG write accepted while the ring is being swept");
+      end
+      if (pin_accepts != accepts_before)
+        fail($sformatf("%0d accepts before the ring was swept", pin_accepts - accepts_before));
+      polls++;
+      if (polls % 6 == 0)
+        $display("[%0t] sweep: %0d crossings since the lock, status %h, no accept", $time, m_xlock, status);
+    end
+    $display("[%0t] sweep: ring swept after %0d crossings, status %h, %0d accepts so far", $time,
+             m_xlock, status, pin_accepts - accepts_before);
+
+    // Write the rules before the run starts at the next bunch 0
+    wait_rules_idle();
+    write_rules(rule_word(1, 400, 1024), rule_word(1, 350, 1000), rule_word(0, 0, 1), rule_word(0, 0, 1));
+    if (held) g_hold_strobes--;
+    polls = 0;
+    while (pin_accepts == accepts_before) begin
+      for (int r = 0; r < RULES; r++) begin
+        read_reg(a_rule_count(r), data);
+        if (data != 0 && pin_accepts == accepts_before)
+          fail($sformatf("RULE_COUNT[%0d] %0d before the first accept", r, data));
+      end
+      polls++;
+      if (polls > 200) begin
+        fail("no accept after the sweep");
+        break;
+      end
+    end
+    $display("[%0t] first accept after the reset at crossing %0d since the lock", $time, m_xlock);
   endtask
 
   // Derandomizer emulators
@@ -608,6 +716,17 @@
     write_reg(A_COMMAND, CLEAR_HIGH_WATER);
     read_emulator_states();
 
+    // Give every emulator the same settings, so that all of them empty on one step of a
+    // pause. The unit clock stops on that step, and every countdown must already read 0.
+    for (int e = 0; e < EMULATOR_COUNT; e++) begin
+      write_reg(a_emu_readout(e), 20);
+      write_reg(a_emu_cfg(e), emu_word(1, 64, 0));
+    end
+    start_running();
+    traffic(80, "equal emulators");
+    pause_block(1);
+    read_emulator_states();
+
     // Run every emulator on random settings and clear the dead counters in traffic
     write_emulators(EMULATOR_COUNT, 2, 40, 1, 12, 400);
     start_running();
@@ -654,7 +773,6 @@
     reg_access(0, A_ID, 0, 0, data, error);
     reg_access(1, a_item_mask(0), 32'h0, 4'hF, data, error);
     release_core_reset(-1);
-    wait_cycles(10);
     check_reg(A_HOLDOFF);
     check_reg(A_STATUS);
     check_reg(a_emu_state(0));
@@ -779,6 +897,143 @@
     pause_block(0);
     for (int b = 0; b < 80; b++) check_reg(a_bunch_count(b));
     read_dead_counters();
+
+    // Clear the per-bunch counts while paused, so that every later read of them is exact
+    clear_bunch_counts();
+    pause_behind_accepts(1, 1);
+    pause_behind_accepts(2, 0);
+  endtask
+
+  // Let the last one or two decided crossings before a pause be accepted, with no accept
+  // in the ring before them. Their after-veto beats and per-bunch write-backs fall after
+  // the pause takes effect, while the ring alone keeps the units clocked.
+  task automatic pause_behind_accepts(input int accepts, input bit resume_quiet);
+    crossing_t c;
+    int high_zero [$];
+    int high_one [$];
+    int bunches [2];
+    longint last_first;
+    bit [511:0] expected;
+    bit [255:0] beat_zero;
+    bit [255:0] beat_one;
+    bit [1:0] seen_accept;
+    longint quiet_before;
+    longint ring_start;
+    string noun;
+    if (g_items_dirty) rebuild_item_lists();
+    foreach (g_hp_items[i]) begin
+      if (g_hp_items[i] < 256) high_zero.push_back(g_hp_items[i]);
+      else high_one.push_back(g_hp_items[i]);
+    end
+    if (high_zero.size() < 3 || high_one.size() < 3) begin
+      schedule_error("pause test needs three high-priority items in each beat");
+      return;
+    end
+    noun = (accepts > 1) ? "crossings" : "crossing";
+    $display("[%0t] pause behind %0d accepted %s", $time, accepts, noun);
+
+    // Run quietly from a stopped ring, so that no accept lies in it. A run that the
+    // previous call resumed is already quiet.
+    if (!m_running) begin
+      g_quiet_depth++;
+      g_quiet = 1;
+      wait_rules_idle();
+      g_orbit_period = 80;
+      start_running();
+    end
+    if (!g_quiet || m_zero_run < RING) schedule_error("an accept lies in the ring before the pause");
+
+    // Request the pause, then send the accepts as the last crossings before the next bunch 0
+    g_orbit_period = 0;
+    write_reg(A_CTRL, 0);
+    clear_marks();
+    g_queue.push_back(empty_crossing());
+    g_queue.push_back(empty_crossing());
+    for (int a = 0; a < accepts; a++) begin
+      c = empty_crossing();
+      c.beat0[high_zero[a]] = 1;
+      c.beat1[high_one[a] - 256] = 1;
+      c.mark = a;
+      g_queue.push_back(c);
+    end
+    expected = '0;
+    expected[high_zero[accepts - 1]] = 1;
+    expected[high_one[accepts - 1]] = 1;
+    c = empty_crossing();
+    c.orbit = 1;
+    c.beat0[high_zero[2]] = 1;
+    c.beat1[high_one[2] - 256] = 1;
+    c.mark = accepts;
+    g_queue.push_back(c);
+    c.orbit = 0;
+    g_queue.push_back(c);
+    g_queue.push_back(c);
+
+    // Follow the model to the last decided crossing and watch the pins from the next one
+    bunches[0] = -1;
+    bunches[1] = -1;
+    last_first = -1;
+    while (m_mark_record[accepts] < 0) begin
+      @(negedge core_clk);
+      #1;
+      for (int a = 0; a < accepts; a++)
+        if (m_mark_record[a] >= 0 && bunches[a] < 0) begin
+          bunches[a] = m_bunch;
+          if (a == accepts - 1) last_first = m_bunch_beat1_cycle[m_bunch] - 1;
+        end
+    end
+    for (int a = 0; a < accepts; a++)
+      if (m_hist[m_mark_record[a]][0] != 1 || m_hist[m_mark_record[a]][12] != 0)
+        schedule_error($sformatf("crossing %0d before the pause was not accepted (record %h)", m_mark_cross[a], m_hist[m_mark_record[a]]));
+    if (m_running || m_hist[m_mark_record[accepts]][12] != 1)
+      schedule_error("the pause did not take effect at the orbit strobe");
+    w_accept_from = last_first + 6;
+    w_after_veto_from = last_first + 8;
+    w_quiet_to = 64'h7FFF_FFFF_FFFF_FFFF;
+    quiet_before = w_quiet_cycles;
+    g_quiet_depth--;
+    if (g_quiet_depth == 0) g_quiet = 0;
+
+    // Take the after-veto beats of the last accepted crossing
+    while (cycle < last_first + 6) begin
+      @(negedge core_clk);
+      #1;
+    end
+    beat_zero = after_veto_data;
+    seen_accept[0] = after_veto_accept;
+    @(negedge core_clk);
+    #1;
+    beat_one = after_veto_data;
+    seen_accept[1] = after_veto_accept;
+    if ({beat_one, beat_zero} != expected || seen_accept != 2'b11)
+      fail($sformatf("crossing %0d after-veto word %h %h with accept %b%b, expected %h %h with 11",
+                     m_mark_cross[accepts - 1], beat_one, beat_zero, seen_accept[1], seen_accept[0],
+                     expected[511:256], expected[255:0]));
+    else
+      $display("[%0t] pause: crossing %0d (bunch %0d) left items %0d and %0d on the after-veto pins after the pause took effect",
+               $time, m_mark_cross[accepts - 1], bunches[accepts - 1], high_zero[accepts - 1], high_one[accepts - 1]);
+
+    // Stay paused until the ring has stopped and the unit clocks are off
+    ring_start = m_cross;
+    wait_rules_idle();
+    $display("[%0t] pause: ring stopped %0d crossings after the pause", $time, m_cross - ring_start);
+    wait_crossings(64);
+    for (int a = 0; a < accepts; a++) check_reg(a_bunch_count(bunches[a]));
+    check_reg(A_STATUS);
+    for (int r = 0; r < RULES; r++) check_reg(a_rule_count(r));
+    $display("[%0t] pause: accept and after-veto pins at 0 in %0d cycles, bunch counts read",
+             $time, w_quiet_cycles - quiet_before);
+
+    // Resume, and see the first crossings come out clean
+    w_quiet_to = cycle;
+    g_orbit_period = 80;
+    if (resume_quiet) begin
+      g_quiet_depth++;
+      g_quiet = 1;
+    end
+    start_running();
+    if (resume_quiet) wait_crossings(20);
+    else traffic(100, "after the resume");
   endtask
 
   // Per-bunch counters over full orbits
@@ -1211,7 +1466,6 @@
     expect_refused(1, A_CTRL, 32'h1, 4'hF);
     expect_refused(0, a_bunch_count(3), 0, 0);
     release_core_reset(8);
-    repeat (10) @(negedge apb_pclk);
     check_reg(A_ID);
     check_reg(a_item_mask(0));
     check_reg(A_CTRL);
@@ -1219,6 +1473,364 @@
   endtask
 
   // Each reset alone in traffic
+
+  // Transfer with the core reset asserted a given time after PSEL, unless the transfer has ended by then
+  task automatic transfer_across_core_reset(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                                            input real offset_ns, input real low_ns,
+                                            output bit [31:0] rdata, output bit error, output bit hit);
+    longint xb;
+    longint xe;
+    realtime begin_time;
+    bit done;
+    done = 0;
+    hit = 0;
+    fork
+      begin
+        apb_transfer(write, addr, wdata, write ? 4'hF : 4'h0, rdata, error, xb, xe, begin_time);
+        done = 1;
+      end
+      begin
+        @(negedge apb_pclk);
+        #(offset_ns);
+        if (!done) begin
+          hit = 1;
+          request_core_reset(0, 0);
+          #(low_ns);
+          core_rst_n = 1;
+          core_release_time = $realtime;
+        end
+      end
+    join
+  endtask
+
+  // Reset the core at every offset of a read. A read that completes must return the
+  // register, whatever the reset did to the core's answer fields meanwhile.
+  task automatic core_resets_across_reads();
+    bit [31:0] rdata;
+    bit [31:0] expected;
+    bit error;
+    bit hit;
+    real length;
+    real offset;
+    int offsets;
+    int refused;
+    int answered;
+    int k;
+    $display("[%0t] core reset at every offset of a read", $time);
+
+    // Time an undisturbed read from PSEL to its end
+    begin
+      longint xb;
+      longint xe;
+      realtime begin_time;
+      repeat (12) @(negedge apb_pclk);
+      apb_transfer(0, A_ID, 32'h0, 4'h0, rdata, error, xb, xe, begin_time);
+      length = $realtime - begin_time;
+    end
+
+    // Alternate the block ID with a mask word written just before, so that the reads
+    // meet both toggle phases and no stale answer passes for the right one
+    offset = 0.0;
+    offsets = 0;
+    refused = 0;
+    answered = 0;
+    k = 0;
+    while (offset < length + 40.0) begin
+      bit [15:0] addr;
+      if (k % 2 == 1) begin
+        expected = $urandom;
+        if (expected == 32'hFFFF_FFFF || expected == 32'h0) expected = 32'h5A5A_0F0F;
+        write_reg(a_item_mask(3), expected);
+        addr = a_item_mask(3);
+      end else begin
+        expected = 32'h5044_5401;
+        addr = A_ID;
+      end
+      transfer_across_core_reset(0, addr, 32'h0, offset, period_ns * (0.5 + ($urandom % 50) / 10.0), rdata, error, hit);
+      if (error === 1'b1) begin
+        refused++;
+        if (rdata !== 32'h0)
+          fail($sformatf("read %h with a core reset %0.1f ns after PSEL: PSLVERR with PRDATA %h", addr, offset, rdata));
+      end else if (error === 1'b0) begin
+        answered++;
+        if (rdata !== expected)
+          fail($sformatf("read %h with a core reset %0.1f ns after PSEL: completed with %h, expected %h or PSLVERR",
+                         addr, offset, rdata, expected));
+      end else begin
+        fail($sformatf("read %h with a core reset %0.1f ns after PSEL: PSLVERR unknown", addr, offset));
+      end
+      if (hit) begin
+        bit first_error;
+        offsets++;
+        access_after_core_reset(first_error);
+        wait_core_window();
+      end
+      if (k % 24 == 23)
+        $display("[%0t] core reset at %0.1f of %0.1f ns: %0d ended with PSLVERR, %0d with the value", $time,
+                 offset, length, refused, answered);
+      offset = offset + 2.0 + ($urandom % 31) / 10.0;
+      k++;
+    end
+    $display("[%0t] core resets across reads: %0d resets from PSEL to %0.1f ns, %0d reads ended with PSLVERR, %0d with the value",
+             $time, offsets, length, refused, answered);
+  endtask
+
+  // Reset the core at every offset of a mask write. The reset clears the configuration,
+  // so a write that it meets must leave the word at its reset value whether the write
+  // ended with PSLVERR or completed. Any other value is the write carried out after the
+  // reset. A write that ends before the reset must hold until a later reset clears it.
+  task automatic core_resets_across_writes();
+    bit [31:0] rdata;
+    bit [31:0] value;
+    bit error;
+    bit hit;
+    real length;
+    real offset;
+    real low;
+    int offsets;
+    int refused;
+    int completed;
+    int k;
+    $display("[%0t] core reset at every offset of a mask write", $time);
+
+    // Time an undisturbed write of the reset value
+    begin
+      longint xb;
+      longint xe;
+      realtime begin_time;
+      wait_core_window();
+      apb_transfer(1, a_item_mask(0), MASK_RESET, 4'hF, rdata, error, xb, xe, begin_time);
+      length = $realtime - begin_time;
+      if (error !== 1'b0) fail("mask write refused before the core resets");
+    end
+
+    offset = 0.0;
+    offsets = 0;
+    refused = 0;
+    completed = 0;
+    k = 0;
+    while (offset < length + 40.0) begin
+      int word;
+      longint xb;
+      longint xe;
+      realtime begin_time;
+      string outcome;
+      word = k % 16;
+      value = $urandom;
+      if (value == MASK_RESET) value = 32'h3C3C_A5A5;
+
+      // Send a read first in every other write, so the writes meet both toggle phases
+      if (k % 2 == 1) begin
+        apb_transfer(0, A_ID, 32'h0, 4'h0, rdata, error, xb, xe, begin_time);
+        if (error !== 1'b0) fail("read of the block ID refused between the core resets");
+      end
+
+      // Alternate resets shorter than two core cycles with longer ones
+      if (k % 4 < 2) low = 8.0 + 3.0 * ((k / 4) % 6);
+      else low = period_ns * (0.5 + ($urandom % 50) / 10.0);
+      transfer_across_core_reset(1, a_item_mask(word), value, offset, low, rdata, error, hit);
+      if (error !== 1'b0 && error !== 1'b1) begin
+        fail($sformatf("write of ITEM_MASK[%0d] with a core reset %0.1f ns after PSEL: PSLVERR unknown", word, offset));
+      end else if (!hit && error) begin
+        fail($sformatf("write of ITEM_MASK[%0d] refused with no core reset", word));
+      end else if (error && rdata !== 32'h0) begin
+        fail($sformatf("write of ITEM_MASK[%0d] with a core reset %0.1f ns after PSEL: PSLVERR with PRDATA %h",
+                       word, offset, rdata));
+      end
+      if (hit && error) refused++;
+      if (hit && !error) completed++;
+      if (!hit) outcome = "reset after the write";
+      else if (error) outcome = "write refused";
+      else outcome = "write completed";
+
+      // Read a write that ended first back, then reset the core behind it
+      if (!hit) begin
+        apb_transfer(0, a_item_mask(word), 32'h0, 4'h0, rdata, error, xb, xe, begin_time);
+        if (error !== 1'b0)
+          fail($sformatf("read of ITEM_MASK[%0d] refused after a completed write", word));
+        else if (rdata !== value)
+          fail($sformatf("ITEM_MASK[%0d] %h after a completed write of %h", word, rdata, value));
+        request_core_reset(0, 0);
+        #(low);
+        core_rst_n = 1;
+        core_release_time = $realtime;
+      end
+      offsets++;
+
+      // Read the word in the first cycle after the reset, which may be refused
+      apb_transfer(0, a_item_mask(word), 32'h0, 4'h0, rdata, error, xb, xe, begin_time);
+      if (error === 1'b1 && rdata !== 32'h0)
+        fail($sformatf("read of ITEM_MASK[%0d] in the first cycle after the core reset: PSLVERR with PRDATA %h", word, rdata));
+      else if (error === 1'b0 && rdata !== MASK_RESET)
+        fail($sformatf("ITEM_MASK[%0d] %h in the first cycle after a core reset %0.1f ns after PSEL of a write of %h, expected %h",
+                       word, rdata, offset, value, MASK_RESET));
+
+      // Read it again once the core takes transfers
+      wait_core_window();
+      apb_transfer(0, a_item_mask(word), 32'h0, 4'h0, rdata, error, xb, xe, begin_time);
+      if (error !== 1'b0)
+        fail($sformatf("read of ITEM_MASK[%0d] refused %0d APB cycles after the core reset", word, CORE_WINDOW_CYCLES));
+      else if (rdata !== MASK_RESET)
+        fail($sformatf("ITEM_MASK[%0d] %h after a core reset %0.1f ns after PSEL of a write of %h (%s), expected %h",
+                       word, rdata, offset, value, outcome, MASK_RESET));
+
+      if (k % 24 == 23)
+        $display("[%0t] core reset at %0.1f of %0.1f ns: %0d writes ended with PSLVERR, %0d completed", $time,
+                 offset, length, refused, completed);
+      offset = offset + 1.5 + ($urandom % 21) / 10.0;
+      k++;
+    end
+    $display("[%0t] core resets across writes: %0d resets up to %0.1f ns after PSEL, %0d writes ended with PSLVERR, %0d completed",
+             $time, offsets, length + 40.0, refused, completed);
+  endtask
+
+  // Write with the APB reset asserted a given time after PSEL, unless the write has ended by then
+  task automatic write_across_apb_reset(input bit [15:0] addr, input bit [31:0] data, input real offset_ns,
+                                        input int low_cycles, output bit completed, output bit error, output bit hit);
+    bit stop;
+    stop = 0;
+    completed = 0;
+    error = 0;
+    hit = 0;
+    fork
+      begin
+        int cycles;
+        @(negedge apb_pclk);
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_pwrite = 1;
+        apb_paddr = addr;
+        apb_pwdata = data;
+        apb_pstrb = 4'hF;
+        cycles = 1;
+        while (!completed && !stop && cycles < 64) begin
+          @(negedge apb_pclk);
+          if (!stop) begin
+            apb_penable = 1;
+            #1;
+            cycles++;
+            if (apb_pready === 1'b1) begin
+              completed = 1;
+              error = apb_pslverr;
+            end
+          end
+        end
+        if (completed) begin
+          @(posedge apb_pclk);
+          #1;
+          apb_psel = 0;
+          apb_penable = 0;
+          apb_pwrite = 0;
+        end else if (!stop) begin
+          fail($sformatf("APB %h: no PREADY within %0d cycles", addr, cycles));
+        end
+        apb_transfers++;
+      end
+      begin
+        @(negedge apb_pclk);
+        #(offset_ns);
+        if (!completed) begin
+          hit = 1;
+          apb_presetn = 0;
+          stop = 1;
+          #1;
+          apb_psel = 0;
+          apb_penable = 0;
+          apb_pwrite = 0;
+          repeat (low_cycles) @(negedge apb_pclk);
+          #3;
+          apb_presetn = 1;
+        end
+      end
+    join
+  endtask
+
+  // Reset the APB side at every offset of a mask write. The word must hold the old or the
+  // new value as a whole, and no other register may change.
+  task automatic apb_resets_across_writes();
+    bit [31:0] rdata;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit error;
+    bit completed;
+    bit hit;
+    real length;
+    real offset;
+    int offsets;
+    int kept;
+    int taken;
+    int k;
+    $display("[%0t] APB reset at every offset of a mask write", $time);
+
+    // Time an undisturbed write of the value already held
+    begin
+      longint xb;
+      longint xe;
+      realtime begin_time;
+      apb_transfer(1, a_item_mask(0), m_mask[31:0], 4'hF, rdata, error, xb, xe, begin_time);
+      length = $realtime - begin_time;
+    end
+
+    offset = 0.0;
+    offsets = 0;
+    kept = 0;
+    taken = 0;
+    k = 0;
+    while (offset < length + 40.0) begin
+      int word;
+      longint xb;
+      longint xe;
+      realtime begin_time;
+      word = k % 16;
+      old_value = m_mask[32 * word +: 32];
+      new_value = old_value ^ ($urandom | 32'h0000_0100);
+      write_across_apb_reset(a_item_mask(word), new_value, offset, 1 + rand_below(4), completed, error, hit);
+
+      // Read the word back in the first cycle after the reset
+      apb_transfer(0, a_item_mask(word), 32'h0, 4'h0, rdata, error, xb, xe, begin_time);
+      if (error !== 1'b0) begin
+        fail($sformatf("read of ITEM_MASK[%0d] refused after the APB reset", word));
+      end else if (rdata == new_value) begin
+        taken++;
+        m_mask[32 * word +: 32] = new_value;
+        g_items_dirty = 1;
+      end else if (rdata == old_value && !completed) begin
+        kept++;
+      end else begin
+        fail($sformatf("ITEM_MASK[%0d] %h after a write of %h over %h with the APB reset %0.1f ns after PSEL%s",
+                       word, rdata, new_value, old_value, offset, completed ? " (write completed)" : ""));
+      end
+      if (hit) offsets++;
+
+      // Read one other register of the configuration
+      case (k % 6)
+        0: check_reg(a_item_mask((word + 7) % 16));
+        1: check_reg(a_item_priority(word));
+        2: check_reg(A_BUSY_MASK_LO);
+        3: check_reg(a_emu_cfg(k % EMULATOR_COUNT));
+        4: check_reg(a_rule_cfg(k % RULES));
+        default: check_reg(A_CTRL);
+      endcase
+      if (k % 24 == 23)
+        $display("[%0t] APB reset at %0.1f of %0.1f ns: %0d writes kept the old value, %0d took the new", $time,
+                 offset, length, kept, taken);
+      offset = offset + 2.0 + ($urandom % 31) / 10.0;
+      k++;
+    end
+
+    // Read back the whole configuration
+    for (int w = 0; w < 16; w++) begin
+      check_reg(a_item_mask(w));
+      check_reg(a_item_priority(w));
+    end
+    check_reg(A_BUSY_MASK_LO);
+    check_reg(A_BUSY_MASK_HI);
+    check_reg(A_CTRL);
+    check_reg(A_HOLDOFF);
+    for (int r = 0; r < RULES; r++) check_reg(a_rule_cfg(r));
+    $display("[%0t] APB resets across writes: %0d resets from PSEL to %0.1f ns, %0d writes kept the old value, %0d took the new",
+             $time, offsets, length, kept, taken);
+  endtask
 
   task automatic apb_reset_pulse(input int low_cycles);
     @(negedge apb_pclk);
@@ -1314,6 +1926,7 @@
       g_items_dirty = 1;
     end
     wait_crossings(2);
+    apb_resets_across_writes();
     g_quiet_depth--;
     g_quiet = 0;
     traffic(300, "after the APB resets");
@@ -1368,6 +1981,9 @@
     wait_cycles(40);
     release_core_reset(8);
     check_reg(A_STATUS);
+    core_resets_across_reads();
+    core_resets_across_writes();
+    start_crossings();
 
     // Assert both resets together
     $display("[%0t] both resets", $time);
@@ -1431,7 +2047,6 @@
     #11;
     apb_presetn = 1;
     release_core_reset(-1);
-    repeat (2) @(negedge apb_pclk);
     check_reg(A_STATUS);
     check_reg(A_HOLDOFF);
     check_reg(A_BUNCH_NOW);

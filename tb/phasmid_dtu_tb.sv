@@ -98,6 +98,7 @@ module phasmid_dtu_tb;
   `include "dtu_model.svh"
   `include "dtu_drive.svh"
   `include "dtu_apb.svh"
+  `include "dtu_live.svh"
   `include "dtu_tests.svh"
 
   // Generate the core clock in whole picoseconds and the APB clock at 25 MHz
@@ -152,6 +153,11 @@ module phasmid_dtu_tb;
     check_from_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     errors = 0;
     output_checks = 0;
+    pin_accepts = 0;
+    w_accept_from = 0;
+    w_after_veto_from = 0;
+    w_quiet_to = 0;
+    w_quiet_cycles = 0;
     checked_reads = 0;
     skipped_reads = 0;
     apb_monitor_on = 0;
@@ -181,6 +187,7 @@ module phasmid_dtu_tb;
     f_accepts_seen = 0;
     traffic_defaults();
     clear_expected();
+    live_init();
     model_init();
   endtask
 
@@ -229,14 +236,14 @@ module phasmid_dtu_tb;
     case (test)
       "workload":  limit_us = 1800;
       "replay":    limit_us = 400;
-      "rules":     limit_us = 1500;
+      "rules":     limit_us = 1600;
       "emulators": limit_us = 1800;
       "holdoff":   limit_us = 500;
       "pause":     limit_us = 1100;
       "bunch":     limit_us = 1500;
       "history":   limit_us = 1100;
       "apb":       limit_us = 700;
-      "resets":    limit_us = 600;
+      "resets":    limit_us = 1500;
       "timing":    limit_us = 700;
       default:     limit_us = 100;
     endcase

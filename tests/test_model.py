@@ -436,6 +436,41 @@ def test_holdoff_after_core_reset():
     assert read(model, ADDRESS_RULE_COUNT) == 2
 
 
+def test_short_holdoff_waits_for_the_ring_sweep():
+    model = running_model(rules=[(0, (400, 1024)), (1, (350, 1000))])
+    pattern = accepts(model, 1500, beat0=HIGH_ITEM)
+    assert sum(pattern[-1000:]) == 1000
+
+    # reset with the ring full of accepts and ask for the run with a short hold-off at once
+    model.pulse_core_reset()
+    for word in range(16):
+        write(model, ADDRESS_ITEM_MASK + 4 * word, 0)
+    write(model, ADDRESS_ITEM_PRIORITY, 0xFFFFFFFF)
+    write(model, ADDRESS_HOLDOFF, 100)
+    write(model, ADDRESS_CTRL, 1)
+    for index in range(RING_RECORDS):
+        assert not read(model, ADDRESS_STATUS) & STATUS_RING_SWEPT
+        crossing = model.step(HIGH_ITEM | LOW_ITEM, strobe_orbit=int(index % 50 == 0))
+        assert crossing.accept == 0 and not crossing.decided
+        if index % 100 == 0:
+            assert all(read(model, ADDRESS_RULE_COUNT + 4 * rule) == 0 for rule in range(4))
+            assert model.apb_write(ADDRESS_RULE_CFG, rule_word(400, 1024)) == 1
+    status = read(model, ADDRESS_STATUS)
+    assert status & STATUS_RING_SWEPT and status & STATUS_RULES_IDLE and not status & STATUS_HOLDOFF
+
+    # rules written before the next bunch 0 count only accepts made after it
+    write(model, ADDRESS_RULE_CFG, rule_word(400, 1024))
+    write(model, ADDRESS_RULE_CFG + 4, rule_word(350, 1000))
+    idle(model, 2)
+    crossing = model.step(HIGH_ITEM | LOW_ITEM, strobe_orbit=1)
+    assert crossing.decided and crossing.accept == 1
+    pattern = [crossing.accept] + accepts(model, 2000, beat0=LOW_ITEM)
+    assert sum(pattern[:350]) == 350 and sum(pattern[350:1000]) == 0
+    assert sum(pattern[1000:]) > 0
+    assert read(model, ADDRESS_RULE_COUNT + 4) == sum(pattern[-999:])
+    assert read(model, ADDRESS_RULE_COUNT) == sum(pattern[-1023:])
+
+
 def test_core_reset_restarts_rule_counts():
     model = running_model(rules=[(0, (100, 1024))])
     pattern = accepts(model, 600, beat0=LOW_ITEM)
