@@ -6,7 +6,10 @@ concrete cases through it: area and pins against the floorplan, timing budgets a
 corners, the clock and power plans, and the design's own hazards. Each fault below was
 shown with a failing case, and its fix is part of the Phasmid-DTU specification. The
 last column names the run or check that covers it, where ``+test=NAME`` is a run of
-the top-level testbench.
+the top-level testbench. Findings 11 to 15 come from a second reading of the plan
+after the first full layout, and finding 16 from a probe written while testing
+finding 11. Where the design already handled a case, the table says so, and the test
+was added all the same.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +125,75 @@ the top-level testbench.
      - the scan shift simulation through every chain on the final netlist, and
        scripts/check_floorplan.py in CI, which fails on a gate without the test
        enable
+   * - 11
+     - The core is running and an APB write to a mask register has reached it.
+       ``apb_presetn`` falls just before the core edge that stores the write. The
+       request fields on the APB side were cleared asynchronously, so the core could
+       store a mixture of old and cleared bits, or write another register. A core
+       reset did the same to the answer fields that the APB side takes, and a read
+       could complete without ``PSLVERR`` and with wrong data.
+     - high
+     - The request and answer fields have no reset and load only while their side is
+       out of reset. Two assertions in the RTL check that they change only where they
+       are loaded. Both fail on the previous RTL in ``+test=resets`` and
+       ``+test=apb``.
+     - the two assertions in every run, ``+test=resets``: a core reset at 91 offsets
+       across a read (exact data or ``PSLVERR``) and an APB reset at 91 offsets across
+       a mask write (old or new word, nothing else changed)
+   * - 12
+     - A core reset clears the rule counts but not the history macros. Software
+       shortens the hold-off to 100 crossings, and with *W* = 1,000 a read of an
+       unswept entry would subtract an old accept, so the count would stay wrong.
+     - high
+     - Already handled: the block cannot run until all 1,024 entries are swept,
+       whatever the hold-off, and ``RULE_CFG`` writes are refused until then, so the
+       rules leave the reset at *W* = 1 and read no stale entry.
+     - ``+test=rules``: a ring full of accepts at *W* = 1,000 and 1,024, a core reset,
+       a hold-off of 100 crossings, no accept and zero counts until the sweep ends,
+       then counts against the model for 2,000 crossings
+   * - 13
+     - Crossing *n* is accepted and is the last decision before a pause. If the
+       units' clocks stopped when the pause took effect, readout would get an accept
+       without its whole word, the accept could stay high through the pause, and the
+       per-bunch write-back would be lost.
+     - high
+     - Already handled: the record of an accepted crossing restarts the 1,024 records
+       that the ring writes before it stops, so the item gate and the decision stay
+       clocked, and the bunch counters' gate follows their own pipeline.
+     - ``+test=pause``: the last one and two crossings before the pause accepted, with
+       nothing accepted in the 1,024 before, the whole word, idle outputs through the
+       pause and exact bunch counts
+   * - 14
+     - In crossing *n* only high-priority item 5 is present, ``veto_hp`` is 0 and
+       ``veto_lp`` is 1, so the crossing is accepted. A write that makes item 5 low
+       priority before the after-veto gating would give an accept with an empty word,
+       and the reverse change a surviving item without an accept.
+     - high
+     - Already handled: each beat is classified once, and the hit bits and the
+       after-veto gating use that one copy, so a crossing's accept always equals the
+       OR of its word.
+     - ``+test=rules``: 120 mask and priority writes during traffic with
+       ``veto_lp`` = 1, completing in every quarter of the crossing, each crossing
+       judged at the pins
+   * - 15
+     - The SRAM read starts at the falling edge and is captured at the next rising
+       edge. The plan gave ``core_clk`` no duty-cycle limit, and a 55% high phase
+       takes 0.62 ns from that half cycle. The macros were also timed at their
+       typical delay plus 10% even at ss_100C_1v60.
+     - medium
+     - ``core_clk`` must have a 45% to 55% duty cycle, and the constraints add 0.62 ns
+       to the setup uncertainty between opposite edges. Every macro read path must
+       keep, beyond sign-off's slack, its typical delay times the kit's largest
+       slow-to-typical cell delay ratio (2.714) less the 1.10 already timed.
+     - sign-off's slack check with the duty-cycle uncertainty, and
+       ``make check-sram-read`` on the routed database
+   * - 16
+     - A core reset of one or two core cycles, asserted just after ``PSEL`` of a
+       write, ended the transfer with ``PSLVERR``, yet the write was stored after the
+       reset. The core served the request toggle that the bridge had just flipped,
+       and again when the bridge forced it back to 0.
+     - high
+     - The core takes no request until its alive level is high, and holds that level
+       low for 32 cycles after its reset, so the forced 0 reaches it first.
+     - ``+test=resets``: a short core reset at many offsets across a write, with the
+       register read back after the reset

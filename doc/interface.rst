@@ -236,14 +236,18 @@ Run control
 
 A crossing is *decided* while the block is running. The block runs when all of these
 hold: ``CTRL.RUN`` is 1, the hold-off count is 0, the history ring has been swept
-since the last core reset, and the phase is locked. Changes of the running state take
+since the last core reset, and the phase is locked. A hold-off shorter than 1,024
+crossings does not shorten the wait for the ring, and every rule count stays 0 until
+the first accept after a core reset. Changes of the running state take
 effect only at orbit boundaries, so that counts cover whole orbits: at each crossing
 whose bunch ID is 0, the block starts running if the conditions hold and have held
 for the two previous crossings, and stops if they no longer hold. ``STATUS.RUNNING``
 gives the state. A pause is therefore a write of 0 to ``CTRL.RUN``, which takes
 effect at the next bunch 0. While paused:
 
-* no crossing is accepted, and the after-veto word is 0;
+* no crossing is accepted, and the after-veto word is 0. A crossing decided before the
+  pause took effect is delivered in full, its accept, after-veto word and per-bunch
+  counts included, and the outputs are 0 after it;
 * the dead counters, cause counters and per-bunch counters stop;
 * emulators keep stepping until empty;
 * the history ring keeps being written until 1,024 records without an accept have been written in a row, and then stops. ``STATUS.RULES_IDLE`` is then 1, every rule count is 0, and rule configuration may be written.
@@ -260,16 +264,16 @@ Resets
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - Every core register returns to its reset value, the block is unlocked, and the outputs go to 0 while it is asserted. ``CTRL.RUN`` is 0 and the hold-off count is 262,080 crossings (64 events of 4,095 crossings), because the front-end buffers are not reset with the block. After the block locks, the history ring is written in every crossing, and after 1,024 records it counts as swept. Every APB transfer that begins while the core is in reset ends with ``PSLVERR`` and no effect. The APB side is unaffected otherwise.
+     - Every core register returns to its reset value, the block is unlocked, and the outputs go to 0 while it is asserted. ``CTRL.RUN`` is 0 and the hold-off count is 262,080 crossings (64 events of 4,095 crossings), because the front-end buffers are not reset with the block. After the block locks, the history ring is written in every crossing, and after 1,024 records it counts as swept. Every APB transfer that begins while the core is in reset ends with ``PSLVERR`` and no effect. A transfer in progress when the reset is asserted either ends with ``PSLVERR``, ``PRDATA`` 0 and no effect, or completes with its full effect (a write stored before the reset, a read with the exact data that the core sent); which one is free. The APB side is unaffected otherwise.
    * - ``apb_presetn`` alone
-     - The APB bridge returns to idle: ``PREADY`` stays low while the reset is asserted, so no transfer completes. A transfer in progress is abandoned. If it is a write that has already been passed to the core, the write may still take effect; which one is free. The core goes on deciding with its current configuration.
+     - The APB bridge returns to idle: ``PREADY`` stays low while the reset is asserted, so no transfer completes. A transfer in progress is abandoned. If it is a write that has already been passed to the core, the write may still take effect; which one is free. Such a write takes effect in full or not at all, and no other register changes. The core goes on deciding with its current configuration.
    * - both
      - as both rows above
 
 Both resets are asserted asynchronously and released by two-flop synchronizers, each
 in its own clock domain. A transfer may begin in the first ``apb_pclk`` cycle after
 ``apb_presetn`` rises; it waits until the bridge leaves reset. A transfer that begins
-within 8 ``apb_pclk`` cycles after ``core_rst_n`` rises may either end with
+within 16 ``apb_pclk`` cycles after ``core_rst_n`` rises may either end with
 ``PSLVERR`` and no effect or complete normally; which one is free. Later transfers
 complete normally.
 
@@ -556,7 +560,7 @@ Order of requests that meet
    * - APB read of ``HISTORY`` against the ring write
      - both proceed; old or new record, as above
    * - configuration write while running (masks, priorities, emulator settings)
-     - takes effect from a crossing between the first whose beats arrive after the transfer begins and the first whose beats arrive after it ends; which one is free
+     - takes effect from a crossing between the first whose beats arrive after the transfer begins and the first whose beats arrive after it ends; which one is free. Every crossing's accept and after-veto word use the same mask and priority.
    * - ``RULE_CFG`` write while the ring runs
      - refused with ``PSLVERR``
    * - counter read while counting

@@ -41,6 +41,12 @@ Clocks, modes and resets
      - APB clock of the chip, asynchronous to ``core_clk``
 
 Both clocks carry 0.37 ns of setup and 0.05 ns of hold uncertainty in every mode.
+``core_clk`` must also have a duty cycle of 45% to 55% at the pin. The logic uses its
+rising edge only, but the SRAMs give read data after the falling edge and a capture
+register takes it at the next rising edge (see Memories), so a long high phase
+shortens that half cycle. The functional constraints therefore add 5% of the period
+(0.62 ns) to the setup uncertainty between opposite edges of ``core_clk``, which gives
+those paths 0.99 ns in all.
 There are two modes. In ``func``, ``scan_en`` and ``scan_mode`` are held at 0 by case
 analysis. In ``shift`` both are 1 and the tester drives both clock ports at 20 MHz.
 Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, and
@@ -51,11 +57,18 @@ clock. Every crossing-rate register runs on ``core_clk`` with an enable from
 ``crossing_timing``, and the phase travels with the data at the boundary on
 ``item_first``, ``accept_first`` and ``after_veto_first``.
 
-Crossings between the two domains use a toggle handshake. The APB bridge sets the
-request fields and then flips a request toggle, which the core end takes through a
-two-flop ``sync_cell``. The fields are stable for at least two core cycles before the
-synchronized toggle flips and are sampled directly. The acknowledge returns the
-same way. The constraints bound every path between the domains by ``set_max_delay``
+Crossings between the two domains use a toggle handshake. The APB bridge loads the
+request fields and flips a request toggle one APB cycle later, and the core end takes
+the toggle through a two-flop ``sync_cell`` and one more flop. The fields are stable
+for at least two core cycles before the synchronized toggle flips and are sampled
+directly. The acknowledge returns the same way, with the answer fields loaded in the
+cycle before the acknowledge toggle flips.
+
+The request and answer fields have no reset, and each side loads them only while it
+is out of reset. A reset of one side can arrive while the other side is still taking
+the fields, and a field cleared by that reset would then reach the other domain as
+part of a mixed request or answer. Two assertions in the RTL check that the fields
+change only where they are loaded. The constraints bound every path between the domains by ``set_max_delay``
 of one core period without clock latency and remove its hold check. They use no clock
 groups and no full false paths.
 
@@ -76,14 +89,19 @@ reset of one side alone reaches both ends of the handshake.
        expired, the ring has been swept and ``CTRL.RUN`` is set again. The hold-off
        exists because the front-end buffers that the emulators model are not reset
        with the block. When the core's alive level falls, the APB bridge ends every
-       transfer with ``PSLVERR`` and sends nothing to the core. Macro contents are not
+       transfer with ``PSLVERR``, sends nothing to the core and forces its request
+       toggle to 0. The core holds its alive level low for 32 cycles after its reset
+       ends and takes no request until it rises, so a toggle that the bridge flipped
+       just before the reset is back at 0 before the core looks at it, and no
+       request is served twice or after the reset. Macro contents are not
        reset. The ring is rewritten after lock, and the bunch counts stay undefined
        until software clears them.
    * - ``apb_presetn`` alone
      - The APB bridge returns to idle and holds ``PREADY`` low. The APB side's alive
        level falls, and the core end then drops any pending request and holds its
-       acknowledge toggle at 0. Configuration and the decision pipeline are untouched,
-       and the core goes on deciding.
+       acknowledge toggle at 0. A request that the core has already taken is carried
+       out in full, because its fields do not change. Configuration and the decision
+       pipeline are untouched, and the core goes on deciding.
 
 No port accepts a transfer while the logic behind it is in reset. The item port
 decides nothing until the core is out of reset and running, and the APB port either
@@ -261,6 +279,17 @@ a capture register beside the macro, half a cycle after the data appears. Each p
 clock is gated by its own select, and a macro is clocked only on the edges that access
 it. In ``scan_mode`` every chip select is held inactive.
 
+The half-cycle read is the tightest use of the macros, and their only timing view is
+typical. The constraints time them at every corner with a 10% late derate, but at
+ss_100C_1v60 the kit's cells are up to 2.71 times slower than at tt_025C_1v80 (the
+largest ratio over the flops, inverters, buffers and simple gates of the kit), and the
+macro's read is taken to slow as much. Every path from a macro's read data must
+therefore keep, beyond the slack that sign-off reports, (2.71 − 1.10) times the
+macro's typical clock-to-data delay, about 0.7 ns. The duty-cycle allowance of Clocks,
+modes and resets is in the constraints already. ``make check-sram-read`` checks both
+on the routed database, and its figures are estimates because they rest on a
+typical-only view.
+
 Core edges alternate between two parities, one for each cycle of a crossing. Where
 a schedule below puts one kind of access on one parity and another kind on the other,
 the two never meet on one edge, even when they reach the same macro in consecutive
@@ -305,8 +334,10 @@ the leaving entry sits in the slot that a coming record overwrites, and the sche
 reads it before that write.
 
 After a core reset the ring is written in every locked crossing, with the accept bit 0
-since nothing is decided, and it counts as swept after 1,024 records. Because the
-block cannot run before then, no rule can subtract an accept that it did not add.
+since nothing is decided, and it counts as swept after 1,024 records. The block cannot
+run before then, whatever hold-off software has set, and until then every leaving bit
+read from the ring is taken as 0. The counts therefore stay at 0 through the sweep, and
+no rule can subtract an accept that it did not add.
 While the block runs, every locked crossing is recorded. After it stops, records are
 written until 1,024 in a row carry no accept, and then the ring stops. At that point
 every count is 0 and rule configuration may be written. The visible rules are in the
@@ -330,12 +361,28 @@ then on the block winds down in this order:
   counters stop, and the gates of those counters close.
 * The emulators keep stepping until every occupancy is 0. An empty emulator that sees
   no accept stays empty, and the emulator gate closes then.
-* The ring and the rules keep running until the ring stops, as above. ``item_gate``
-  and ``busy_merge`` stay clocked while records are written, because each record holds
-  the crossing's hit bits and causes.
+* The ring and the rules keep running until the ring stops, as above. ``item_gate``,
+  ``decision`` and ``busy_merge`` stay clocked while records are written, because each
+  record holds the crossing's hit bits and causes.
+
+An accepted crossing therefore always completes. Its record restarts the run of 1,024
+records without an accept, so the item gate and the decision stay clocked for at
+least 1,024 crossings after the last accept, long after its accept has fallen and its
+after-veto word has left the east pins (cycle *2n+7*). The bunch counters' gate opens
+on its own pipeline (a read, capture, add or write-back in flight), on an APB access
+and on the clear sweep, so the last write-back lands two crossings after its read
+whatever the running state does.
 
 Configuration written while paused is stored through the write-enable gates described
 below, and is read back as written.
+
+Mask and priority words may also be written while the block runs. Each beat is
+classified once: its present items, split by priority, and its two hit bits are
+registered on one edge from one value of the mask and priority. The decision reduces
+those hit bits and the after-veto gating uses the held copy, so a write that lands
+between the reduction and the gating of a crossing changes neither, and the accept
+always equals the OR of the crossing's after-veto word. A mask or priority word covers
+32 items of one beat, so each write takes effect from one crossing.
 
 Clock gating and power
 ----------------------
@@ -638,19 +685,46 @@ by 12%, applied by script to the layer RC and the extraction rules. The frozen b
 uses the stock library. Its RTL and scripts stay as they are, so that make rebuilds
 its database.
 
-The change order is a script on the frozen routed database. It reads the database and
-the new RC, finds every instance of a banned master by query, and replaces each with a
-small equivalent of allowed cells (for example, a mux4 by three mux2, an a2111o by an
-a211o and an or2, an o2111a by an o211a and an and2). Delay cells of type
-dlygate4sd1_1, which hold repair placed, become the next allowed delay cell. Unchanged
-cells are locked while the new ones are legalized, the touched nets are routed again
-incrementally, and setup and hold are repaired on the new RC. The equivalence checker
-then proves the changed netlist equal to the frozen one. An RTL or test change, if one
-is needed, is a patch in eco/ that make applies to a copy. The change order has its
-own sign-off configuration (signoff/phasmid_dtu_eco.toml) with the same limits, a
-``[frozen]`` table that holds the outline and pins, and its own targets. No banned
-instance may remain, and every target, the idle ratio included, must hold on the new
-RC.
+The change order is a script on the frozen routed database (flow/eco.tcl, run by
+``make eco``). ``make eco-kit`` first writes the kit update from the kit's own files
+(eco/kit_update.py): the extraction rules of the three corners with the coupling and
+ground capacitance of every met1, met2 and met3 table raised by 12%, and the layer RC
+with the capacitance of those layers raised by 12%. The script reads the database
+with the new layer RC, bars the banned cells, finds every instance of a banned master
+by query, and replaces each in place with two or three allowed cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Banned cell
+     - Replacement
+   * - a2111o, a2111oi
+     - a21o_1 of A1, A2 and B1, then or3 (a2111o) or nor3 (a2111oi) of it with C1
+       and D1
+   * - o2111a, o2111ai
+     - o21a_1 of A1, A2 and B1, then and3 (o2111a) or nand3 (o2111ai) of it with C1
+       and D1
+   * - mux4
+     - two mux2_1 on S0, then a mux2 on S1
+   * - dlygate4sd1_1
+     - dlygate4sd2_1, the next delay cell of its family
+
+The last cell of each replacement takes the banned cell's drive strength, or the
+nearest below it. The new cells are legalized with every other cell locked, the
+nets whose pins changed are routed again incrementally, and setup, hold and limits
+are repaired on wires extracted with the new rules. The script then fills the rows,
+stops if a banned cell or a wiring fault remains, and extracts each corner with the
+new rules. No RTL or test change is needed, so eco/ holds only the kit update's
+script.
+
+The change order has its own sign-off configuration (signoff/phasmid_dtu_eco.toml)
+with the same limits, the new extraction rules at its three corners, and a
+``[frozen]`` table that holds ports, pin shapes and outline to the frozen final DEF.
+Sign-off's equivalence checks prove its netlist equal to the frozen synthesis and
+the RTL. No banned instance may remain (``make check-banned-cells``, one of the
+project checks with ``CHECK_STAGE=eco``), and every target, the paused-power ratio
+included, must hold on the new RC.
 
 The frozen block prepares for this in two ways. It keeps the setup margin derived
 under Timing budgets. It also leaves room near the register read muxes, where mux4
