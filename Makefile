@@ -295,15 +295,18 @@ $(STAMPS)/handoff-$(HANDOFF_HASH): | $(STAMPS)/gds-$(GDS_HASH)
 # Sign-off from a clean checkout of the committed project: the frozen block
 # and its change order, each with the project's own checks on its routed
 # design; all run, and any failure fails it
+# After a change that moves the recorded figures, give SIGNOFF_RECORD=--record
+# and commit the checkout's runs/signoff.csv.
 SIGNOFF_CHECKOUT := build/checkout
+SIGNOFF_RECORD ?=
 signoff:
 	rm -rf $(SIGNOFF_CHECKOUT)
 	git clone --quiet . $(SIGNOFF_CHECKOUT)
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) final eco-final
 	status=0; \
-	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(CURDIR)/build/signoff_full) || status=1; \
+	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP).toml $(SIGNOFF_RECORD) --out $(CURDIR)/build/signoff_full) || status=1; \
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=final || status=1; \
-	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP)_eco.toml --out $(CURDIR)/build/signoff_eco) || status=1; \
+	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_RECORD) --out $(CURDIR)/build/signoff_eco) || status=1; \
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=eco || status=1; \
 	exit $$status
 
