@@ -141,6 +141,51 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - 49.4 %
+   * - route-5a
+     - handshake fields without reset, duty-cycle uncertainty (record: review_second_cases); die moved with the smaller cell area
+     - GDS
+     - 2.202
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - not kept
+   * - route-5b
+     - outline sized from the frozen cell area, every input port buffered and held (record: route_5)
+     - GDS, sign-off of timing and limits passed
+     - 1.601
+     - 0
+     - 0.092
+     - 0
+     - 0
+     - 49.7 %
+   * - eco-1
+     - change order on route-5b (record: eco_change_order)
+     - GDS, sign-off of frozen, timing and limits passed
+     - 1.464
+     - 0
+     - 0.109
+     - 0
+     - 0
+     - 49.7 %
+   * - route-5c
+     - core takes no request while its alive level is low (record: review_second_cases)
+     - GDS
+     - 1.359
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 49.7 %
+   * - eco-2
+     - change order on route-5c (record: eco_change_order)
+     - GDS
+     - 1.284
+     - 0
+     - 0.132
+     - 0
+     - 0
+     - 49.7 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)

@@ -21,8 +21,13 @@ Two survivors showed a gap in the bench:
   with a read that returns data, and fails with ``APB 0001: PRDATA 50445401 with
   PSLVERR, expected 0``.
 
-After commit 343f307 the check catches 27 of 30 and 17 of 20. The six that stay
-survive for these reasons:
+After commit 343f307 the check catches 27 of 30 and 17 of 20. On the bench of
+commit d54d270, with the tests of the second review and the core's longer alive
+window, it catches the same 27 and 17, and the same six survive. The longer window
+had for a while let a mutant of ``derand_emulator.sv`` line 96 (the countdown left
+set when an emulator empties) survive too; the emulators run now drains every
+emulator on one step of a pause and reads all their states, which catches it. The
+six that stay survive for these reasons:
 
 .. list-table::
    :header-rows: 1
