@@ -90,8 +90,8 @@ Paused power
 
 The counting room's heat budget assumes the paused state. When ``CTRL.RUN`` is 0 and
 the block has drained, only crossing timing, run control, the synchronizers and the
-APB bridge stay clocked, and the block's standard-cell power is 13.74% of full load
-at the typical corner (the project's paused-power script on the routed netlist). This
-is within the 15% target, but with little margin: clock wiring added at the top
-between the PLL and the block's ``core_clk`` pin counts against it if it is booked to
-the block.
+APB bridge stay clocked, and the block's standard-cell power is 14.23% of full load
+at the typical corner (the project's paused-power script on the routed netlist of
+route-5c), and 14.31% after the change order on its heavier wires. This is within
+the 15% target, but with little margin. Clock wiring added at the top between the
+PLL and the block's ``core_clk`` pin counts against it if it is booked to the block.

@@ -791,4 +791,7 @@ The RTL was frozen at commit 25de9f6, the commit that set ``EMULATORS`` to 34. A
 that point the testbench covered 99.2% of the RTL's lines and 98.7% of its branches
 with no exclusion, and coverage runs in CI from then on. A later change to rtl/ needs
 a reason from a report, a review or a failing test, and the commit that makes it
-gives that reason.
+gives that reason. Two such changes followed, both to the APB-to-core handshake
+under reset (design review, findings 11 and 16): commit c0f1488 keeps the request
+and answer fields out of reset, and commit 9570afa keeps the core from taking a
+request while its alive level is low.

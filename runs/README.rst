@@ -186,8 +186,28 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - 49.7 %
+   * - route-5c, sign-off
+     - whole sign-off by make signoff from a clean checkout (record: signoff_route5c_eco2)
+     - sign-off, passed
+     - 1.398
+     - 0
+     - 0.085
+     - 0
+     - 0
+     - 49.7 %
+   * - eco-2, sign-off
+     - whole sign-off of the change order on the kit update's wires (record: signoff_route5c_eco2)
+     - sign-off, passed
+     - 1.323
+     - 0
+     - 0.135
+     - 0
+     - 0
+     - 49.7 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)
 or global-route estimates (groute). The route runs were made by ``make final``, and
-their sign-off rows by ``signoff run`` on the same build.
+their sign-off rows by ``signoff run`` on the same build, up to route-4. The
+sign-off rows of route-5c and eco-2 come from one ``make signoff`` run from a clean
+checkout, and the eco rows are timed with the kit update's wires.
