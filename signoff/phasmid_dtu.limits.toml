@@ -77,6 +77,12 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
 
+# Outline, fixed at RTL freeze: a 3:2 die whose core holds the frozen cell
+# area and the nine SRAMs at 45% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6316200
+
 # Throughput and latency, from the workload run of the testbench
 [[goal]]
 figure = "bench_decision_cycles"
