@@ -269,7 +269,7 @@ $(STAMPS)/final-$(FINAL_HASH): | $(call stamp,11_finish)
 
 # Hand-off views: GDS, LEF abstract, a timing model and SPEF per corner,
 # netlist, and constraints by mode
-HANDOFF_HASH := $(call chain,$(GDS_HASH),flow/views.tcl flow/abstract.tcl $(SHIFT_SDC))
+HANDOFF_HASH := $(call chain,$(GDS_HASH),flow/views.tcl flow/abstract.tcl flow/handoff_check.tcl scripts/handoff_ports.py $(SHIFT_SDC))
 handoff: $(STAMPS)/handoff-$(HANDOFF_HASH)
 $(STAMPS)/handoff-$(HANDOFF_HASH): | $(STAMPS)/gds-$(GDS_HASH)
 	@echo "== hand-off views"
@@ -290,7 +290,18 @@ $(STAMPS)/handoff-$(HANDOFF_HASH): | $(STAMPS)/gds-$(GDS_HASH)
 	    $(LAYOUT_PNR) flow/abstract.tcl 2>&1 | tee $(FLOW_DIR)/logs/abstract_$$mode.log; \
 	done
 	ls -l $(HANDOFF_DIR)
+	$(call handoff_check,$(HANDOFF_DIR),$(FLOW_DIR))
 	touch $@
+
+# Read each hand-off SDC on the hand-off netlist, and the abstract and the
+# timing models against the netlist's ports
+define handoff_check
+	for mode in func shift; do \
+	  HANDOFF_DIR=$(1) MODE=$$mode $(LAYOUT_PNR) flow/handoff_check.tcl 2>&1 | tee $(2)/logs/handoff_check_$$mode.log; \
+	done
+	$(PYTHON) scripts/handoff_ports.py --netlist $(1)/$(DESIGN_TOP).v --top $(DESIGN_TOP) --lef $(1)/$(DESIGN_TOP).lef \
+	  --lib $(foreach corner,slow typical fast,$(1)/$(DESIGN_TOP)_$(corner).lib) 2>&1 | tee $(2)/logs/handoff_ports.log
+endef
 
 # Sign-off from a clean checkout of the committed project: the frozen block
 # and its change order, each with the project's own checks on its routed
@@ -474,7 +485,7 @@ $(ECO_STAMPS)/final-$(ECO_FINAL_HASH): | $(ECO_STAMPS)/eco-$(ECO_HASH)
 	touch $@
 
 # Hand-off views of the ECO
-ECO_HANDOFF_HASH := $(call chain,$(ECO_GDS_HASH),flow/views.tcl flow/abstract.tcl $(SHIFT_SDC))
+ECO_HANDOFF_HASH := $(call chain,$(ECO_GDS_HASH),flow/views.tcl flow/abstract.tcl flow/handoff_check.tcl scripts/handoff_ports.py $(SHIFT_SDC))
 eco-handoff: $(ECO_STAMPS)/handoff-$(ECO_HANDOFF_HASH)
 $(ECO_STAMPS)/handoff-$(ECO_HANDOFF_HASH): | $(ECO_STAMPS)/gds-$(ECO_GDS_HASH)
 	@echo "== hand-off views of the change order"
@@ -494,6 +505,7 @@ $(ECO_STAMPS)/handoff-$(ECO_HANDOFF_HASH): | $(ECO_STAMPS)/gds-$(ECO_GDS_HASH)
 	    $(LAYOUT_PNR) flow/abstract.tcl 2>&1 | tee $(ECO_DIR)/logs/abstract_$$mode.log; \
 	done
 	ls -l $(ECO_HANDOFF_DIR)
+	$(call handoff_check,$(ECO_HANDOFF_DIR),$(ECO_DIR))
 	touch $@
 
 # Sign-off groups of the working ECO
