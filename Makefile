@@ -307,19 +307,28 @@ endef
 # and its change order, each with the project's own checks on its routed
 # design; all run, and any failure fails it
 # After a change that moves the recorded figures, give SIGNOFF_RECORD=--record
-# and commit the checkout's runs/signoff.csv.
+# and commit the checkout's runs/signoff.csv. The hand-off views of both are
+# built in the same checkout, under build/checkout/build/.
 SIGNOFF_CHECKOUT := build/checkout
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 signoff:
 	rm -rf $(SIGNOFF_CHECKOUT)
 	git clone --quiet . $(SIGNOFF_CHECKOUT)
+	git -C $(SIGNOFF_CHECKOUT) log -1 --format='sign-off checkout at %H'
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) final eco-final
 	status=0; \
-	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP).toml $(SIGNOFF_RECORD) --out $(CURDIR)/build/signoff_full) || status=1; \
+	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP).toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(CURDIR)/build/signoff_full) || status=1; \
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=final || status=1; \
-	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_RECORD) --out $(CURDIR)/build/signoff_eco) || status=1; \
+	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(CURDIR)/build/signoff_eco) || status=1; \
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=eco || status=1; \
+	$(MAKE) -C $(SIGNOFF_CHECKOUT) handoff eco-handoff || status=1; \
 	exit $$status
+
+# The same with sign-off's release bars, under which nothing may be open
+release:
+	$(MAKE) signoff SIGNOFF_RELEASE=--release
+.PHONY: release
 
 # Sign-off groups of the working layout, while iterating
 signoff-timing: final
