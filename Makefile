@@ -131,7 +131,7 @@ $(STAMPS)/picture-$(PICTURE_HASH): | $(call stamp,07_place)
 	touch $@
 
 # CI: synthesis and layout through placement, then the flow's own checks
-ci: model-tests bench ci-flow check-floorplan equiv early
+ci: model-tests bench bench-dead ci-flow check-floorplan equiv early
 
 # Reference model tests
 model-tests:
@@ -143,6 +143,21 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	@echo "== sign-off of the design and testbench: $(BENCH_CHECKS)"
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only $(BENCH_CHECKS) --out build/signoff_bench
+
+# Dead counter run
+# It needs 65,536 running crossings, which would take the bench past the
+# sign-off's time for all runs together, so it runs here on its own.
+bench-dead:
+	@echo "== testbench run past the low half of a dead counter"
+	mkdir -p build/bench_dead
+	$(SIMULATE) --top $(DESIGN_TOP)_tb --include tb --threads 4 --work build/bench_dead \
+	  $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v $(SRAMS:%=$(SRAM_DIR)/verilog/%.v) \
+	  $(RTL_FILES) tb/$(DESIGN_TOP)_tb.sv +test=dead +period_ns=12.475 2>&1 \
+	  | grep -v " Reading \| Writing " > build/bench_dead/run.log
+	grep "dead count\|ERROR\|^dead:\|BENCH" build/bench_dead/run.log
+	grep -qx "BENCH PASS" build/bench_dead/run.log
+	! grep -q "BENCH FAIL\|ERROR" build/bench_dead/run.log
+.PHONY: bench-dead
 
 ci-flow: place flow-checks
 

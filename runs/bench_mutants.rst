@@ -61,8 +61,72 @@ six that stay survive for these reasons:
    * - 97
      - busy_merge.sv line 117, the clear of the upper half of line 43's dead counter
        lost
-     - it shows only after 65,536 busy crossings on that line, about 1.6 ms of
-       simulation, far beyond the 40 s that all runs may take together
+     - it shows only after 65,536 busy crossings on that line. The dead run below
+       catches it, but its 8 s take the bench past the margin kept below 40 s, so
+       it runs in CI by ``make bench-dead`` and not in the mutation check
 
 For survivors 27, 106, 9, 26 and 100 the output ports of all eleven runs were traced
 in every cycle and were identical to the unmutated design's.
+
+Survivor 97 and the dead run
+----------------------------
+
+The testbench has a directed run for survivor 97, ``+test=dead``, which is not in
+the bench list of design.json. It holds busy line 43 high in every running crossing
+and line 42 in the first 300 of them, pauses the block and reads the dead counters of
+lines 42, 43 and 44 against the reference model. It then writes ``CLEAR_DEAD`` while
+paused and expects all three to read 0. On the clean RTL the run passes, and line 43
+reads 0x0001004E (65,614 crossings). With the mutant applied by hand to a scratch copy
+of busy_merge.sv (the upper half of line 43 held on a clear), the run fails with::
+
+    [1666372.0 ns] ERROR read 01ac (K_BUSY_DEAD 43): expected 00000000, seen 00010000 (crossings 66752..66765)
+    BENCH FAIL
+
+The eleven listed runs all pass on the same mutant.
+
+The counter must pass 65,535 before the clear, so the run needs 65,536 running
+crossings after the 1,024 of the ring sweep, 1.67 ms of simulation in all. The bench
+simulates this design at about 200 us a second with or without item traffic, so the
+run cannot be made much shorter. Each run was timed as the sign-off starts it, one at
+a time, in 15 passes over all twelve on a machine shared with other jobs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Wall time
+     - Least
+     - Median
+     - Most
+   * - eleven listed runs
+     - 20.8 s
+     - 28.9 s
+     - 32.6 s
+   * - dead run
+     - 6.4 s
+     - 8.2 s
+     - 9.8 s
+   * - all twelve
+     - 27.2 s
+     - 37.2 s
+     - 42.0 s
+
+By instruction count (callgrind) the dead run is 30% of the eleven runs together.
+``signoff run signoff/phasmid_dtu.toml --only bench,coverage`` with the run added to
+the list passed both checks, with 37.2 s of simulation (9.1 s of it the dead run).
+All twelve exceeded 36 s in 10 of the 15 passes and 40 s in two, so the run stays out
+of the list to keep a margin below the 40 s bar, and sign-off's mutation check still
+counts survivor 97.
+
+``make bench-dead`` runs it instead with the project's simulator, on the RTL, the
+kit's cell models for the clock gate and the SRAM models, in about 15 s with the
+build. CI runs it. On the clean RTL it ends with::
+
+    [1666492.0 ns] line 43 dead count 00010092 after 66770 crossings
+    BENCH PASS
+
+and with the mutant's copy of busy_merge.sv given in ``RTL_FILES`` it fails with the
+same error as above and make stops. The count differs from the one seen in the
+bench simulator (0x0001004E). In both simulators the run compares it with the
+testbench's reference model and they agree; the cause of the difference was not
+looked into.

@@ -16,6 +16,7 @@
   int          g_orbit_jitter;
   int          g_hold_strobes;
   bit [47:0]   g_busy_state;
+  bit [47:0]   g_busy_held;       // lines held high in every crossing, quiet or not
   int          g_busy_left [BUSY_LINES];
   int          g_busy_length;     // longest busy pulse in crossings
   bit          l_stimulus;        // items for the live configuration writes
@@ -189,6 +190,7 @@
       end
       c.busy = g_busy_state;
     end
+    c.busy = c.busy | g_busy_held;
     c.ecr = rand_below(1000) < g_ecr_pm;
   endtask
 

@@ -286,6 +286,7 @@
     g_orbit_period = 120;
     g_orbit_jitter = 20;
     g_busy_state = '0;
+    g_busy_held = '0;
     g_busy_length = 12;
     for (int i = 0; i < BUSY_LINES; i++) g_busy_left[i] = 0;
   endtask
@@ -2123,4 +2124,41 @@
     check_reg(A_STATUS);
     check_reg(A_EVENT_NOW);
     check_reg(A_BUNCH_NOW);
+  endtask
+
+  // Dead counter of one busy line past its low half
+
+  task automatic test_dead();
+    bit [31:0] count;
+    traffic_defaults();
+    g_active_pm = 0;
+    g_dense_pm = 0;
+    g_busy_pm = 0;
+    g_ecr_pm = 0;
+    power_on();
+    write_reg(A_HOLDOFF, 0);
+    wait_rules_idle();
+    start_running();
+
+    // Hold line 43 busy past 65,535 crossings, and line 42 for a short stretch beside it
+    g_busy_held[43] = 1;
+    g_busy_held[42] = 1;
+    traffic(300, "lines 42 and 43 busy");
+    g_busy_held[42] = 0;
+    traffic(65300, "line 43 busy");
+    pause_block(0);
+    g_busy_held[43] = 0;
+
+    // Read the counts while paused, where they are exact
+    read_reg(a_busy_dead(43), count);
+    $display("[%0t] line 43 dead count %h after %0d crossings", $time, count, m_cross);
+    if (count[31:16] == 0) fail($sformatf("line 43 counted %0d crossings, which leaves the upper half at 0", count));
+    check_reg(a_busy_dead(42));
+    check_reg(a_busy_dead(44));
+
+    // Clear while paused, so all three lines read 0
+    write_reg(A_COMMAND, CLEAR_DEAD);
+    check_reg(a_busy_dead(43));
+    check_reg(a_busy_dead(42));
+    check_reg(a_busy_dead(44));
   endtask

@@ -216,6 +216,7 @@ module phasmid_dtu_tb;
       "apb":       test_apb();
       "resets":    test_resets();
       "timing":    test_timing();
+      "dead":      test_dead();
       default:     fail($sformatf("unknown test %s", test));
     endcase
 
@@ -245,6 +246,7 @@ module phasmid_dtu_tb;
       "apb":       limit_us = 700;
       "resets":    limit_us = 1500;
       "timing":    limit_us = 700;
+      "dead":      limit_us = 3400;
       default:     limit_us = 100;
     endcase
     void'($value$plusargs("limit_us=%d", limit_us));
