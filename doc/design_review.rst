@@ -8,8 +8,9 @@ shown with a failing case, and its fix is part of the Phasmid-DTU specification.
 last column names the run or check that covers it, where ``+test=NAME`` is a run of
 the top-level testbench. Findings 11 to 15 come from a second reading of the plan
 after the first full layout, and finding 16 from a probe written while testing
-finding 11. Where the design already handled a case, the table says so, and the test
-was added all the same.
+finding 11. Findings 17 to 21 come from reading the repository before release 1.0,
+with no flow run for them. Where the design already handled a case, the table says
+so, and the test was added all the same.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +198,52 @@ was added all the same.
        low for 32 cycles after its reset, so the forced 0 reaches it first.
      - ``+test=resets``: a short core reset at many offsets across a write, with the
        register read back after the reset
+   * - 17
+     - The integration notes described only the frozen block's views, quoted the
+       static drop of an earlier layout (2.74 mV) as the signed-off figure, and did
+       not say which views a chip on the updated kit integrates.
+     - medium
+     - The notes describe both sets of views, the frozen block's for the current kit
+       and the change order's for the updated kit, state that outline, pins and port
+       budgets are the same in both, and take every figure from the release run.
+     - the release run of both levels and ``make handoff`` and ``make eco-handoff``
+       in its checkout
+   * - 18
+     - Each port budget in the hand-off SDCs counts from a register clock pin inside
+       the block, so the SDCs read only with the block's netlist. A top level that
+       reads the LEF abstract and the timing model cannot apply them.
+     - medium
+     - The views stage writes the mean clock arrival of each clock at each corner
+       beside the timing models, and the integration notes tabulate it with the rule
+       for moving each budget onto the block's clock pin. The hand-off stage reads
+       each SDC on the hand-off netlist and compares the ports of the abstract and of
+       each model with the netlist's.
+     - ``make handoff`` and ``make eco-handoff``, which fail on an unmatched object in
+       an SDC or a port that a view lacks or adds (seen to fail on a misspelled port
+       in a copy of each)
+   * - 19
+     - Mutation survivor 97 (the clear of the upper half of busy line 43's dead
+       counter lost) was left on an estimate that 65,536 busy crossings would not
+       fit the bench's time.
+     - low
+     - A directed run, ``+test=dead``, holds line 43 busy for 65,600 crossings, reads
+       and clears the counter and fails on the mutant. Measured at 8.2 s (median of
+       15 passes), it would take all runs to 37.2 s against the 40 s bar, so it
+       runs on its own and survivor 97 stays in sign-off's mutation check.
+     - ``make bench-dead``, which CI runs (seen to fail on the mutant); the
+       mutation check still counts survivor 97
+   * - 20
+     - The notes did not say how the nine SRAMs are tested in production. Scan holds
+       their chip selects inactive, and the block has no memory self-test.
+     - low
+     - The integration notes state what the APB path can exercise (the clear sweep,
+       reads of every row and record, counting through traffic) and what stays
+       untested, as an open point for the chip's test plan.
+     - open: no production test of the SRAM arrays exists in the block
+   * - 21
+     - Sign-off's DRC notes that density was not checked. The block carries filler
+       cells but no metal fill.
+     - low
+     - The integration notes state that metal fill and the density rules belong to
+       the chip, at its fill step ahead of the chip's final DRC.
+     - open at the chip: density is not checked on the block
