@@ -204,10 +204,31 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - 49.7 %
+   * - route-5c, release 1.0
+     - whole sign-off with the release bars by make release from a clean checkout of
+       the release commit (record: release_1_0)
+     - sign-off, passed
+     - 1.398
+     - 0
+     - 0.085
+     - 0
+     - 0
+     - 49.7 %
+   * - eco-2, release 1.0
+     - the change order's sign-off with the release bars in the same run (record:
+       release_1_0)
+     - sign-off, passed
+     - 1.323
+     - 0
+     - 0.135
+     - 0
+     - 0
+     - 49.7 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)
 or global-route estimates (groute). The route runs were made by ``make final``, and
 their sign-off rows by ``signoff run`` on the same build, up to route-4. The
 sign-off rows of route-5c and eco-2 come from one ``make signoff`` run from a clean
-checkout, and the eco rows are timed with the kit update's wires.
+checkout, the release rows from one ``make release`` run, and the eco rows are
+timed with the kit update's wires.
