@@ -30,9 +30,10 @@ is built and extracted with.
 
 The change order is an ECO of the frozen layout. Outline, pins, metal layers, supply
 pins, port budgets and the function are the same in both sets, so a floorplan made
-with one set holds for the other. Only the cells that the updated kit bans were
-replaced, their nets rerouted, and the timing models, parasitics and netlist follow
-from that. Each set holds the following files.
+with one set holds for the other. The cells that the updated kit bans were replaced
+by allowed cells, their nets rerouted, and timing repaired on the new wires with
+hold buffers and a few resized cells. The netlist, parasitics and timing models
+differ from the frozen set's by those changes. Each set holds the following files.
 
 .. list-table::
    :header-rows: 1
