@@ -131,7 +131,7 @@ $(STAMPS)/picture-$(PICTURE_HASH): | $(call stamp,07_place)
 	touch $@
 
 # CI: synthesis and layout through placement, then the flow's own checks
-ci: model-tests bench bench-dead ci-flow check-floorplan equiv early
+ci: model-tests bench bench-dead test-ring-phase ci-flow check-floorplan equiv early
 
 # Reference model tests
 model-tests:
@@ -158,6 +158,22 @@ bench-dead:
 	grep -qx "BENCH PASS" build/bench_dead/run.log
 	! grep -q "BENCH FAIL\|ERROR" build/bench_dead/run.log
 .PHONY: bench-dead
+
+# History ring phase across the pause runs of the testbench
+# The checks are bound into window_rules beside the locked testbench. They pass
+# only if the run stopped the ring for 1,000 cycles and restarted it.
+test-ring-phase:
+	@echo "== history ring phase through pauses and restarts"
+	mkdir -p build/ring_phase
+	$(SIMULATE) --top $(DESIGN_TOP)_tb --include tb --threads 4 --work build/ring_phase \
+	  $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v $(SRAMS:%=$(SRAM_DIR)/verilog/%.v) \
+	  $(RTL_FILES) tests/ring_phase_checks.sv tb/$(DESIGN_TOP)_tb.sv +test=pause +period_ns=12.475 2>&1 \
+	  | grep -v " Reading \| Writing " > build/ring_phase/run.log
+	grep "ring phase checks\|ERROR\|BENCH" build/ring_phase/run.log
+	grep -qx "BENCH PASS" build/ring_phase/run.log
+	grep -q "ring phase checks: .* 0 errors" build/ring_phase/run.log
+	! grep -q "BENCH FAIL\|ERROR" build/ring_phase/run.log
+.PHONY: test-ring-phase
 
 ci-flow: place flow-checks
 

@@ -343,6 +343,20 @@ written until 1,024 in a row carry no accept, and then the ring stops. At that p
 every count is 0 and rule configuration may be written. The visible rules are in the
 sections History ring and Run control of the interface document.
 
+The macros' address and write-enable pins, the address muxes of port 1 and the enables
+of the ring's registers take the ring's own phase, ``ring_phase``. It is formed
+without a register from ``even_cycle`` and the unit gate's own enable (reset, the run
+window or a busy ring, where a busy ring includes a record write due in the next even
+cycle), together with the two leaving-read registers. It therefore differs from
+``even_cycle`` only in even cycles in which the unit gate is shut and no leaving read
+is pending. In those cycles no ring register is clocked, port 1 is not selected, and
+port 0 is not selected either, because its select is ``write_record`` there and a
+pending record keeps the ring busy. The ring thus behaves exactly as with the plain
+phase, but once it has stopped, the address and write-enable pins of both macros hold
+still instead of following the phase in every core cycle, and ``ring_phase`` = 0 gives
+port 0 the register address for ``HISTORY`` reads. Port 0's select keeps the plain
+phase. ``make test-ring-phase`` checks both properties with the testbench's pause run.
+
 Run control and the paused state
 --------------------------------
 
@@ -794,4 +808,7 @@ a reason from a report, a review or a failing test, and the commit that makes it
 gives that reason. Two such changes followed, both to the APB-to-core handshake
 under reset (design review, findings 11 and 16): commit c0f1488 keeps the request
 and answer fields out of reset, and commit 9570afa keeps the core from taking a
-request while its alive level is low.
+request while its alive level is low. A third change, for release 1.1, gives the
+history ring its own phase (History ring), so that a stopped ring leaves the macro
+pins still. The paused-power analysis of release 1.0 found the phase toggling those
+pins and their drivers to be a quarter of the paused figure.

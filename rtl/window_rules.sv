@@ -44,6 +44,7 @@ module window_rules (
   logic        write_record;
   logic        record_due;
   logic        write_now;
+  logic        ring_phase;
   logic        last_accept;
   logic        counts_zero;
 
@@ -91,14 +92,22 @@ module window_rules (
     .gated_clk   (access_clk)
   );
 
+  // Crossing phase of the ring, held at 0 once the ring and its port reads stop
+  // It equals even_cycle in every cycle in which the unit gate opens, a macro port
+  // is selected or a leaving-read register loads a 1, so no register or macro samples
+  // a different value. A stopped ring then leaves the macro address and write pins
+  // and the address registers' enables still, instead of toggling them with the
+  // phase in every core cycle of a pause.
+  assign ring_phase = even_cycle & (~rst_n | run_window | ring_busy | leaving_read_first | leaving_read_second);
+
   // Decide in the decision cycle whether the ring records this crossing
   assign record_due = locked & (running | (idle_run != RING_RECORDS));
-  assign write_now = even_cycle & write_record;
+  assign write_now = ring_phase & write_record;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_record <= 1'b0;
-    end else if (!even_cycle) begin
+    end else if (!ring_phase) begin
       write_record <= record_due;
     end
   end
@@ -137,7 +146,7 @@ module window_rules (
   assign base_odd = ring_pointer + {9'd0, record_due} + 10'd1;
 
   always_ff @(posedge unit_clk) begin
-    if (even_cycle) begin
+    if (ring_phase) begin
       leaving_address[0] <= base_even - rule_span[0];
       leaving_address[2] <= base_even - rule_span[2];
     end else begin
@@ -146,12 +155,12 @@ module window_rules (
     end
   end
 
-  assign leaving_address_first = even_cycle ? leaving_address[0] : leaving_address[1];
-  assign leaving_address_second = even_cycle ? leaving_address[2] : leaving_address[3];
+  assign leaving_address_first = ring_phase ? leaving_address[0] : leaving_address[1];
+  assign leaving_address_second = ring_phase ? leaving_address[2] : leaving_address[3];
 
   // Select the port for the rule that reads in the next cycle
-  assign span_first = even_cycle ? rule_span[1] : rule_span[0];
-  assign span_second = even_cycle ? rule_span[3] : rule_span[2];
+  assign span_first = ring_phase ? rule_span[1] : rule_span[0];
+  assign span_second = ring_phase ? rule_span[3] : rule_span[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,15 +177,17 @@ module window_rules (
   assign record_second_half = {3'b000, ~running, orbit_seen, hit_low_seen, hit_high_seen, accept_recorded};
 
   // Port 0 writes records on even cycles and serves HISTORY reads on odd ones
+  // The select keeps the plain phase: a stopped ring selects port 0 only for HISTORY
+  // reads in odd cycles, where ring_phase and even_cycle are both 0.
   assign port_select = even_cycle ? write_record : history_wait;
-  assign port_address = even_cycle ? ring_pointer : cfg_address[11:2];
+  assign port_address = ring_phase ? ring_pointer : cfg_address[11:2];
 
   sram_1024x8 u_history_ram_0 (
     .clk         (clk),
     .scan_mode   (scan_mode),
     .test_enable (scan_en),
     .select0     (port_select),
-    .write0      (even_cycle),
+    .write0      (ring_phase),
     .address0    (port_address),
     .write_data0 (record_first_half),
     .read_data0  (ring_data_first),
@@ -190,7 +201,7 @@ module window_rules (
     .scan_mode   (scan_mode),
     .test_enable (scan_en),
     .select0     (port_select),
-    .write0      (even_cycle),
+    .write0      (ring_phase),
     .address0    (port_address),
     .write_data0 (record_second_half),
     .read_data0  (ring_data_second),
@@ -201,7 +212,7 @@ module window_rules (
 
   // Capture the leaving accept bits beside the macros
   always_ff @(posedge unit_clk) begin
-    if (even_cycle) begin
+    if (ring_phase) begin
       leaving[1] <= leaving_data_first[0];
       leaving[3] <= leaving_data_second[0];
     end else begin
