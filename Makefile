@@ -46,10 +46,11 @@ VIEWS_HASH := $(call chain,$(SRAMS),$(SRAMS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib)
 SYNTH_HASH := $(call chain,$(VIEWS_HASH) $(EMULATORS) $(SLOW_LIB) $(SYNTH) $(THREADS),design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC))
 
 STAGES := 01_floorplan 02_macros 03_pins 04_taps 05_pdn 06_scan 07_place
+03_pins_FILES := $(FROZEN_PINS)
 STAGE_COMMON := flow/load.tcl flow/config.mk $(FUNC_SDC)
 previous_hash := $(SYNTH_HASH)
 $(foreach stage,$(STAGES),\
-  $(eval $(stage)_HASH := $(call chain,$(previous_hash) $(PNR),flow/$(word 2,$(subst _, ,$(stage))).tcl $(STAGE_COMMON)))\
+  $(eval $(stage)_HASH := $(call chain,$(previous_hash) $(PNR),flow/$(word 2,$(subst _, ,$(stage))).tcl $(STAGE_COMMON) $($(stage)_FILES)))\
   $(eval previous_hash := $($(stage)_HASH)))
 
 stamp = $(STAMPS)/$(1)-$($(1)_HASH)

@@ -14,6 +14,10 @@ export MACRO_HALO = 5
 export SRAM_TOP_PITCH = 6.9
 export SRAM_TOP_OFFSET = 0.8
 
+# Pins
+# Release 1.1 keeps the pins of release 1.0, so that it drops into the same chip
+export FROZEN_PINS = flow/frozen_pins.csv
+
 # Scan
 export SCAN_CHAINS = 16
 

@@ -56,7 +56,42 @@ set_io_pin_constraint -pin_names [port_names {apb_* core_clk core_rst_n scan_*}]
     -region bottom:[microns [lindex $south_channel 0]]-[microns [lindex $south_channel 1]]
 
 # Place them on the lower routing layers, two for the crowded south channel
-place_pins -hor_layers met3 -ver_layers {met2 met4}
+# Place the pins where an earlier release froze them, or by the regions above
+# A respin that must drop into the same chip keeps every pin shape exactly,
+# whatever the new netlist would have the placer choose.
+if {$::env(FROZEN_PINS) eq ""} {
+    place_pins -hor_layers met3 -ver_layers {met2 met4}
+} else {
+    set table [open $::env(FROZEN_PINS)]
+    set placed 0
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line] || [string match "pin,*" $line]} {
+            continue
+        }
+        lassign [split $line ,] name direction layer_name x_min y_min x_max y_max
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "frozen pin $name is no port of the netlist"
+        }
+        if {[$bterm getIoType] ne $direction} {
+            error "frozen pin $name is $direction, the port [$bterm getIoType]"
+        }
+        if {[llength [$bterm getBPins]]} {
+            error "port $name is placed already"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x_min $y_min $x_max $y_max
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    close $table
+    foreach bterm [$block getBTerms] {
+        if {![[$bterm getNet] isSpecial] && [llength [$bterm getBPins]] == 0} {
+            error "port [$bterm getName] has no frozen pin"
+        }
+    }
+    puts "placed $placed pins from $::env(FROZEN_PINS)"
+}
 
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
