@@ -43,7 +43,18 @@ proc last_stage_master {cell drive} {
 }
 
 # Start the incremental route before the edits, so that it sees them
+# The decoupling cells go with the fillers, to give the new cells room, and
+# come back with them.
 remove_fillers
+set block [ord::get_db_block]
+set decaps 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $::env(DECAP_CELLS) [[$inst getMaster] getName]] >= 0} {
+        odb::dbInst_destroy $inst
+        incr decaps
+    }
+}
+puts "removed $decaps decoupling cells"
 read_sdc $::env(FUNC_SDC)
 global_route -start_incremental
 
@@ -153,8 +164,9 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 repair_routed $slow_rules $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 check_antennas -report_file $::env(FLOW_DIR)/reports/eco_antennas.rpt
 
-# Fill the rows again and join the fillers to the supplies
-filler_placement $::env(FILL_CELLS)
+# Fill the rows again, decoupling cells first, and join them to the supplies
+source flow/fill.tcl
+fill_rows
 global_connect
 check_placement
 

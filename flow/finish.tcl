@@ -2,8 +2,9 @@
 
 source flow/session.tcl
 
-# Fill the rows and join the fillers to the supplies
-filler_placement $::env(FILL_CELLS)
+# Fill the rows with decoupling cells where they fit, then with fillers
+source flow/fill.tcl
+fill_rows
 global_connect
 check_placement
 
