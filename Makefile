@@ -372,8 +372,10 @@ signoff-layout: final
 
 # Project checks
 # The project's own scripts for the targets that sign-off does not measure. They
-# read the placed design by default; CHECK_STAGE=final reads the routed one.
+# read the placed design by default; CHECK_STAGE=cts reads the clock tree
+# stage's, with estimated wires, and CHECK_STAGE=final the routed one.
 CHECK_STAGE ?= placed
+CHECKS_DIR ?= build/checks
 SIMULATE ?= tools/simulate.sh
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 CELL_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -392,6 +394,12 @@ CHECK_DEF := $(FLOW_DIR)/07_place.def
 CHECK_DB := $(FLOW_DIR)/07_place.odb
 CHECK_PARASITICS :=
 CHECK_SLOW_PARASITICS :=
+else ifeq ($(CHECK_STAGE),cts)
+CHECK_NETLIST := $(FLOW_DIR)/08_cts.v
+CHECK_DEF := $(FLOW_DIR)/08_cts.def
+CHECK_DB := $(FLOW_DIR)/08_cts.odb
+CHECK_PARASITICS :=
+CHECK_SLOW_PARASITICS :=
 else ifeq ($(CHECK_STAGE),eco)
 CHECK_NETLIST := $(ECO_DIR)/final.v
 CHECK_DEF := $(ECO_DIR)/final.def
@@ -399,7 +407,7 @@ CHECK_DB := $(ECO_DIR)/12_eco.odb
 CHECK_PARASITICS := --spef $(ECO_DIR)/12_eco_typical.spef
 CHECK_SLOW_PARASITICS := --spef $(ECO_DIR)/12_eco_slow.spef
 else
-$(error CHECK_STAGE must be placed, final or eco)
+$(error CHECK_STAGE must be placed, cts, final or eco)
 endif
 PROJECT_CHECKS := gated-flops idle-power scan-shift xprop outline sram-read
 ifeq ($(CHECK_STAGE),eco)
@@ -425,17 +433,33 @@ check-gated-flops:
 check-idle-power: views
 	@echo "== paused-run power, $(CHECK_STAGE) netlist"
 	$(CHECK_TOOLS) $(PYTHON) scripts/idle_power.py $(CHECK_NETLIST) --db $(CHECK_DB) $(CHECK_PARASITICS) \
-	  --lef $(CHECK_LEFS) $(CHECK_MODELS) --threads $(THREADS) --work build/checks/idle_power_$(CHECK_STAGE)
+	  --lef $(CHECK_LEFS) $(CHECK_MODELS) --threads $(THREADS) --work $(CHECKS_DIR)/idle_power_$(CHECK_STAGE)
+
+# Split the paused and full-load figures of the last paused-power run by cause
+paused-power-split: views
+	@echo "== paused-run power by cause, $(CHECK_STAGE) netlist"
+	for window in idle load; do \
+	  POWER_DB=$(CHECK_DB) POWER_SPEF=$(patsubst --spef %,%,$(CHECK_PARASITICS)) \
+	  POWER_SAIF=$(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/$${window}_pins.saif POWER_SCOPE=$(DESIGN_TOP)_tb/dut \
+	  POWER_CELLS=$(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/$${window}_cells.txt \
+	    $(PNR) scripts/power_by_cell.tcl > $(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/$${window}_cells.log 2>&1; \
+	done
+	$(PYTHON) scripts/paused_power_split.py $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
+	  --idle-cells $(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/idle_cells.txt \
+	  --load-cells $(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/load_cells.txt \
+	  --idle-saif $(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/idle_nets.saif \
+	  | tee $(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/split.txt
+.PHONY: paused-power-split
 
 check-scan-shift:
 	@echo "== scan shift through every chain, $(CHECK_STAGE) netlist"
 	$(CHECK_TOOLS) $(PYTHON) scripts/scan_shift.py $(CHECK_NETLIST) --lef $(CHECK_LEFS) $(CHECK_MODELS) \
-	  --threads $(THREADS) --work build/checks/scan_shift_$(CHECK_STAGE)
+	  --threads $(THREADS) --work $(CHECKS_DIR)/scan_shift_$(CHECK_STAGE)
 
 check-xprop:
 	@echo "== unknown control outputs after reset, $(CHECK_STAGE) netlist"
 	$(CHECK_TOOLS) $(PYTHON) scripts/xprop.py $(CHECK_NETLIST) --lef $(CHECK_LEFS) $(CHECK_MODELS) \
-	  --threads $(THREADS) --work build/checks/xprop_$(CHECK_STAGE)
+	  --threads $(THREADS) --work $(CHECKS_DIR)/xprop_$(CHECK_STAGE)
 
 check-outline:
 	@echo "== outline and utilization, starting and $(CHECK_STAGE) DEF"
@@ -445,7 +469,7 @@ check-outline:
 check-sram-read: views
 	@echo "== SRAM half-cycle reads at the slow corner, $(CHECK_STAGE) database"
 	$(CHECK_TOOLS) $(PYTHON) scripts/sram_read_margin.py --db $(CHECK_DB) $(CHECK_SLOW_PARASITICS) \
-	  --work build/checks/sram_read_$(CHECK_STAGE)
+	  --work $(CHECKS_DIR)/sram_read_$(CHECK_STAGE)
 
 check-banned-cells:
 	@echo "== cells that the kit update bans, $(CHECK_STAGE) netlist"
