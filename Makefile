@@ -240,7 +240,7 @@ $(FLOW_DIR)/lef/$(LEF_HASH).stamp:
 # Stages after placement, on the layout thread count
 ROUTE_STAGES := 08_cts 09_groute 10_route 11_finish
 ROUTE_COMMON := flow/session.tcl flow/stage_report.tcl flow/config.mk $(LAYOUT_HOOKS) $(FUNC_SDC)
-08_cts_FILES := flow/sram_drivers.tcl flow/root_gates.tcl
+08_cts_FILES := flow/sram_drivers.tcl
 11_finish_FILES := flow/fill.tcl
 $(foreach stage,$(ROUTE_STAGES),\
   $(eval $(stage)_HASH := $(call chain,$(previous_hash) $(LAYOUT_PNR) $(FAST_LIB) $(RC_RULES_DIR) $(LEF_HASH),flow/$(word 2,$(subst _, ,$(stage))).tcl $(ROUTE_COMMON) $($(stage)_FILES)))\

@@ -29,10 +29,6 @@ export SRAM_DRIVER = sky130_fd_sc_hd__buf_8
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export MUX4_PADDING = 3
-# Root gates: those of this clock move to its entry, but for the gates that
-# open in every crossing while the block is paused, which stay at their flops
-export ROOT_GATE_CLOCK = core_clk
-export ROOT_GATES_IN_PLACE = u_busy_merge.u_sample_gate.* u_crossing_timing.u_decision_gate.* u_crossing_timing.u_bunch_gate.*
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.18
 export SETUP_MARGIN = 0.6

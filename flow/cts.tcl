@@ -54,9 +54,6 @@ foreach net $port_nets {
 # Drive the SRAM pins from cells against them
 source flow/sram_drivers.tcl
 
-# Move the root gates that stay shut while paused to the clock entry
-source flow/root_gates.tcl
-
 # Build the tree below the clock gates
 # The gate of each SRAM port is a leaf, so that the macro's clock pin
 # lands with the registers and not on an early tree of its own.
