@@ -435,14 +435,22 @@ check-idle-power: views
 	$(CHECK_TOOLS) $(PYTHON) scripts/idle_power.py $(CHECK_NETLIST) --db $(CHECK_DB) $(CHECK_PARASITICS) \
 	  --lef $(CHECK_LEFS) $(CHECK_MODELS) --threads $(THREADS) --work $(CHECKS_DIR)/idle_power_$(CHECK_STAGE)
 
+# Decoupling capacitance of the final netlist's decap cells
+decap-capacitance:
+	@echo "== decoupling capacitance, $(CHECK_STAGE) netlist"
+	$(PYTHON) scripts/decap_capacitance.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/decap_$(CHECK_STAGE) \
+	  --models $(PDK_ROOT)/sky130A/libs.tech/combined/sky130.lib.spice \
+	  --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
+.PHONY: decap-capacitance
+
 # Split the paused and full-load figures of the last paused-power run by cause
 paused-power-split: views
 	@echo "== paused-run power by cause, $(CHECK_STAGE) netlist"
 	for window in idle load; do \
-	  POWER_DB=$(CHECK_DB) POWER_SPEF=$(patsubst --spef %,%,$(CHECK_PARASITICS)) \
+	  POWER_DB=$(CHECK_DB) POWER_SPEF=$(word 2,$(CHECK_PARASITICS)) \
 	  POWER_SAIF=$(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/$${window}_pins.saif POWER_SCOPE=$(DESIGN_TOP)_tb/dut \
 	  POWER_CELLS=$(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/$${window}_cells.txt \
-	    $(PNR) scripts/power_by_cell.tcl > $(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/$${window}_cells.log 2>&1; \
+	    $(PNR) scripts/power_by_cell.tcl > $(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/$${window}_cells.log 2>&1 || exit 1; \
 	done
 	$(PYTHON) scripts/paused_power_split.py $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
 	  --idle-cells $(CHECKS_DIR)/idle_power_$(CHECK_STAGE)/idle_cells.txt \
