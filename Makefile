@@ -361,7 +361,24 @@ signoff:
 # The same with sign-off's release bars, under which nothing may be open
 release:
 	$(MAKE) signoff SIGNOFF_RELEASE=--release
+	$(MAKE) -C $(SIGNOFF_CHECKOUT) compare-release-1-0
 .PHONY: release
+
+# Release 1.0's hand-off views, built from its commit, and the drop-in
+# comparison of both view sets with them
+RELEASE_1_0 := 0595f9f
+RELEASE_1_0_CHECKOUT := build/release_1_0
+$(RELEASE_1_0_CHECKOUT)/build/handoff_eco/$(DESIGN_TOP).lef:
+	rm -rf $(RELEASE_1_0_CHECKOUT)
+	git clone --quiet . $(RELEASE_1_0_CHECKOUT)
+	git -C $(RELEASE_1_0_CHECKOUT) checkout --quiet $(RELEASE_1_0)
+	$(MAKE) -C $(RELEASE_1_0_CHECKOUT) handoff eco-handoff
+
+compare-release-1-0: handoff eco-handoff $(RELEASE_1_0_CHECKOUT)/build/handoff_eco/$(DESIGN_TOP).lef
+	@echo "== drop-in comparison with release 1.0 ($(RELEASE_1_0))"
+	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_0_CHECKOUT)/build/handoff build/handoff
+	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_0_CHECKOUT)/build/handoff_eco build/handoff_eco
+.PHONY: compare-release-1-0
 
 # Sign-off groups of the working layout, while iterating
 signoff-timing: final
