@@ -9,8 +9,11 @@ last column names the run or check that covers it, where ``+test=NAME`` is a run
 the top-level testbench. Findings 11 to 15 come from a second reading of the plan
 after the first full layout, and finding 16 from a probe written while testing
 finding 11. Findings 17 to 21 come from reading the repository before release 1.0,
-with no flow run for them. Where the design already handled a case, the table says
-so, and the test was added all the same.
+with no flow run for them. Findings 22 to 25 come from reading release 1.0 before
+release 1.1, also with no flow run. Findings 26 to 35 come from a review of the
+release 1.1 change, which read only the statement of work and the changed plan and
+worked the cases named in each row through them. Where the design already handled a
+case, the table says so, and the test was added all the same.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +250,133 @@ so, and the test was added all the same.
      - The integration notes state that metal fill and the density rules belong to
        the chip, at its fill step ahead of the chip's final DRC.
      - open at the chip: density is not checked on the block
+   * - 22
+     - The filler stage placed fill cells only, so no decoupling capacitance stood
+       beside the clock trunk, the port buffers and the SRAM rows, and only static
+       drop was analysed.
+     - medium
+     - The finishing stage places decap_3 to decap_12 wherever three or more sites are
+       free and fillers elsewhere, keeping them out of the padding of tie cells and
+       padded muxes. The change order removes them before its edits and fills again
+       after them. Their leakage is in the paused figure, and the integration notes
+       give their capacitance.
+     - ``make final`` and ``make eco`` logs (decap count), sign-off DRC and LVS of both
+       levels, ``make check-idle-power``. Dynamic drop is still not analysed.
+   * - 23
+     - The README said that the release commit was tagged ``v1.0``, but the
+       repository carries no tag.
+     - low
+     - The README names each release by its commit alone and says that the tag was
+       not kept.
+     - the README
+   * - 24
+     - ``+test=dead`` counts 0x0001004E in the bench's simulator and 0x00010092 in the
+       project's, and nobody knew whether a race caused it.
+     - low
+     - No race. The count includes the crossings up to the orbit strobe at which the
+       pause takes effect, and the strobe spacing is drawn at random, so each
+       simulator's own sequence gives its own count. With the spacing taken from a
+       fixed list both read 0x0001005B, cycle for cycle. The project's simulator seeds
+       each process itself, so ``+seed`` does not change its draws. The testbench is
+       locked, so this is listed and not changed.
+     - the trial runs described in the mutant record
+   * - 25
+     - Synthesis warns that the register reads of ``dead_count`` in emulator_bank,
+       busy_merge and cause_counters can index past the array end, and the warnings
+       could hide new ones.
+     - low
+     - None of the three units changes in release 1.1, and the register decode refuses
+       every such address, so the RTL stays as frozen. The log holds twelve such
+       warnings, all on register read muxes of these units (``dead_count`` in each,
+       and nine other per-emulator arrays in emulator_bank). A new one adds a line
+       and a thirteenth count.
+     - the synthesis log, equivalence
+   * - 26
+     - A stopped ring could lose its last record write. If the ring's phase dropped
+       with the busy flag when the 1,024th record without an accept was formed, port
+       0 would be selected in the next even cycle with its write enable at read, and
+       the slot would keep an accept from 1,024 crossings earlier that the rule would
+       later subtract.
+     - high in the plan's first wording, handled in the design
+     - The ring counts as busy while a record write is due (``write_record``), and the
+       port 0 select in even cycles is that same flag, so the phase is the plain
+       phase in every cycle that writes. The plan now says so.
+     - ``make test-ring-phase``: in every cycle with a port selected, a ring register
+       clocked or a leaving read pending, ``ring_phase`` must equal ``even_cycle``
+       (seen to fail with the leaving-read terms dropped)
+   * - 27
+     - A ring phase taken from a register or from the running state instead of the
+       unit gate's enable could be stale in the first even cycle after the gate
+       opens, or frozen at 1 while stopped, which would turn a ``HISTORY`` read into a
+       write.
+     - medium
+     - ``ring_phase`` is formed without a register from ``even_cycle``, the unit gate's
+       own enable terms (reset, run window, busy ring) and the two leaving-read
+       registers. The plan names these terms.
+     - ``make test-ring-phase`` (20,862 sampled cycles and 6 restarts in ``+test=pause``)
+   * - 28
+     - The plan said that every register and macro port samples the ring phase only
+       when it equals the crossing phase, which is not so for a ``HISTORY`` read in
+       an odd cycle of a stopped ring.
+     - low
+     - The plan states the rule as it holds: the two differ only in even cycles with
+       the unit gate shut and no leaving read pending, when nothing samples them, and
+       a phase of 0 gives port 0 the register address.
+     - ``make test-ring-phase``
+   * - 29
+     - The plan said that only crossing timing, run control and the synchronizers stay
+       clocked while paused, but the sample gate of busy_merge and two gates of
+       crossing_timing open in every crossing.
+     - low
+     - The plan lists the 49 ungated flops and the three gates that open while paused.
+     - ``make paused-power-split`` (gate openings in the paused window)
+   * - 30
+     - With the root gates grouped at the mouth of the clock's entry channel, each
+       moved gate's enable would travel to it from its unit and meet a clock earlier
+       than its flops, the half-cycle SRAM reads would cross two long unshared
+       branches, every tree behind a gate would balance the block's longest branch,
+       and location-stitched scan chains would hop between trees that split at the
+       channel.
+     - medium
+     - The group was tried (it cut paused power by 0.8 points) and not kept, since
+       full-load power rose by 1.5% as each moved gate ran a long branch of its own.
+       The root gates stay beside their flops as in release 1.0, so none of these
+       cases arises.
+     - the trial runs of the paused-power record, ``make check-sram-read``
+   * - 31
+     - The plan did not say which gate drives each SRAM port gate. A port gate fed from
+       the ungated trunk would keep a long clock wire toggling while paused.
+     - medium
+     - The plan states it: each bunch macro's port gate stands behind the bunch
+       counters' gate, and the history macros' port gates are root gates against their
+       macros, reached by the trunk and shut while the ring is stopped.
+     - ``make paused-power-split`` (no SRAM port gate opens in the paused window)
+   * - 32
+     - Decoupling cells in every free site would leave the change order no room to
+       legalize its replacement cells and repair buffers.
+     - medium
+     - The change order removes the decoupling cells with the fillers before its edits
+       and fills again after them.
+     - ``make eco`` log (250,171 removed, 250,070 placed again), sign-off of the change
+       order
+   * - 33
+     - The paused-power target named no corner for the leakage of the decoupling
+       cells, and the plan gave no budget for the saving.
+     - medium
+     - The target is measured at tt_025C_1v80, and the paused-power record splits the
+       figure by cause before and after the change.
+     - ``make check-idle-power``, ``make paused-power-split``
+   * - 34
+     - New RTL resynthesizes, and pins placed by query can move, while the chip and the
+       change order need release 1.0's pins.
+     - medium
+     - The die stays fixed by the frozen cell area, and the pin stage places every pin
+       from release 1.0's table. A script compares the abstract with release 1.0's.
+     - the pin stage, which fails on a missing or turned pin (seen to fail), and the
+       abstract comparison of the release record (seen to fail on a moved pin)
+   * - 35
+     - The timing budgets gave 5.29 ns for a half-cycle read after 0.37 ns of
+       uncertainty, but the constraints take 0.99 ns between opposite edges.
+     - low
+     - The plan gives 4.67 ns.
+     - ``make check-sram-read``

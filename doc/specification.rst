@@ -410,13 +410,26 @@ clocked only when it is selected, and any APB access to a macro selects it. Regi
 with a load or count enable get gates inferred by synthesis. Every gate, instantiated
 or inferred, is a sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``.
 
-While the block is paused and drained, only ``crossing_timing``, run control and the
-synchronizers stay clocked in the core domain (about 150 flops), with the APB bridge
-on its own clock. The clock tree is built below the gates, and the rest of the idle
-clock power is the trunk from ``core_clk`` to the clock pins of the gates.
-``core_clk`` enters in the south pin channel, below the centre of the middle band
-where most gates stand. Keep the trunk short and place each gate at the root of its
-own subtree, because this trunk is most of the idle figure.
+While the block is paused and drained, the core domain clocks 49 flops that no gate
+serves (run control, the synchronizers, the crossing phase and the output phase
+markers) and, once in every crossing, the flops behind the sample gate of
+``busy_merge`` and the decision and bunch gates of ``crossing_timing``. The APB
+bridge runs on its own clock. Every other unit gate stays shut, and no macro pin
+moves (see History ring). The clock tree is built below the gates. The rest of the
+idle clock power is the ungated trunk from ``core_clk`` to the 27 root gates, which
+the port reaches through buffers alone, and to the ungated flops. ``core_clk`` enters
+in the south pin channel, below the centre of the middle band where the root gates
+and the ungated flops stand, so the trunk is short. Each root gate is a unit, access
+or SRAM port gate of the RTL, and every inferred gate stands behind one of them.
+Grouping the root gates at the mouth of the pin channel was tried and not kept. It
+cut paused power by 0.8 points but raised full-load power by 1.5%, because each moved
+gate then runs a long branch of its own where one shared trunk ran before (run record
+"Paused power: causes, ring phase and root gates" in runs/).
+
+The rows are filled with the kit's decoupling cells (decap_3 to decap_12) wherever
+three or more sites are free, and with filler cells elsewhere. A decoupling cell never
+stands in the padding of a tie cell or a padded mux, and the change order takes them
+out before its edits and fills again afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +444,17 @@ own subtree, because this trunk is most of the idle figure.
        clock pin passes a gate. The unit estimates give about 8,580 of 8,880 (97%),
        counting the APB bridge as ungated.
    * - standard-cell power while paused
-     - at most 15% of full load
+     - at most 15% of full load, with a design target of at most 12%
      - the workload run on the final netlist with extracted parasitics. Full load is
-       its sustained phase and idle its paused phase after the drain. The clock tree
-       is included and the macros are left out.
+       its sustained phase and idle its paused phase after the drain, both at
+       tt_025C_1v80. The clock tree and the leakage of the decoupling cells are
+       included, and the macros are left out.
 
 Both figures come from the project's own scripts, since sign-off does not measure
-them, and both must hold again on the change order's RC.
+them, and both must hold again on the change order's RC. The 12% target leaves room
+for a later change of the block, such as more emulators or a functional change order,
+which the 15% of the statement of work would not. Full-load power of the same workload
+must not rise by more than 1% to reach it.
 
 Scan
 ----
@@ -655,8 +672,9 @@ on their timing is an estimate.
 
 The counter and ring reads are the half-cycle paths. The read data leaves the macro
 after the falling edge, at most 0.529 ns later in the typical view (0.582 ns with the
-derate), and is captured at the next rising edge. Of the 6.2375 ns half period, 5.29
-ns then remain for the wire and the capture register's setup after the uncertainty.
+derate), and is captured at the next rising edge. Of the 6.2375 ns half period, 4.67
+ns then remain for the wire and the capture register's setup after the 0.99 ns of
+uncertainty between opposite edges (Clocks, modes and resets).
 That is why the capture registers sit beside the macros. The estimate holds only as
 far as the typical view does at the slow corner.
 
