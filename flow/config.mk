@@ -27,6 +27,7 @@ export PLACE_DENSITY = 0.60
 # Clock tree
 export SRAM_DRIVER = sky130_fd_sc_hd__buf_8
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
+export OUTPUT_PORT_BUFFER = sky130_fd_sc_hd__buf_2
 export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export MUX4_PADDING = 3
 export CTS_MAX_SKEW = 0.15

@@ -5,7 +5,10 @@ estimate_parasitics -placement
 read_sdc $::env(FUNC_SDC)
 
 # Buffer every port, so that no port meets logic directly
-buffer_ports -inputs -outputs
+# Outputs take a named buffer, because the smallest one reaches the 0.5 ns slew
+# limit at ss_100C_1v60 into the port's load and the wire to the pin.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $::env(OUTPUT_PORT_BUFFER)
 
 # Buffer the inputs that buffer_ports passed over
 # It skips a port that already drives a single buffer, and a later repair can
