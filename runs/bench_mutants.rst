@@ -128,5 +128,47 @@ build. CI runs it. On the clean RTL it ends with::
 and with the mutant's copy of busy_merge.sv given in ``RTL_FILES`` it fails with the
 same error as above and make stops. The count differs from the one seen in the
 bench simulator (0x0001004E). In both simulators the run compares it with the
-testbench's reference model and they agree; the cause of the difference was not
-looked into.
+testbench's reference model and they agree.
+
+Why the two simulators count differently
+----------------------------------------
+
+Line 43 counts the 65,600 crossings that the run holds it busy, plus the running
+crossings after its traffic ends up to the orbit strobe at which the pause takes
+effect. The drive process draws each orbit's length from ``$urandom`` (120 to 140
+crossings), and the two simulators draw different sequences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 16 14 16
+
+   * - Simulator
+     - First orbit lengths drawn
+     - Pause at crossing
+     - Crossings after traffic
+     - Count
+   * - bench (Verilator)
+     - 139, 125, 131, 136, 130, 122
+     - 66,682
+     - 14
+     - 0x0001004E
+   * - project's (Poppy)
+     - 121, 140, 121, 125, 140, 131
+     - 66,742
+     - 82
+     - 0x00010092
+
+On scratch copies of the testbench with the orbit lengths taken from a fixed list of
+eight values, both simulators read 0x0001005B at the same time (1,665,092 ns) and
+crossing (66,714), and the traces of ``busy_lines[43:42]``, ``strobe_orbit``, the
+running and locked flags and line 43's counter matched line for line from core cycle
+30 on. The difference therefore comes from each simulator's own random sequence, not
+from a race in the testbench or the design.
+
+One weakness of the bench showed on the way: the testbench seeds ``$urandom`` once
+from its ``+seed`` plusarg in its main process. The bench simulator then reseeds its
+one shared generator, but the project's simulator seeds every process from its own
+``--seed``, so ``+seed`` does not change the drive process's draws there, and adding
+an unrelated process changed them. The testbench is locked for release 1.1, so this
+is listed and not changed. A fix would seed the drive process from the plusarg at its
+start.
