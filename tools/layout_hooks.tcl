@@ -11,11 +11,11 @@ proc build_clock_tree {leaf_gates max_skew max_slew} {
 }
 
 # Repair setup, hold and limits on wires extracted with the given rules, and
-# route again what the repairs changed
-proc repair_routed {rules setup_margin hold_margin} {
+# route again what the repairs changed; a slew margin is a percent of each limit
+proc repair_routed {rules setup_margin hold_margin {slew_margin 0}} {
     extract_parasitics -ext_model_file $rules -for_timing
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
+        -extract_args [list -ext_model_file $rules] -design_args [list -slew_margin $slew_margin]
 }
 
 # Return the count of opens and other faults that the metal of the routed
