@@ -42,3 +42,7 @@ export ANTENNA_MARGIN = 30
 # Finishing
 export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# Change order
+# Percent of each slew limit that the change order's repair keeps in hand
+export ECO_SLEW_MARGIN = 10

@@ -161,7 +161,9 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
 
 # Repair setup, hold and limits on the new wires
-repair_routed $slow_rules $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
+# The decoupling cells laid after the repair add capacitance under the wires, so
+# the repair keeps part of each slew limit in hand for them.
+repair_routed $slow_rules $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
 check_antennas -report_file $::env(FLOW_DIR)/reports/eco_antennas.rpt
 
 # Fill the rows again, decoupling cells first, and join them to the supplies
