@@ -20,8 +20,9 @@ set replacements {
     o2111ai {{o21a_1 {A1 A1 A2 A2 B1 B1}} {nand3 {A stage0 B C1 C D1}}}
     mux4    {{mux2_1 {A0 A0 A1 A1 S S0}} {mux2_1 {A0 A2 A1 A3 S S0}} {mux2 {A0 stage0 A1 stage1 S S1}}}
 }
-# A banned delay cell becomes the next of its family, with the same pins.
-set swaps {dlygate4sd1_1 dlygate4sd2_1}
+# A banned delay cell becomes a delay buffer of about its delay, with a sharper
+# output edge. The next of its own family, dlygate4sd2_1, kept the slow edge.
+set swaps {dlygate4sd1_1 clkdlybuf4s25_2}
 
 proc find_master {name} {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
@@ -160,10 +161,15 @@ lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
 
-# Repair setup, hold and limits on the new wires
-# The decoupling cells laid after the repair add capacitance under the wires, so
-# the repair keeps part of each slew limit in hand for them.
+# Repair setup, hold and limits on the new wires, with the test ports free
+# Both modes hold scan_en and scan_mode by case analysis, which would hide the
+# scan_en tree from the repair, while sign-off holds each of its nets to the slew
+# limit, and the heavier wires take some of them past it. The scan paths that this
+# frees meet hold in the shift mode already. The decoupling cells laid after the
+# repair add capacitance under the wires, so it keeps part of each limit in hand.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_routed $slow_rules $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
+read_sdc $::env(FUNC_SDC)
 check_antennas -report_file $::env(FLOW_DIR)/reports/eco_antennas.rpt
 
 # Fill the rows again, decoupling cells first, and join them to the supplies
