@@ -345,17 +345,25 @@ endef
 SIGNOFF_CHECKOUT := build/checkout
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
+# The two sign-offs run side by side, and one after the other when they record,
+# since both write runs/signoff.csv.
 signoff:
 	rm -rf $(SIGNOFF_CHECKOUT)
 	git clone --quiet . $(SIGNOFF_CHECKOUT)
 	git -C $(SIGNOFF_CHECKOUT) log -1 --format='sign-off checkout at %H'
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) final eco-final
 	status=0; \
-	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP).toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(CURDIR)/build/signoff_full) || status=1; \
+	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP).toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	  --out $(CURDIR)/build/signoff_full > $(CURDIR)/build/signoff_full.log 2>&1) & frozen=$$!; \
+	if [ -n "$(SIGNOFF_RECORD)" ]; then wait $$frozen || status=1; fi; \
+	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	  --out $(CURDIR)/build/signoff_eco > $(CURDIR)/build/signoff_eco.log 2>&1) & eco=$$!; \
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=final || status=1; \
-	(cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(CURDIR)/build/signoff_eco) || status=1; \
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=eco || status=1; \
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) handoff eco-handoff || status=1; \
+	if [ -z "$(SIGNOFF_RECORD)" ]; then wait $$frozen || status=1; fi; \
+	wait $$eco || status=1; \
+	cat $(CURDIR)/build/signoff_full.log $(CURDIR)/build/signoff_eco.log; \
 	exit $$status
 
 # The same with sign-off's release bars, under which nothing may be open
