@@ -357,7 +357,7 @@ case, the table says so, and the test was added all the same.
      - medium
      - The change order removes the decoupling cells with the fillers before its edits
        and fills again after them.
-     - ``make eco`` log (250,171 removed, 250,070 placed again), sign-off of the change
+     - ``make eco`` log (250,033 removed, 249,832 placed again), sign-off of the change
        order
    * - 33
      - The paused-power target named no corner for the leakage of the decoupling

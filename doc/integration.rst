@@ -5,7 +5,13 @@ Phasmid-DTU is delivered as a hard block for the top level of the central trigge
 ASIC. This note tells you what the hand-off views contain and what the top level must
 provide. The behaviour at the ports is in the Phasmid-DTU interface document, and the
 derivation of every size and budget is in the Phasmid-DTU specification. Figures
-below come from the release 1.0 run, named in the README's section Release 1.0.
+below come from the release 1.1 run, named in the README's section Release 1.1.
+
+Release 1.1 drops into the place of release 1.0. Its outline, pin names, shapes,
+layers and positions, supply pins and port budgets equal release 1.0's in both sets
+of views, and only the mean clock arrivals beside the timing models have moved (see
+Port budgets on the abstract). A chip that keeps release 1.0 rebuilds it from commit
+0595f9f.
 
 Views
 -----
@@ -88,11 +94,18 @@ Power
 ``VPWR`` and ``VGND`` are fed only at the ends of the block's horizontal met5 straps
 (1.6 um wide, 27.2 um pitch) on the west and east die edges, where they stand as
 pins. Join the chip's straps to these ends on both edges. The static drop inside the
-block, measured from those ends at the workload's power, is 2.79 mV (0.155% of
-1.80 V) for the frozen block and 2.82 mV (0.156%) for the change order. The block's budget is 3% of each rail; the
-chip's grid drop up to the strap ends adds to it, so the chip must keep its own share
-within what its total budget leaves after the block's 3%. The SRAMs' ``vccd1`` and
-``vssd1`` are joined to ``VPWR`` and ``VGND`` inside the block.
+block, measured from those ends at the workload's power, is 2.76 mV (0.154% of
+1.80 V) for the frozen block and 2.79 mV (0.155%) for the change order. The block's budget
+is 3% of each rail; the chip's grid drop up to the strap ends adds to it, so the chip
+must keep its own share within what its total budget leaves after the block's 3%. The
+SRAMs' ``vccd1`` and ``vssd1`` are joined to ``VPWR`` and ``VGND`` inside the block.
+
+Every gap of three free sites or more in the rows holds decoupling cells (decap_3 to
+decap_12): 250,033 cells on the frozen block and 249,832 on the change order, which
+give 9.85 nF and 9.84 nF between ``VPWR`` and ``VGND`` at 1.80 V and tt, from a
+small-signal simulation of each cell with the kit's transistor models (``make
+decap-capacitance``). Only static drop was analysed, so the decoupling has not been
+checked against the block's switching currents.
 
 Clocks, resets and modes
 ------------------------
@@ -132,47 +145,49 @@ mean arrival of the same clock and corner:
 * an output budget *D* becomes an output delay of *D* minus the mean arrival,
 
 for ``-max`` and ``-min`` alike. The mean arrivals of the release run are listed
-below, and each set's CSV files hold them for its own corners. They count from the
+below, with their move from release 1.0, and each set's CSV files hold them for its
+own corners. A top level that applied release 1.0's arrivals must apply these. They count from the
 block's clock pin with no driver in front of it, as the timing models do. Sign-off's
 own clock arrival figures count from an ideal edge ahead of the ``buf_4`` on each
-clock port, so in the release run they read 0.10 to 0.21 ns later at the slow corner.
+clock port, so they read 0.06 to 0.27 ns later, the most for ``core_clk`` at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 22 14 32 32
 
    * - Clock
      - Corner
-     - Frozen block
-     - Change order
+     - Frozen block (from 1.0)
+     - Change order (from 1.0)
    * - ``core_clk``
      - slow
-     - 3.133 ns
-     - 3.209 ns
+     - 3.208 ns (+0.075)
+     - 3.303 ns (+0.094)
    * - ``core_clk``
      - typical
-     - 1.699 ns
-     - 1.739 ns
+     - 1.707 ns (+0.008)
+     - 1.755 ns (+0.016)
    * - ``core_clk``
      - fast
-     - 1.123 ns
-     - 1.147 ns
+     - 1.118 ns (−0.005)
+     - 1.147 ns (0.000)
    * - ``apb_pclk``
      - slow
-     - 0.824 ns
-     - 0.843 ns
+     - 0.750 ns (−0.074)
+     - 0.760 ns (−0.083)
    * - ``apb_pclk``
      - typical
-     - 0.445 ns
-     - 0.455 ns
+     - 0.402 ns (−0.043)
+     - 0.407 ns (−0.048)
    * - ``apb_pclk``
      - fast
-     - 0.300 ns
-     - 0.306 ns
+     - 0.270 ns (−0.030)
+     - 0.273 ns (−0.033)
 
 For example, at the slow corner the frozen block's items become an input delay of
-8.733 ns (``-max``) and 3.133 ns (``-min``) against ``core_clk`` at the block's pin,
-and its accept outputs an output delay of 3.667 ns (``-max``) and −3.133 ns
+8.808 ns (``-max``) and 3.208 ns (``-min``) against ``core_clk`` at the block's pin,
+and its accept outputs an output delay of 3.592 ns (``-max``) and −3.208 ns
 (``-min``).
 
 If the top's clock tree instead reaches the block's clock pins earlier by the mean
@@ -206,8 +221,8 @@ whether as a memory self-test at the chip or as a functional pattern over APB.
 Metal fill and density
 ----------------------
 
-The block carries filler cells in every free site but no metal fill, and its
-sign-off did not check the density rules. Metal fill and the density checks belong
+The block carries decoupling and filler cells in every free site but no metal fill,
+and its sign-off did not check the density rules. Metal fill and the density checks belong
 to the chip: fill the block's area with the rest of the chip at the chip's fill step,
 ahead of the chip's final DRC.
 
@@ -215,10 +230,16 @@ Paused power
 ------------
 
 The counting room's heat budget assumes the paused state. When ``CTRL.RUN`` is 0 and
-the block has drained, only crossing timing, run control, the synchronizers and the
-APB bridge stay clocked, and the block's standard-cell power is 14.23% of full
-load at the typical corner for the frozen block and 14.31% for the change order
-on its heavier wires (the project's paused-power script on each routed netlist). This
-is within the 15% target, but with a margin of under one point. Clock wiring added at
-the top between the PLL and the block's ``core_clk`` pin counts against it if it is
+the block has drained, only crossing timing, run control, the synchronizers, three
+gates that open once a crossing and the APB bridge stay clocked, and no SRAM pin
+moves. The block's standard-cell power is then 11.14% of full load at the typical
+corner for the frozen block (2.29 mW against 20.58 mW) and 11.19% for the change
+order on its heavier wires (2.37 mW against 21.15 mW), from the project's
+paused-power script on each routed netlist. The limit is 15%, and the block's own
+design target 12%. Release 1.0 took 14.23% and 14.31%. Clock wiring added at the top
+between the PLL and the block's ``core_clk`` pin counts against the figure if it is
 booked to the block.
+
+Full-load power on the same workload is 1.9% and 2.2% above release 1.0's (20.20 mW
+and 20.70 mW), against the 1% that release 1.1 aimed at, because its clock tree
+behind the gates came out deeper. Budget the chip's full-load heat with the figures above.

@@ -746,14 +746,21 @@ by query, and replaces each in place with two or three allowed cells:
    * - mux4
      - two mux2_1 on S0, then a mux2 on S1
    * - dlygate4sd1_1
-     - dlygate4sd2_1, the next delay cell of its family
+     - clkdlybuf4s25_2, a delay buffer within 0.03 ns of its delay at ss_100C_1v60
+       and 20 fF, with an output edge about twice as fast, one site wider
 
 The last cell of each replacement takes the banned cell's drive strength, or the
 nearest below it. The new cells are legalized with every other cell locked, the
 nets whose pins changed are routed again incrementally, and setup, hold and limits
-are repaired on wires extracted with the new rules. The script then fills the rows,
-stops if a banned cell or a wiring fault remains, and extracts each corner with the
-new rules. No RTL or test change is needed, so eco/ holds only the kit update's
+are repaired on wires extracted with the new rules. That repair runs with the test
+ports free of their case analysis, so that it sees the ``scan_en`` tree, which
+sign-off holds to the slew limit and the heavier wires took past it, and it keeps
+10% of each slew limit in hand for the decoupling cells laid after it. Release 1.0's
+change order swapped dlygate4sd1_1 for dlygate4sd2_1, whose edge is as slow, and in
+release 1.1 one such net reached 0.514 ns by sign-off's extraction (0.032 pF, where
+the flow's extraction saw 0.024 pF and 0.40 ns). The script then fills the rows, stops if
+a banned cell or a wiring fault remains, and extracts each corner with the new
+rules. No RTL or test change is needed, so eco/ holds only the kit update's
 script.
 
 The change order has its own sign-off configuration (signoff/phasmid_dtu_eco.toml)

@@ -224,6 +224,97 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - 49.7 %
+   * - pp-a
+     - root gates shut while paused grouped at the clock's entry channel, release 1.0's netlist (record: paused_power)
+     - GDS
+     - 1.591
+     - 0
+     - 0.105
+     - 0
+     - 0
+     - 49.7 %
+   * - pp-b
+     - ring phase, root gate group, pins placed by query (record: paused_power)
+     - GDS
+     - 1.647
+     - 0
+     - 0.080
+     - 0
+     - 0
+     - 49.4 %
+   * - pp-c
+     - ring phase, root gate group, release 1.0's pins, decoupling cells (record: paused_power)
+     - GDS
+     - 1.578
+     - 0
+     - 0.107
+     - 0
+     - 0
+     - 49.5 %
+   * - pp-d
+     - ring phase, root gates as in release 1.0, release 1.0's pins, decoupling cells (record: paused_power)
+     - GDS
+     - 1.673
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 49.4 %
+   * - pp-d, sign-off
+     - whole sign-off on the working build (record: paused_power)
+     - sign-off, failed electrical (output port slew)
+     - 1.807
+     - 0
+     - 0.095
+     - 0
+     - 0
+     - 49.4 %
+   * - pp-e
+     - as pp-d, each root gate at the centre of its clock pins (record: paused_power)
+     - GDS
+     - 1.227
+     - 0
+     - 0.099
+     - 0
+     - 0
+     - 49.5 %
+   * - pp-f
+     - as pp-d, clock gates copied by the tree builder (record: paused_power)
+     - GDS
+     - 1.818
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 49.5 %
+   * - pp-g
+     - as pp-d, tree skew limit 0.32 ns (record: paused_power)
+     - GDS
+     - 1.688
+     - 0
+     - 0.084
+     - 0
+     - 0
+     - 49.4 %
+   * - route-6
+     - as pp-d, output ports driven by buf_2 (record: paused_power)
+     - GDS
+     - 1.550
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 49.5 %
+   * - eco-3
+     - change order on route-6, repaired with the test ports free, clkdlybuf4s25_2 for
+       the banned delay cell (record: eco_3)
+     - GDS
+     - 1.256
+     - 0
+     - 0.098
+     - 0
+     - 0
+     - 49.5 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)
@@ -231,4 +322,6 @@ or global-route estimates (groute). The route runs were made by ``make final``, 
 their sign-off rows by ``signoff run`` on the same build, up to route-4. The
 sign-off rows of route-5c and eco-2 come from one ``make signoff`` run from a clean
 checkout, the release rows from one ``make release`` run, and the eco rows are
-timed with the kit update's wires.
+timed with the kit update's wires. The pp runs and route-6 were made by ``make
+final`` in folders of their own, each from synthesis, and the pp-d sign-off by
+``signoff run`` on its build.

@@ -6,19 +6,19 @@ phasmid_dtu,bench_idle_end_ns,507633
 phasmid_dtu,bench_idle_start_ns,497116
 phasmid_dtu,bench_load_end_ns,406452
 phasmid_dtu,bench_load_start_ns,91046.7
-phasmid_dtu,cell_area_um2,594647
+phasmid_dtu,cell_area_um2,578117
 phasmid_dtu,core_area_um2,6.1423e+06
 phasmid_dtu,die_area_um2,6.31618e+06
-phasmid_dtu,excepted_endpoints,15180
+phasmid_dtu,excepted_endpoints,15488
 phasmid_dtu,exceptions,16
-phasmid_dtu,hold_slack_ns,0.085118
+phasmid_dtu,hold_slack_ns,0.094933
 phasmid_dtu,max_delays_ns,62.475
 phasmid_dtu,period_ns,12.475
-phasmid_dtu,power_mw,53.5489
-phasmid_dtu,setup_slack_ns,1.39812
-phasmid_dtu,synth_cells,33678
+phasmid_dtu,power_mw,53.6388
+phasmid_dtu,setup_slack_ns,1.69396
+phasmid_dtu,synth_cells,35016
 phasmid_dtu,timed_endpoints,52701
-phasmid_dtu,wire_length_um,3.51163e+06
+phasmid_dtu,wire_length_um,3.56789e+06
 phasmid_dtu_eco,bench_accept_latency_cycles,3
 phasmid_dtu_eco,bench_accept_spacing_cycles,2
 phasmid_dtu_eco,bench_decision_cycles,2
@@ -26,16 +26,16 @@ phasmid_dtu_eco,bench_idle_end_ns,507633
 phasmid_dtu_eco,bench_idle_start_ns,497116
 phasmid_dtu_eco,bench_load_end_ns,406452
 phasmid_dtu_eco,bench_load_start_ns,91046.7
-phasmid_dtu_eco,cell_area_um2,595338
+phasmid_dtu_eco,cell_area_um2,580744
 phasmid_dtu_eco,core_area_um2,6.1423e+06
 phasmid_dtu_eco,die_area_um2,6.31618e+06
-phasmid_dtu_eco,excepted_endpoints,15180
+phasmid_dtu_eco,excepted_endpoints,15488
 phasmid_dtu_eco,exceptions,16
-phasmid_dtu_eco,hold_slack_ns,0.135151
+phasmid_dtu_eco,hold_slack_ns,0.096812
 phasmid_dtu_eco,max_delays_ns,62.475
 phasmid_dtu_eco,period_ns,12.475
-phasmid_dtu_eco,power_mw,53.9852
-phasmid_dtu_eco,setup_slack_ns,1.32291
-phasmid_dtu_eco,synth_cells,33678
+phasmid_dtu_eco,power_mw,54.1068
+phasmid_dtu_eco,setup_slack_ns,1.4266
+phasmid_dtu_eco,synth_cells,35016
 phasmid_dtu_eco,timed_endpoints,52701
-phasmid_dtu_eco,wire_length_um,3.5133e+06
+phasmid_dtu_eco,wire_length_um,3.573e+06
