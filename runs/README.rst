@@ -315,6 +315,44 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - 49.5 %
+   * - route-6, record
+     - partial sign-off on the working build, recording runs/signoff.csv (record: release_1_1)
+     - sign-off without DRC, LVS and mutants, passed
+     - 1.694
+     - 0
+     - 0.095
+     - 0
+     - 0
+     - 49.5 %
+   * - eco-3, record
+     - partial sign-off of the change order, recording runs/signoff.csv (record: eco_3)
+     - sign-off without DRC, LVS and mutants, passed
+     - 1.427
+     - 0
+     - 0.097
+     - 0
+     - 0
+     - 49.5 %
+   * - route-6, release 1.1
+     - whole sign-off with the release bars by make release from a clean checkout of
+       the release commit (record: release_1_1)
+     - sign-off, passed
+     - 1.694
+     - 0
+     - 0.095
+     - 0
+     - 0
+     - 49.5 %
+   * - eco-3, release 1.1
+     - the change order's sign-off with the release bars in the same run (record:
+       release_1_1)
+     - sign-off, passed
+     - 1.427
+     - 0
+     - 0.097
+     - 0
+     - 0
+     - 49.5 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)
