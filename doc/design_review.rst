@@ -328,7 +328,7 @@ case, the table says so, and the test was added all the same.
        clocked while paused, but the sample gate of busy_merge and two gates of
        crossing_timing open in every crossing.
      - low
-     - The plan lists the 49 ungated flops and the three gates that open while paused.
+     - The plan lists the 51 ungated flops and the three gates that open while paused.
      - ``make paused-power-split`` (gate openings in the paused window)
    * - 30
      - With the root gates grouped at the mouth of the clock's entry channel, each

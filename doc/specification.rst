@@ -410,7 +410,7 @@ clocked only when it is selected, and any APB access to a macro selects it. Regi
 with a load or count enable get gates inferred by synthesis. Every gate, instantiated
 or inferred, is a sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``.
 
-While the block is paused and drained, the core domain clocks 49 flops that no gate
+While the block is paused and drained, the core domain clocks 51 flops that no gate
 serves (run control, the synchronizers, the crossing phase and the output phase
 markers) and, once in every crossing, the flops behind the sample gate of
 ``busy_merge`` and the decision and bunch gates of ``crossing_timing``. The APB

@@ -25,7 +25,7 @@ Causes in release 1.0
      - Paused, 1.1
      - Full load, 1.0
      - Full load, 1.1
-   * - ungated trunk from ``core_clk`` to the 27 root gates and 49 ungated flops
+   * - ungated trunk from ``core_clk`` to the 27 root gates and 51 ungated flops
      - 1.028
      - 1.034
      - 1.028
@@ -45,7 +45,7 @@ Causes in release 1.0
      - 0.232
      - 7.340
      - 7.302
-   * - the 49 ungated flops
+   * - the 51 ungated flops
      - 0.220
      - 0.213
      - 0.223
