@@ -12,6 +12,23 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
+
+# Add the spare cell groups in the free sites around their points
+# The logic is held where it was legalized, so that the spares change neither its
+# placement nor the clock tree built on it.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+source flow/spares.tcl
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Record the routing layers that the database carries

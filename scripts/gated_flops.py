@@ -58,8 +58,13 @@ def main():
     gated = Counter()
     domains = Counter()
     problems = []
+    idle_spares = 0
     for instance in design.instances.values():
         if not design.is_flop(instance):
+            continue
+        # Spare flops of the base layers have their clock tied low until a metal fix takes them
+        if design.is_idle_spare(instance):
+            idle_spares += 1
             continue
         port, gates, problem = trace_clock(design, instance.pins.get(design.clock_pin(instance)))
         if problem:
@@ -77,6 +82,7 @@ def main():
     print(f"  {sum(domains.values())} flops by clock port: "
           + ", ".join(f"{port} {count}" for port, count in sorted(domains.items())))
     print(f"  {gates} clock gates")
+    print(f"  {idle_spares} spare flops with the clock tied low, left out")
 
     # Tabulate by unit
     print()

@@ -15,6 +15,9 @@ TOKEN = re.compile(r"""
 """, re.S | re.X)
 
 CLOCK_GATE = re.compile(r"__s?dlclkp_")
+TIE_CELL = re.compile(r"__conb_")
+# Spare cells of the base layers, named by the placement stage
+SPARE = re.compile(r"^spare_\d+_")
 
 
 class NetlistError(Exception):
@@ -314,6 +317,13 @@ class Netlist:
 
     def clock_pin(self, instance):
         return "CLK" if "CLK" in instance.pins else "CLK_N"
+
+    def is_idle_spare(self, instance):
+        """A spare flop whose clock still comes from its group's tie cell."""
+        if not SPARE.match(instance.name) or not self.is_flop(instance):
+            return False
+        driver = self.driver.get(instance.pins.get(self.clock_pin(instance)))
+        return driver is not None and driver[0] == "pin" and bool(TIE_CELL.search(driver[1].master))
 
 
 def unit_of(name):

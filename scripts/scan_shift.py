@@ -97,8 +97,15 @@ def main():
         expected[chain] = (len(flops), inverted)
         print(f"  chain {chain:2d}: {len(flops)} flops{', inverted' if inverted else ''}")
     flops = [instance.name for instance in design.instances.values() if design.is_flop(instance)]
+    # Spare flops of the base layers are on no chain by design, whether idle or
+    # taken by a metal fix
+    spares = [name for name in flops if netlist_reader.SPARE.match(name) and name not in on_chains]
+    in_use = [name for name in spares if not design.is_idle_spare(design.instances[name])]
+    flops = [name for name in flops if name not in spares]
     off_chains = [name for name in flops if name not in on_chains]
     print(f"  {len(on_chains)} of {len(flops)} flops are on a chain")
+    print(f"  {len(spares)} spare flops are on no chain, {len(in_use)} of them in use"
+          + (f": {', '.join(in_use)}" if in_use else ""))
     if off_chains:
         failures.append(f"{len(off_chains)} flops are on no chain, such as {off_chains[0]}")
 

@@ -1,0 +1,125 @@
+# Spare cell groups
+
+# The die is cut into square tiles. Every tile that holds at least
+# SPARE_MIN_REGISTERS registers gets one group, placed at the register nearest
+# the centroid of the tile's registers, so that it lands in the logic and not
+# on a macro. Detailed placement then spreads the group around that point.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {round($::env(SPARE_TILE_UM) * $dbu)}]
+set core [$block getCoreArea]
+
+# Collect the registers by tile
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend registers [list $x $y]
+        set key [expr {($x - [$core xMin]) / $tile}],[expr {($y - [$core yMin]) / $tile}]
+        dict lappend tiles $key [list $x $y]
+    }
+}
+puts "spares: [llength $registers] registers in [dict size $tiles] tiles of $::env(SPARE_TILE_UM) um"
+
+# Pick a site for each group
+set sites {}
+foreach key [lsort -dictionary [dict keys $tiles]] {
+    set members [dict get $tiles $key]
+    if {[llength $members] < $::env(SPARE_MIN_REGISTERS)} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $members {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set best {}
+    set best_distance -1
+    foreach point $members {
+        set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    lappend sites $best
+}
+
+# Create each group with its inputs tied and its outputs open
+# A tie cell gives each group a low net for data, clock and scan inputs and a
+# high net for the asynchronous reset and set pins.
+set masters {}
+foreach {name count} $::env(SPARE_MIX) {
+    set master [$db findMaster sky130_fd_sc_hd__$name]
+    if {$master eq "NULL"} {
+        error "spares: no cell sky130_fd_sc_hd__$name"
+    }
+    lappend masters $master $count
+}
+set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
+set created 0
+set group 0
+foreach site $sites {
+    set prefix [format "spare_%02d" $group]
+    lassign $site x y
+    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    set high [odb::dbNet_create $block ${prefix}_high]
+    [$tie findITerm LO] connect $low
+    [$tie findITerm HI] connect $high
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set members [list $tie]
+    foreach {master count} $masters {
+        set kind [regsub {^sky130_fd_sc_hd__} [$master getName] ""]
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[$mterm getName] in {RESET_B SET_B}} {
+                    $iterm connect $high
+                } elseif {$kind ne "diode_2"} {
+                    $iterm connect $low
+                }
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend members $inst
+        }
+    }
+    foreach inst $members {
+        $inst setDoNotTouch 1
+    }
+    $low setDoNotTouch 1
+    $high setDoNotTouch 1
+    incr created [llength $members]
+    incr group
+}
+global_connect
+puts "spares: $group groups, $created cells"
+
+# Report the distance from every register to its nearest group
+set worst 0
+foreach point $registers {
+    set nearest -1
+    foreach site $sites {
+        set distance [expr {abs([lindex $point 0] - [lindex $site 0]) + abs([lindex $point 1] - [lindex $site 1])}]
+        if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+    }
+}
+puts [format "spares: every register lies within %.0f um (Manhattan) of a group" [expr {double($worst) / $dbu}]]
+if {$worst > $::env(SPARE_REACH_UM) * $dbu} {
+    error "spares: a register lies beyond $::env(SPARE_REACH_UM) um of every group"
+}
