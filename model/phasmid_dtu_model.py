@@ -13,7 +13,17 @@ BUNCHES = 3564
 RING_RECORDS = 1024
 EMULATOR_SLOTS = 48
 HOLDOFF_RESET = 262080
-BLOCK_ID = 0x50445401
+
+# Block identifier of each revision. The frozen block and its change order share
+# one; the metal revision adds CTRL.PREVENT_HIGH.
+BLOCK_IDS = {
+    "frozen": 0x50445401,
+    "metal": 0x50445402,
+}
+
+# CTRL bits
+CTRL_RUN = 1 << 0
+CTRL_PREVENT_HIGH = 1 << 1
 
 # Cause numbers as in CAUSE_DEAD and the history record
 CAUSE_BUSY = 0
@@ -158,9 +168,12 @@ class Rule:
 
 class PhasmidDtuModel:
 
-    def __init__(self, emulators=40):
+    def __init__(self, emulators=40, revision="frozen"):
         if not 1 <= emulators <= EMULATOR_SLOTS:
             raise ValueError(f"EMULATORS must be 1 to {EMULATOR_SLOTS}, not {emulators}")
+        if revision not in BLOCK_IDS:
+            raise ValueError(f"revision must be one of {', '.join(BLOCK_IDS)}, not {revision}")
+        self.revision = revision
         self.emulator_count = emulators
         self.emulators = [Emulator() for _ in range(emulators)]
         self.rules = [Rule() for _ in range(RULES)]
@@ -179,6 +192,7 @@ class PhasmidDtuModel:
         self.locked = False
         self.phase_error = False
         self.ctrl_run = 0
+        self.prevent_high = 0
         self.holdoff = HOLDOFF_RESET
         self.busy_mask = 0
         self.busy_state = 0
@@ -323,7 +337,7 @@ class PhasmidDtuModel:
         causes |= preventive << CAUSE_PREVENTIVE
         for index, rule in enumerate(self.rules):
             causes |= rule.veto << (CAUSE_RULE0 + index)
-        veto_hp = busy_cause | full
+        veto_hp = busy_cause | full | (self.prevent_high & preventive)
         veto_lp = int(causes != 0)
 
         # item gate
@@ -437,9 +451,9 @@ class PhasmidDtuModel:
 
     def _read(self, address):
         if address == ADDRESS_ID:
-            return BLOCK_ID
+            return BLOCK_IDS[self.revision]
         if address == ADDRESS_CTRL:
-            return self.ctrl_run
+            return self.ctrl_run | (self.prevent_high << 1)
         if address == ADDRESS_STATUS:
             return self.status()
         if address == ADDRESS_HOLDOFF:
@@ -499,7 +513,9 @@ class PhasmidDtuModel:
         # Decision: bits outside every field are ignored and read back 0. Only
         # fields narrower in range than in bits (D, T, R, W) refuse a value.
         if address == ADDRESS_CTRL:
-            self.ctrl_run = data & 1
+            self.ctrl_run = data & CTRL_RUN
+            if self.revision == "metal":
+                self.prevent_high = (data & CTRL_PREVENT_HIGH) >> 1
             return True
         if address == ADDRESS_HOLDOFF:
             self.holdoff = data & 0x3FFFF

@@ -13,7 +13,7 @@ from phasmid_dtu_model import (  # noqa: E402
     ADDRESS_HOLDOFF, ADDRESS_ID, ADDRESS_INFO, ADDRESS_ITEM_MASK, ADDRESS_ITEM_PRIORITY,
     ADDRESS_RING_POINTER, ADDRESS_RULE_CFG, ADDRESS_RULE_COUNT, ADDRESS_STATUS, BUNCHES,
     CAUSE_BUSY, CAUSE_FULL, CAUSE_PREVENTIVE, CAUSE_RULE0, COMMAND_CLEAR_BUNCH,
-    COMMAND_CLEAR_DEAD, COMMAND_CLEAR_HIGH_WATER, HOLDOFF_RESET, RING_RECORDS,
+    COMMAND_CLEAR_DEAD, COMMAND_CLEAR_HIGH_WATER, CTRL_PREVENT_HIGH, CTRL_RUN, HOLDOFF_RESET, RING_RECORDS,
     STATUS_EMULATORS_EMPTY, STATUS_HOLDOFF, STATUS_LOCKED, STATUS_RING_SWEPT,
     STATUS_RULES_IDLE, STATUS_RUNNING, PhasmidDtuModel,
 )
@@ -72,8 +72,8 @@ def start(model):
     assert crossing.decided
 
 
-def running_model(rules=(), emulators=()):
-    model = PhasmidDtuModel()
+def running_model(rules=(), emulators=(), revision="frozen"):
+    model = PhasmidDtuModel(revision=revision)
     sweep(model)
     for index, (limit, window) in rules:
         write(model, ADDRESS_RULE_CFG + 4 * index, rule_word(limit, window))
@@ -666,3 +666,120 @@ def test_replay_vectors_match_model():
                 | (crossing.after_veto0 << 45)
                 | (crossing.after_veto1 << 301))
         assert seen == wanted, f"crossing {index}"
+
+
+# Metal revision
+
+def test_block_id_of_each_revision():
+    assert read(PhasmidDtuModel(), ADDRESS_ID) == 0x50445401
+    assert read(PhasmidDtuModel(revision="frozen"), ADDRESS_ID) == 0x50445401
+    assert read(PhasmidDtuModel(revision="metal"), ADDRESS_ID) == 0x50445402
+    try:
+        PhasmidDtuModel(revision="eco")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an unknown revision was taken")
+
+
+def test_prevent_high_bit():
+    # the metal revision stores the bit beside RUN, and a core reset clears it
+    model = PhasmidDtuModel(revision="metal")
+    assert read(model, ADDRESS_CTRL) == 0
+    write(model, ADDRESS_CTRL, CTRL_PREVENT_HIGH)
+    assert read(model, ADDRESS_CTRL) == CTRL_PREVENT_HIGH
+    write(model, ADDRESS_CTRL, 0xFFFFFFFF)
+    assert read(model, ADDRESS_CTRL) == CTRL_RUN | CTRL_PREVENT_HIGH
+    model.pulse_core_reset()
+    assert read(model, ADDRESS_CTRL) == 0
+
+    # the frozen block ignores it
+    model = PhasmidDtuModel()
+    write(model, ADDRESS_CTRL, CTRL_RUN | CTRL_PREVENT_HIGH)
+    assert read(model, ADDRESS_CTRL) == CTRL_RUN
+
+
+def test_prevent_high_vetoes_high_priority_at_the_threshold():
+    # depth 3, readout 4, threshold 2: high-priority items stop at the threshold
+    # exactly as low-priority ones do, and the buffer never fills
+    model = running_model(emulators=[(2, 3, 4, 2)], revision="metal")
+    write(model, ADDRESS_CTRL, CTRL_RUN | CTRL_PREVENT_HIGH)
+    crossings = [model.step(HIGH_ITEM) for _ in range(12)]
+    assert [crossing.accept for crossing in crossings] == [1, 1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0]
+    state = read(model, ADDRESS_EMULATOR + 16 * 2 + 8)
+    assert (state >> 8) & 0x7F == 2 and not state >> 31
+
+    # the causes are formed as before, and only the high-priority veto changes
+    preventive = sum(crossing.causes >> CAUSE_PREVENTIVE & 1 for crossing in crossings)
+    assert preventive == 8
+    assert read(model, ADDRESS_CAUSE_DEAD + 4 * CAUSE_PREVENTIVE) == preventive
+    assert read(model, ADDRESS_CAUSE_DEAD + 4 * CAUSE_FULL) == 0
+    for crossing in crossings:
+        assert crossing.veto_hp == crossing.causes >> CAUSE_PREVENTIVE & 1
+        assert crossing.veto_lp == int(crossing.causes != 0)
+
+    # clearing the bit lets high-priority items fill the buffer again
+    write(model, ADDRESS_CTRL, CTRL_RUN)
+    assert [model.step(HIGH_ITEM).accept for _ in range(3)] == [1, 1, 0]
+    state = read(model, ADDRESS_EMULATOR + 16 * 2 + 8)
+    assert state & 0x7F == 3 and state >> 31
+
+
+def test_prevent_high_gates_the_after_veto_word():
+    model = running_model(emulators=[(0, 4, 6, 1)], revision="metal")
+    write(model, ADDRESS_CTRL, CTRL_RUN | CTRL_PREVENT_HIGH)
+    first = model.step(HIGH_ITEM | LOW_ITEM, HIGH_ITEM_BEAT1)
+    second = model.step(HIGH_ITEM | LOW_ITEM, HIGH_ITEM_BEAT1 | LOW_ITEM_BEAT1)
+    assert (first.accept, first.after_veto0, first.after_veto1) == (1, HIGH_ITEM | LOW_ITEM, HIGH_ITEM_BEAT1)
+    assert (second.accept, second.after_veto0, second.after_veto1) == (0, 0, 0)
+    assert second.causes == 1 << CAUSE_PREVENTIVE
+
+    # with the bit clear the high-priority items pass the same preventive cause
+    write(model, ADDRESS_CTRL, CTRL_RUN)
+    third = model.step(HIGH_ITEM | LOW_ITEM, HIGH_ITEM_BEAT1 | LOW_ITEM_BEAT1)
+    assert (third.accept, third.after_veto0, third.after_veto1) == (1, HIGH_ITEM, HIGH_ITEM_BEAT1)
+    assert third.causes == 1 << CAUSE_PREVENTIVE
+
+
+def random_traffic(models, seed, crossings):
+    generator = random.Random(seed)
+    results = [[] for _ in models]
+    for _ in range(crossings):
+        beat0 = generator.getrandbits(256) & generator.getrandbits(256) & generator.getrandbits(256)
+        beat1 = generator.getrandbits(256) if generator.random() < 0.3 else 0
+        busy = 1 << generator.randrange(8) if generator.random() < 0.1 else 0
+        orbit = int(generator.random() < 0.002)
+        for model, result in zip(models, results):
+            result.append(model.step(beat0, beat1, busy, orbit))
+    return results
+
+
+def test_metal_revision_with_the_bit_clear_behaves_as_frozen():
+    configuration = dict(rules=[(0, (3, 7)), (1, (20, 64))],
+                         emulators=[(0, 2, 3, 1), (1, 8, 9, 3), (2, 40, 30, 0)])
+    frozen = running_model(**configuration)
+    metal = running_model(**configuration, revision="metal")
+    frozen_crossings, metal_crossings = random_traffic([frozen, metal], 11, 2000)
+    assert frozen_crossings == metal_crossings
+    for address in (ADDRESS_CAUSE_DEAD + 4 * cause for cause in range(7)):
+        assert read(frozen, address) == read(metal, address)
+
+
+def test_veto_equation_of_the_metal_revision():
+    model = running_model(rules=[(0, (3, 7))], emulators=[(0, 2, 3, 1), (1, 8, 9, 3)], revision="metal")
+    write(model, ADDRESS_CTRL, CTRL_RUN | CTRL_PREVENT_HIGH)
+    (crossings,) = random_traffic([model], 12, 2000)
+    seen = set()
+    for crossing in crossings:
+        busy = crossing.causes >> CAUSE_BUSY & 1
+        full = crossing.causes >> CAUSE_FULL & 1
+        preventive = crossing.causes >> CAUSE_PREVENTIVE & 1
+        assert crossing.veto_hp == busy | full | preventive
+        assert crossing.veto_lp == int(crossing.causes != 0)
+        survivors = crossing.after_veto0 | (crossing.after_veto1 << 256)
+        if crossing.veto_hp:
+            assert survivors & crossing.present_high == 0
+        elif crossing.decided:
+            assert survivors & crossing.present_high == crossing.present_high
+        seen.add((busy, full, preventive))
+    assert (0, 0, 1) in seen and (0, 0, 0) in seen
