@@ -1,4 +1,5 @@
 include = ["signoff/phasmid_dtu.limits.toml", "signoff/phasmid_dtu_common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/phasmid_dtu.v"

@@ -1,5 +1,4 @@
 # Phasmid-DTU sign-off settings that the frozen block and its change order share
-design = "design.json"
 patience = 3
 
 [[mode]]

@@ -1,4 +1,5 @@
 include = ["signoff/phasmid_dtu.limits.toml", "signoff/phasmid_dtu_common.toml"]
+design = "design.json"
 
 # The change order keeps the frozen RTL and its synthesis; only the layout changes.
 [files]
