@@ -25,12 +25,14 @@ export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.60
 
 # Spare cells for metal-only fixes: one group in each 300 um tile that holds
-# registers, each with the mix below (cell, count) and a tie cell
+# registers, and one amid the cells of each unit named, each with the mix below
+# (cell, count) and a tie cell
 export SPARE_TILE_UM = 300
 export SPARE_MIN_REGISTERS = 20
 export SPARE_REACH_UM = 300
+export SPARE_UNITS = u_register_bus u_decision
 export SPARE_MIX = sdfrtp_1 2 sdfxtp_1 1 mux2_1 1 nand2_1 3 nor2_1 3 nand3_1 1 nor3_1 1 a21oi_1 1 o21ai_1 1 \
-  inv_2 2 and2_1 1 or2_1 1 xor2_1 1 buf_4 1 diode_2 2
+  inv_2 3 and2_1 1 or2_1 1 xor2_1 1 buf_4 2 diode_2 2
 
 # Clock tree
 export SRAM_DRIVER = sky130_fd_sc_hd__buf_8

@@ -49,6 +49,39 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
     lappend sites $best
 }
 
+# Add a group amid the cells of each unit that holds the configuration registers
+# or the decision, where register-map and veto fixes land
+foreach unit $::env(SPARE_UNITS) {
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string match $unit.* [$inst getName]]} {
+            lappend members [$inst getLocation]
+        }
+    }
+    if {![llength $members]} {
+        error "spares: no cell in $unit"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $members {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set best {}
+    set best_distance -1
+    foreach point $members {
+        set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    puts "spares: a group amid the [llength $members] cells of $unit"
+    lappend sites $best
+}
+
 # Create each group with its inputs tied and its outputs open
 # A tie cell gives each group a low net for data, clock and scan inputs and a
 # high net for the asynchronous reset and set pins.
