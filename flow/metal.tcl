@@ -63,6 +63,8 @@ proc tree_nets {net inverted} {
 }
 
 # Pick the net of a tree, in the root's polarity, with a pin nearest the spare
+# The distance is divided by the drive strength of the net's driver, since a weak
+# driver takes a new branch worse than a strong one farther away.
 proc nearest_tree_net {root spare} {
     lassign [$spare getLocation] x y
     set best NULL
@@ -72,9 +74,14 @@ proc nearest_tree_net {root spare} {
         if {$inverted} {
             continue
         }
+        set drive 1
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> drive
+        }
         foreach iterm [$net getITerms] {
             lassign [[$iterm getInst] getLocation] pin_x pin_y
-            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double(max($drive, 1))}]
             if {$best_distance < 0 || $distance < $best_distance} {
                 set best $net
                 set best_distance $distance
@@ -85,12 +92,18 @@ proc nearest_tree_net {root spare} {
 }
 
 # Resolve a source to a net, making the revision's own nets on first use
-# A source tree:INSTANCE/PIN takes the net of the buffer tree on that pin that
-# passes nearest the spare, in the same polarity.
+# A source tree:INSTANCE/PIN, or tree:NET, takes the net of the buffer tree on
+# that pin or net that passes nearest the spare, in the same polarity.
 proc source_net {source {spare NULL}} {
     set block [ord::get_db_block]
-    if {[string match tree:* $source]} {
+    if {[string match tree:*/* $source]} {
         set net [nearest_tree_net [[find_iterm [string range $source 5 end]] getNet] $spare]
+    } elseif {[string match tree:* $source]} {
+        set root [$block findNet [string range $source 5 end]]
+        if {$root eq "NULL"} {
+            error "metal: no net for $source"
+        }
+        set net [nearest_tree_net $root $spare]
     } elseif {[string match net:* $source]} {
         set net [$block findNet [string range $source 4 end]]
     } elseif {[string match pin:* $source]} {
@@ -200,7 +213,11 @@ foreach row $gates {
             $iterm disconnect
             $tie setDoNotTouch 1
         }
+        # A group's tie nets stay don't-touch, so a pin joins one with the mark lifted
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         $iterm connect $net
+        $net setDoNotTouch $held
     }
     $inst setDoNotTouch 1
     lappend used $name

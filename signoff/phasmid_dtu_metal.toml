@@ -31,5 +31,5 @@ rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
 
 [frozen]
 start = "build/eco/final.def"
-keep = ["base_layers", "pins", "outline", "ports"]
-reason = "a metal-only revision: every cell of the change order, fill and decoupling cells included, stays in place with its master, and the block keeps its outline, ports and pin shapes"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only revision: every cell of the change order, fill and decoupling cells included, stays in place with its master, and the block keeps its outline, ports, pin shapes and pin order"
