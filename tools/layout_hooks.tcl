@@ -23,3 +23,21 @@ proc repair_routed {rules setup_margin hold_margin {slew_margin 0}} {
 proc wiring_faults {} {
     return [check_wiring -verbose]
 }
+
+# Extract a routed DEF at the slow, fast and typical corners in OpenROAD, as
+# sign-off does, into STEM_slow.spef, STEM_fast.spef and STEM_typical.spef
+# laypnr's own extraction reads short met1 and met2 nets up to half as much
+# again as sign-off's, and long met3 and met4 nets up to a quarter less.
+proc extract_signoff {def rules_dir stem} {
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_RULES_DIR) $rules_dir
+    set ::env(EXTRACT_STEM) $stem
+    set corners {slow fast typical}
+    file delete {*}[lmap corner $corners {string cat ${stem}_ $corner .spef}]
+    exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl >@ stdout 2>@ stderr
+    foreach corner $corners {
+        if {![file exists ${stem}_$corner.spef]} {
+            error "the extraction wrote no ${stem}_$corner.spef"
+        }
+    }
+}
