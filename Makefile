@@ -242,7 +242,7 @@ $(FLOW_DIR)/lef/$(LEF_HASH).stamp:
 ROUTE_STAGES := 08_cts 09_groute 10_route 11_finish
 ROUTE_COMMON := flow/session.tcl flow/stage_report.tcl flow/config.mk $(LAYOUT_HOOKS) $(FUNC_SDC)
 08_cts_FILES := flow/sram_drivers.tcl
-11_finish_FILES := flow/fill.tcl
+11_finish_FILES := flow/fill.tcl flow/extract.tcl
 $(foreach stage,$(ROUTE_STAGES),\
   $(eval $(stage)_HASH := $(call chain,$(previous_hash) $(LAYOUT_PNR) $(FAST_LIB) $(RC_RULES_DIR) $(LEF_HASH),flow/$(word 2,$(subst _, ,$(stage))).tcl $(ROUTE_COMMON) $($(stage)_FILES)))\
   $(eval previous_hash := $($(stage)_HASH)))
@@ -570,7 +570,7 @@ $(ECO_KIT_DIR)/$(ECO_KIT_HASH).stamp:
 	touch $@
 
 # The ECO on the frozen layout
-ECO_HASH := $(call chain,$(11_finish_HASH) $(ECO_KIT_HASH) $(ECO_BANNED_CELLS),flow/eco.tcl flow/fill.tcl $(ROUTE_COMMON))
+ECO_HASH := $(call chain,$(11_finish_HASH) $(ECO_KIT_HASH) $(ECO_BANNED_CELLS),flow/eco.tcl flow/fill.tcl flow/extract.tcl $(ROUTE_COMMON))
 eco: $(ECO_STAMPS)/eco-$(ECO_HASH)
 $(ECO_STAMPS)/eco-$(ECO_HASH): | $(call stamp,11_finish) $(ECO_KIT_DIR)/$(ECO_KIT_HASH).stamp
 	@echo "== change order on the frozen layout"
@@ -653,7 +653,7 @@ export METAL_REWIRES := eco/metal_rewires.csv
 
 .PHONY: metal metal-gds metal-final metal-handoff
 
-METAL_LAYOUT_HASH := $(call chain,$(ECO_HASH),flow/metal.tcl $(METAL_SPARES) $(METAL_REWIRES) $(ROUTE_COMMON))
+METAL_LAYOUT_HASH := $(call chain,$(ECO_HASH),flow/metal.tcl flow/extract.tcl $(METAL_SPARES) $(METAL_REWIRES) $(ROUTE_COMMON))
 metal: metal-synth $(METAL_STAMPS)/metal-$(METAL_LAYOUT_HASH)
 $(METAL_STAMPS)/metal-$(METAL_LAYOUT_HASH): | $(ECO_STAMPS)/eco-$(ECO_HASH)
 	@echo "== metal revision on the change order's layout"

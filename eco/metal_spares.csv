@@ -5,7 +5,7 @@
 # that pin that passes nearest the spare, in the same polarity). Pins not named
 # stay on the group's tie net.
 spare,gate,connections
-spare_22_sdfrtp_1_1,CTRL.PREVENT_HIGH register,D=prevent_high_next Q=prevent_high CLK=tree:u_register_bus.u_answer_gate.u_cell/GCLK RESET_B=tree:_2896_/X
+spare_22_sdfrtp_1_1,CTRL.PREVENT_HIGH register,D=prevent_high_next Q=prevent_high CLK=pin:u_register_bus.ctrl_run$_DFFE_PP0P_/CLK RESET_B=tree:_2896_/X
 spare_22_mux2_1_0,CTRL.PREVENT_HIGH load on a CTRL write,A0=tree:u_register_bus.cfg_write_data[1]$_DFF_PP0_/Q A1=prevent_high S=tree:u_register_bus._0634_/Y X=prevent_high_next
 spare_22_a21oi_1_0,busy or preventive cause while PREVENT_HIGH (inverted),A1=pin:u_decision.causes[2]$_DFF_PP0_/D A2=prevent_high B1=pin:u_decision.causes[0]$_DFF_PP0_/D Y=busy_veto_n
 spare_22_inv_2_1,busy or preventive cause while PREVENT_HIGH,A=busy_veto_n Y=busy_veto

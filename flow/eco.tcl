@@ -169,6 +169,52 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 # repair add capacitance under the wires, so it keeps part of each limit in hand.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_routed $slow_rules $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
+
+# Close on sign-off's parasitics
+# The repair above prices wires by the router's own extraction, which puts
+# single nets up to a quarter under sign-off's. This round repairs what sign-off's
+# extraction of the same wires shows, which the fill laid below does not change.
+# Timing is repaired only where it misses a margin, since the router's hold
+# repair pads ends that already meet it. Only added or resized cells move.
+write_def $::env(FLOW_OUT)_close.def
+extract_signoff $::env(FLOW_OUT)_close.def $::env(ECO_KIT_DIR) $::env(FLOW_OUT)_close
+read_spef -corner slow $::env(FLOW_OUT)_close_slow.spef
+read_spef -corner fast $::env(FLOW_OUT)_close_fast.spef
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+
+# Judge timing with the test ports held again, as sign-off's modes do, so that the
+# scan paths are not timed against the functional clock
+read_sdc $::env(FUNC_SDC)
+if {[worst_slack -max] < $::env(SETUP_MARGIN) || [worst_slack -min] < $::env(HOLD_MARGIN)} {
+    repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+}
+set held {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+puts "closing round: $changed cells added or resized"
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+if {$changed} {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $::env(FLOW_DIR)/reports/eco_close_drc.rpt -verbose 1
+}
+
 read_sdc $::env(FUNC_SDC)
 check_antennas -report_file $::env(FLOW_DIR)/reports/eco_antennas.rpt
 
@@ -202,11 +248,8 @@ write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(FLOW_OUT).v
 
-# Extract each corner with the kit update's rules
-foreach {corner rules} {slow max fast min typical nom} {
-    extract_parasitics -ext_model_file $::env(ECO_KIT_DIR)/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::env(FLOW_OUT)_$corner.spef
-}
+# Extract each corner with the kit update's rules, from the DEF as sign-off does
+extract_signoff $::env(FLOW_OUT).def $::env(ECO_KIT_DIR) $::env(FLOW_OUT)
 read_spef -corner slow $::env(FLOW_OUT)_slow.spef
 read_spef -corner fast $::env(FLOW_OUT)_fast.spef
 

@@ -306,11 +306,8 @@ write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(FLOW_OUT).v
 
-# Extract each corner with the kit update's rules
-foreach {corner rules} {slow max fast min typical nom} {
-    extract_parasitics -ext_model_file $::env(ECO_KIT_DIR)/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::env(FLOW_OUT)_$corner.spef
-}
+# Extract each corner with the kit update's rules, from the DEF as sign-off does
+extract_signoff $::env(FLOW_OUT).def $::env(ECO_KIT_DIR) $::env(FLOW_OUT)
 read_spef -corner slow $::env(FLOW_OUT)_slow.spef
 read_spef -corner fast $::env(FLOW_OUT)_fast.spef
 
