@@ -12,8 +12,10 @@ finding 11. Findings 17 to 21 come from reading the repository before release 1.
 with no flow run for them. Findings 22 to 25 come from reading release 1.0 before
 release 1.1, also with no flow run. Findings 26 to 35 come from a review of the
 release 1.1 change, which read only the statement of work and the changed plan and
-worked the cases named in each row through them. Where the design already handled a
-case, the table says so, and the test was added all the same.
+worked the cases named in each row through them. Findings 36 to 47 come from a review
+of the spare-cell plan and the metal revision, by the same rule, and findings 48 to 50
+from reading release 1.1 before release 1.2, with no flow run for them. Where the
+design already handled a case, the table says so, and the test was added all the same.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +382,115 @@ case, the table says so, and the test was added all the same.
      - low
      - The plan gives 4.67 ns.
      - ``make check-sram-read``
+   * - 36
+     - The preventive cause is on the accept loop's worst path. Routed through a spare
+       a21oi and an inverter up to 275 um away, on the change order's wires, the path
+       can lose 1.0 to 1.9 ns, where the frozen block keeps 0.6 ns of margin for the
+       kit update alone.
+     - high
+     - The term enters as one a21oi beside the decision logic and an inverter, with a
+       second inverter for the inputs that take the flag inverted. A first mapping
+       through an and2_1 and an or2_1 300 um away had left 0.18 ns.
+     - the metal stage's timing, and sign-off's slack check of the metal revision
+       (0.80 ns on the drive-2 trial base, runs/spares_metal.rst)
+   * - 37
+     - A spare flop hung on ``CTRL.RUN``'s free-running leaf, 180 to 274 um away, raises
+       that leaf's clock slew past sign-off's limit and moves every sink on it.
+     - high
+     - A spare group sits amid the cells of the decision unit, so the flop takes
+       ``CTRL.RUN``'s own leaf 60 um away. The answer gate's leaf, tried first since
+       its gate is open whenever the CTRL write select is high, lay 190 um away and
+       broke the clock slew limit (154 ps at tt).
+     - sign-off's clocks and equivalence checks of the metal revision
+   * - 38
+     - The spare mix of drive-1 gates with one buffer a group cannot drive the 200 to
+       300 um nets that a fix between groups needs: a nor2_1 over 84 fF reached 2.4 ns.
+     - medium
+     - Open. Drive-2 groups in 250 um tiles nearly closed the metal revision (one
+       untouched clock net 0.018 ns over at sign-off) but raised full-load power by
+       1.9 to 2.1%, so the drive-1 plan stays. The mapping uses each group's buffer at
+       the driving end of a long net and taps weak logic at the nearest spare.
+     - sign-off's electrical check of the metal revision (not passed,
+       runs/spares_metal.rst)
+   * - 39
+     - The plan named a functional section of the metal revision that neither the
+       specification nor the interface had.
+     - medium
+     - Both now describe the revision: ``CTRL.PREVENT_HIGH``, its resets, the crossing
+       from which a write takes effect, and ``ID``.
+     - the metal revision's testbench run ``+test=prevent``
+   * - 40
+     - The rerouted nets can break the antenna rule, and the usual repair adds diode
+       cells, which a metal-only change cannot.
+     - medium
+     - The metal stage checks antennas on the routed result. Each group carries two
+       diodes that a fix can wire in. None was needed.
+     - the stage's antenna report (0 violations) and sign-off's antenna check
+   * - 41
+     - The incremental router moves neighbouring wires, so nets outside the tables can
+       change slew and timing.
+     - low
+     - The metal stage stops on any broken slew, load or fanout limit and on any
+       failing path, anywhere in the block. Sign-off's frozen check reports the nets
+       rerouted.
+     - the metal stage, and sign-off's electrical and frozen checks
+   * - 42
+     - Replacing the busy flag at the first load it reaches would feed the new term
+       into the cause word as well, and ``CAUSE_DEAD`` would count preventive crossings
+       as busy.
+     - low
+     - The stage follows the flag through buffers and inverters and moves only logic
+       inputs, never a register's pin.
+     - sign-off's equivalence check of the metal revision
+   * - 43
+     - A used spare flop is on no scan chain, so its faults and those of its fan-in are
+       not tested by scan.
+     - low
+     - Stated in the specification's Spare cells section. Stitching it into a chain is
+       left to a later revision.
+     - ``make check-scan-shift`` lists the spare flops off the chains and those in use
+   * - 44
+     - A don't-touch flop stops the tree builder.
+     - low
+     - Already handled: the spare flops have their clock tied low, so they are not
+       sinks of the tree.
+     - the clock tree stage with spares in place
+   * - 45
+     - A tie cell placed against some cells breaks the kit's npc.2 rule.
+     - low
+     - Already handled: every conb_1, the spares' among them, carries one site of
+       placement padding on each side.
+     - sign-off's DRC check
+   * - 46
+     - The metal revision's frozen table named only the base layers.
+     - low
+     - It keeps base layers, ports, pins, pin order and outline against the change
+       order's final DEF. The project checks run again on it, with ``make check-banned-cells``.
+     - sign-off's frozen check of the metal revision
+   * - 47
+     - The plan's group area was low.
+     - low
+     - The specification gives the area from the kit's LEF.
+     - none needed
+   * - 48
+     - The flow's extraction and sign-off's differed by up to a third on short nets, and
+       a metal-only change is repaired by the flow's figures.
+     - medium
+     - See runs/extraction_correlation.rst for the cause and the correlation table.
+     - ``make extraction-correlation``
+   * - 49
+     - A change in one unit moved synthesis by 4% (33,678 to 35,016 cells).
+     - low
+     - No RTL fix: the rise is a draw of synthesis, not the ring phase. Other seeds of
+       both releases give 33,373 to 34,135 cells, and reordering two terms of the
+       change gives 33,672. A resynthesis redraws every unit, so the metal revision is
+       mapped by hand onto the change order's netlist and proved by equivalence.
+     - ``scripts/cells_by_unit.py`` on both netlists (runs/synthesis_by_unit.rst)
+   * - 50
+     - The ungated trunk holds 32 buffers of drive 8 to 16 that the tree builder put
+       in as delay, for 0.84 mW in both windows.
+     - low
+     - Not worked on: the full-load target holds with the drive-1 spares in place. Balancing
+       the root gates and ungated flops with delay cells of small drive is the first
+       step if full-load power is worked on.
+     - ``make paused-power-split``

@@ -567,3 +567,66 @@ Order of requests that meet
      - value at some core cycle during the transfer
    * - ``CLEAR_DEAD`` while running
      - every dead and cause counter restarts from 0 at the same crossing
+
+Metal revision
+--------------
+
+The metal revision adds ``CTRL.PREVENT_HIGH``, which makes the preventive cause veto
+high-priority items as well. With the bit at 0 the revision behaves as the frozen
+block and the change order, and everything above holds for all three, except for the
+registers and rules in this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x50445402
+     - block identifier and version
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``RUN``, bit 1 ``PREVENT_HIGH``
+
+In a decided crossing the vetoes are:
+
+* ``veto_hp`` = busy OR full OR (``PREVENT_HIGH`` AND preventive)
+* ``veto_lp`` = ``veto_hp`` OR preventive OR rule 0 OR rule 1 OR rule 2 OR rule 3
+
+The causes are formed as before, so the history record, ``CAUSE_DEAD`` and the
+per-bunch live counts are the same functions of the crossing as in the other
+revisions. With ``PREVENT_HIGH`` at 1 no item is accepted while any enabled emulator
+with a threshold *T* > 0 has occupancy at or above *T*. An emulator's occupancy can
+still reach *T*, because its flag is set from the crossing after the accept that
+takes it there.
+
+``PREVENT_HIGH`` does not wait for an orbit boundary. A write takes effect from a
+crossing between the first whose beats arrive after the transfer begins and the first
+whose beats arrive after it ends; which one is free. Every crossing's accept and
+after-veto word use the same value. A write to ``CTRL`` sets both bits, so write
+``RUN`` and ``PREVENT_HIGH`` together. A pause that keeps the veto is a write of 2,
+and a write of 0 also clears ``PREVENT_HIGH``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect on ``PREVENT_HIGH``
+   * - ``core_rst_n`` alone
+     - cleared to 0, with the rest of the core registers
+   * - ``apb_presetn`` alone
+     - kept. A ``CTRL`` write in progress takes effect in full or not at all, as for
+       every other register.
+
+Software tells the revisions apart by ``ID``: 0x50445401 for the frozen block and the
+change order, which have the same function, and 0x50445402 for the metal revision.
+The older revisions ignore bit 1 of a ``CTRL`` write and read it as 0.

@@ -30,12 +30,13 @@ MUST_READ = ["u_decision.accept", "u_decision.pass_high"]
 STANDARD_CELL = "sky130_fd_sc_"
 PREFIX = "sky130_fd_sc_hd__"
 
-# Random patterns, in blocks of 64 that share one bias per register group
+# Random patterns, in blocks of 64 that share one bias per register group. Wide OR
+# and AND trees settle on one value under unbiased patterns, and a changed function
+# could then pass for an old one, so each block leans every group towards 0 or 1.
+# A bias is the number of random words ANDed, or else ORed, into each block.
 BLOCKS = 1024
-WORD = (1 << 64) - 1
 MASK = (1 << (64 * BLOCKS)) - 1
-BIASES = [(and_count, or_count) for and_count, or_count in
-          ((1, 0), (2, 0), (3, 0), (5, 0), (8, 0), (0, 2), (0, 3), (0, 5), (0, 8))]
+BIASES = [(1, 0), (2, 0), (3, 0), (5, 0), (8, 0), (0, 2), (0, 3), (0, 5), (0, 8)]
 
 
 def register_name(instance):
@@ -267,11 +268,11 @@ class Design:
         return Counter(self.netlist.instances[name].master.replace(PREFIX, "") for name in names)
 
 
-def count_table(lines, title, frozen, metal, changed_only=True):
+def count_table(lines, title, frozen, metal):
     lines.append(title)
     lines.append(f"  {'cell':<20} {'frozen':>7} {'metal':>7} {'difference':>11}")
     for master in sorted(set(frozen) | set(metal)):
-        if frozen[master] != metal[master] or not changed_only:
+        if frozen[master] != metal[master]:
             lines.append(f"  {master:<20} {frozen[master]:>7} {metal[master]:>7} {metal[master] - frozen[master]:>+11}")
     total_frozen = sum(frozen.values())
     total_metal = sum(metal.values())
