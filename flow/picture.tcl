@@ -12,6 +12,11 @@ set width 1600
 if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
 }
+# Show cells alone where asked, for the picture of the spare groups
+if {[info exists ::env(PICTURE_CELLS)]} {
+    save_image -width $width -display_option {Layers/* false} $::env(PICTURE)
+    return
+}
 save_image -width $width \
     -display_option {Layers/met1 false} \
     -display_option {Layers/met4 false} \
