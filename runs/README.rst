@@ -353,6 +353,77 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - 49.5 %
+   * - spares-1
+     - route-6 with 21 spare groups (483 cells) placed before legalization (record:
+       spares_metal)
+     - GDS, change order
+     - 2.081
+     - 0
+     - 0.098
+     - 0
+     - 0
+     - 49.6 %
+   * - spares-2
+     - the same groups placed after legalization with the logic locked (record:
+       spares_metal)
+     - GDS, change order
+     - 1.658
+     - 0
+     - not read
+     - 0
+     - 0
+     - 49.5 %
+   * - spares-4
+     - 34 groups of drive-2 cells in 250 um tiles (952 cells), not kept (record:
+       spares_metal)
+     - GDS, change order
+     - 1.049
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 49.7 %
+   * - spares-5
+     - 32 groups of drive-2 cells in 250 um tiles (768 cells), not kept; the change
+       order stopped on a loop in a tie net (record: spares_metal)
+     - GDS
+     - 1.367
+     - 0
+     - 0.099
+     - 0
+     - 0
+     - not read
+   * - spares-7
+     - 23 drive-1 groups (575 cells), two of them amid the register bus and the
+       decision unit (record: spares_metal)
+     - GDS, change order
+     - 1.717
+     - 0
+     - not read
+     - 0
+     - 0
+     - 49.5 %
+   * - metal-1 to 13
+     - metal revision mappings on the change orders of spares-2, spares-4 and
+       spares-7, timed on the kit update's wires (record: spares_metal)
+     - GDS
+     - 0.18 to 1.39
+     - 0
+     - 0.09 to 0.11
+     - 0
+     - 0
+     - as the base
+   * - xfix-2
+     - spares-7 with sign-off's extraction in the flow and the change order's
+       closing round on it (record: extraction_correlation); frozen, change order
+       and metal revision
+     - GDS, all three levels
+     - 1.822 / 1.643 / 1.630
+     - 0
+     - 0.104 / 0.081 / 0.081
+     - 0
+     - 0
+     - 49.5 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)

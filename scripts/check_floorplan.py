@@ -350,7 +350,12 @@ class Netlist:
 def check_scan(checker, placed, masters):
     print("== scan")
     netlist = Netlist(placed, masters)
-    flops = [n for n, c in placed.components.items() if re.match(r"sky130_fd_sc_hd__s(e)?df", c[0])]
+    # Spare flops of the base layers are on no chain by design
+    spares = [n for n, c in placed.components.items()
+              if re.match(r"spare_\d+_", n) and re.match(r"sky130_fd_sc_hd__s(e)?df", c[0])]
+    flops = [n for n, c in placed.components.items()
+             if re.match(r"sky130_fd_sc_hd__s(e)?df", c[0]) and n not in spares]
+    print(f"  {len(spares)} spare flops left out of the chain checks")
     plain = [n for n, c in placed.components.items() if re.match(r"sky130_fd_sc_hd__e?df", c[0])]
     checker.check(not plain, "every flop is a scan flop", f"{len(plain)} plain flops, such as {plain[:2]}")
     clock_of = {}
