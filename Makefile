@@ -348,7 +348,9 @@ SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_LEVELS := full: eco:_eco metal:_metal
 # The three sign-offs run side by side, and one after the other when they
-# record, since each writes runs/signoff.csv.
+# record, since each writes runs/signoff.csv. Each takes five cores, since three
+# whole runs on every core outgrew the machine's 47 GB.
+SIGNOFF_JOBS := 5
 signoff:
 	rm -rf $(SIGNOFF_CHECKOUT)
 	git clone --quiet . $(SIGNOFF_CHECKOUT)
@@ -357,7 +359,7 @@ signoff:
 	status=0; pids=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  out=$${level%%:*}; suffix=$${level#*:}; \
-	  (cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP)$$suffix.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	  (cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP)$$suffix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
 	    --out $(CURDIR)/build/signoff_$$out > $(CURDIR)/build/signoff_$$out.log 2>&1) & pid=$$!; \
 	  if [ -n "$(SIGNOFF_RECORD)" ]; then wait $$pid || status=1; else pids="$$pids $$pid"; fi; \
 	done; \
@@ -771,8 +773,9 @@ $(METAL_STAMPS)/synth-$(METAL_SYNTH_HASH): | $(METAL_STAMPS)/src-$(METAL_SRC_HAS
 	touch $@
 
 # Design checks and testbench of the patched copy
-metal-bench: $(METAL_STAMPS)/src-$(METAL_SRC_HASH)
+metal-bench: $(METAL_STAMPS)/src-$(METAL_SRC_HASH) $(ECO_KIT_DIR)/$(ECO_KIT_HASH).stamp
 	@echo "== sign-off of the metal revision's design and testbench"
+	@echo "(the kit update's extraction rules are made first, since its configuration names them)"
 	$(SIGNOFF) run signoff/$(DESIGN_TOP)_metal.toml --only lock,design,bench --out build/signoff_metal_bench
 
 # Each test that the patch adds, run on the frozen RTL, where it must fail
