@@ -15,7 +15,7 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
 # Show cells alone where asked, for the picture of the spare groups
 if {[info exists ::env(PICTURE_CELLS)]} {
     save_image -width $width -display_option {Layers/* false} $::env(PICTURE)
-    return
+    exit
 }
 save_image -width $width \
     -display_option {Layers/met1 false} \
