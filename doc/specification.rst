@@ -690,6 +690,11 @@ this gives 23 groups and 575 cells, 1.7% of the block's cells, and every registe
 lies within 274 um (Manhattan) of a group. The placement stage stops if a register
 lies more than 300 um from every group.
 
+.. image:: spares.png
+   :width: 600
+   :alt: the 23 spare groups among the nine SRAM macros, with every other cell left
+         out of the picture
+
 The size is bounded by full-load power, which must stay within 1% of release 1.1's.
 Groups of drive-2 cells in 250 um tiles (768 cells) and those with two more such
 groups (952 cells) take free sites that the clock tree and repair need in the dense
