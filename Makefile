@@ -347,27 +347,35 @@ SIGNOFF_CHECKOUT := build/checkout
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_LEVELS := full: eco:_eco metal:_metal
-# The three sign-offs run side by side, and one after the other when they
-# record, since each writes runs/signoff.csv. Each takes five cores, since three
-# whole runs on every core outgrew the machine's 47 GB.
-SIGNOFF_JOBS := 5
+# The sign-offs run two at a time, and one after the other when they record, since
+# each writes runs/signoff.csv. Three side by side outgrew the machine's 47 GB even
+# on five cores each: the routing check of one was killed for memory.
+SIGNOFF_JOBS := 7
+SIGNOFF_PARALLEL := 2
 signoff:
 	rm -rf $(SIGNOFF_CHECKOUT)
 	git clone --quiet . $(SIGNOFF_CHECKOUT)
 	git -C $(SIGNOFF_CHECKOUT) log -1 --format='sign-off checkout at %H'
 	$(MAKE) -C $(SIGNOFF_CHECKOUT) final eco-final metal metal-final
-	status=0; pids=""; \
+	status=0; \
+	( for stage in final eco metal; do \
+	    $(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=$$stage || exit 1; \
+	  done; \
+	  $(MAKE) -C $(SIGNOFF_CHECKOUT) handoff eco-handoff metal-handoff ) > $(CURDIR)/build/signoff_checks.log 2>&1 & checks=$$!; \
+	pids=(); \
 	for level in $(SIGNOFF_LEVELS); do \
 	  out=$${level%%:*}; suffix=$${level#*:}; \
+	  if [ $${#pids[@]} -ge $(if $(SIGNOFF_RECORD),1,$(SIGNOFF_PARALLEL)) ]; then \
+	    wait -n -p finished "$${pids[@]}" || status=1; \
+	    left=(); for pid in "$${pids[@]}"; do [ $$pid = $$finished ] || left+=($$pid); done; pids=("$${left[@]}"); \
+	  fi; \
 	  (cd $(SIGNOFF_CHECKOUT) && $(SIGNOFF) run signoff/$(DESIGN_TOP)$$suffix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
-	    --out $(CURDIR)/build/signoff_$$out > $(CURDIR)/build/signoff_$$out.log 2>&1) & pid=$$!; \
-	  if [ -n "$(SIGNOFF_RECORD)" ]; then wait $$pid || status=1; else pids="$$pids $$pid"; fi; \
+	    --out $(CURDIR)/build/signoff_$$out > $(CURDIR)/build/signoff_$$out.log 2>&1) & \
+	  pids+=($$!); \
 	done; \
-	for stage in final eco metal; do \
-	  $(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=$$stage || status=1; \
-	done; \
-	$(MAKE) -C $(SIGNOFF_CHECKOUT) handoff eco-handoff metal-handoff || status=1; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	wait $$checks || status=1; \
+	cat $(CURDIR)/build/signoff_checks.log; \
 	cat $(foreach level,$(SIGNOFF_LEVELS),$(CURDIR)/build/signoff_$(firstword $(subst :, ,$(level))).log); \
 	exit $$status
 
