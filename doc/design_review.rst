@@ -476,8 +476,13 @@ design already handled a case, the table says so, and the test was added all the
      - The flow's extraction and sign-off's differed by up to a third on short nets, and
        a metal-only change is repaired by the flow's figures.
      - medium
-     - See runs/extraction_correlation.rst for the cause and the correlation table.
-     - ``make extraction-correlation``
+     - The two extractors differ, with the same rules, corners, fill and DEF: the
+       router's counts the decoupling cells' metal and prices vias and coupling
+       otherwise. The finish, the change order and the metal revision now extract
+       with sign-off's extractor, whose files are then sign-off's byte for byte, and
+       the change order closes with one repair round on them.
+     - ``make extraction-correlation`` (runs/extraction_correlation.rst), and the
+       release 1.2 sign-offs
    * - 49
      - A change in one unit moved synthesis by 4% (33,678 to 35,016 cells).
      - low

@@ -5,13 +5,13 @@ Phasmid-DTU is delivered as a hard block for the top level of the central trigge
 ASIC. This note tells you what the hand-off views contain and what the top level must
 provide. The behaviour at the ports is in the Phasmid-DTU interface document, and the
 derivation of every size and budget is in the Phasmid-DTU specification. Figures
-below come from the release 1.1 run, named in the README's section Release 1.1.
+below come from the release 1.2 run, named in the README's section Release 1.2.
 
-Release 1.1 drops into the place of release 1.0. Its outline, pin names, shapes,
-layers and positions, supply pins and port budgets equal release 1.0's in both sets
-of views, and only the mean clock arrivals beside the timing models have moved (see
-Port budgets on the abstract). A chip that keeps release 1.0 rebuilds it from commit
-0595f9f.
+Release 1.2 drops into the place of releases 1.1 and 1.0. Its outline, pin names,
+shapes, layers and positions, supply pins and port budgets equal release 1.1's in all
+three sets of views, and only the mean clock arrivals beside the timing models move
+(see Port budgets on the abstract). A chip that keeps release 1.1 rebuilds it from
+commit 34c0d88, and one that keeps release 1.0 from commit 0595f9f.
 
 Views
 -----
@@ -33,10 +33,15 @@ is built and extracted with.
      - ``make eco-handoff``, in build/handoff_eco/
      - the updated kit, whose met1 to met3 capacitance is 12% higher and which bans
        the a2111, o2111, mux4 and dlygate4sd1 cells
+   * - metal revision
+     - ``make metal-handoff``, in build/handoff_metal/
+     - the updated kit, on a chip that takes ``CTRL.PREVENT_HIGH`` (see below); its
+       base layers are the change order's
 
-The change order is an ECO of the frozen layout. Outline, pins, metal layers, supply
-pins, port budgets and the function are the same in both sets, so a floorplan made
-with one set holds for the other. The cells that the updated kit bans were replaced
+The change order is an ECO of the frozen layout, and the metal revision an ECO of the
+change order in metal alone. Outline, pins, metal layers, supply pins and port budgets
+are the same in all three sets, so a floorplan made with one set holds for the
+others, and the frozen block and the change order have the same function. The cells that the updated kit bans were replaced
 by allowed cells, their nets rerouted, and timing repaired on the new wires with
 hold buffers and a few resized cells. The netlist, parasitics and timing models
 differ from the frozen set's by those changes. Each set holds the following files.
@@ -73,6 +78,24 @@ The SRAM Liberty files of the kit have a typical view only. The timing models in
 the 10% derate that the block carries on the macros, so at the top you should not
 derate the block's arcs again for that reason.
 
+Metal revision
+--------------
+
+The metal revision adds ``CTRL.PREVENT_HIGH``, described in the section Metal
+revision of the interface document. It is made on the change order's base layers:
+every cell, fill and decoupling cell included, stands where the change order put it,
+with the same master, and only the wiring of 21 spare cells and of the nets that they
+join differs. A chip built with the change order's base masks takes the metal
+revision with new metal and via masks alone. Software tells the revisions apart by
+``ID``: 0x50445401 for the frozen block and the change order, 0x50445402 for the metal
+revision. A chip that keeps the old function takes the change order's set.
+
+The block's base layers carry spare cells for later metal fixes, in 23 groups (575
+cells, see the specification's section Spare cells). They are tied off, draw only
+leakage, and appear in the netlists of all three sets under names that begin with
+``spare_``. They are on no scan chain, and the chip's test program must not expect
+them there.
+
 Outline and pins
 ----------------
 
@@ -94,17 +117,18 @@ Power
 ``VPWR`` and ``VGND`` are fed only at the ends of the block's horizontal met5 straps
 (1.6 um wide, 27.2 um pitch) on the west and east die edges, where they stand as
 pins. Join the chip's straps to these ends on both edges. The static drop inside the
-block, measured from those ends at the workload's power, is 2.76 mV (0.154% of
-1.80 V) for the frozen block and 2.79 mV (0.155%) for the change order. The block's budget
+block, measured from those ends at the workload's power, is 2.77 mV (0.154% of
+1.80 V) for the frozen block and 2.80 mV (0.155%) for the change order and the metal revision. The block's budget
 is 3% of each rail; the chip's grid drop up to the strap ends adds to it, so the chip
 must keep its own share within what its total budget leaves after the block's 3%. The
 SRAMs' ``vccd1`` and ``vssd1`` are joined to ``VPWR`` and ``VGND`` inside the block.
 
 Every gap of three free sites or more in the rows holds decoupling cells (decap_3 to
-decap_12): 250,033 cells on the frozen block and 249,832 on the change order, which
-give 9.85 nF and 9.84 nF between ``VPWR`` and ``VGND`` at 1.80 V and tt, from a
-small-signal simulation of each cell with the kit's transistor models (``make
-decap-capacitance``). Only static drop was analysed, so the decoupling has not been
+decap_12): 249,061 cells on the frozen block and 248,988 on the change order and the
+metal revision. Release 1.1's 250,033 and 249,832 cells gave 9.85 nF and 9.84 nF
+between ``VPWR`` and ``VGND`` at 1.80 V and tt, from a small-signal simulation of each
+cell with the kit's transistor models (``make decap-capacitance``); the release 1.2
+counts are 0.4% lower and were not simulated again. Only static drop was analysed, so the decoupling has not been
 checked against the block's switching currents.
 
 Clocks, resets and modes
@@ -145,49 +169,56 @@ mean arrival of the same clock and corner:
 * an output budget *D* becomes an output delay of *D* minus the mean arrival,
 
 for ``-max`` and ``-min`` alike. The mean arrivals of the release run are listed
-below, with their move from release 1.0, and each set's CSV files hold them for its
-own corners. A top level that applied release 1.0's arrivals must apply these. They count from the
-block's clock pin with no driver in front of it, as the timing models do. Sign-off's
-own clock arrival figures count from an ideal edge ahead of the ``buf_4`` on each
-clock port, so they read 0.06 to 0.27 ns later, the most for ``core_clk`` at the slow
-corner.
+below, with their move from release 1.1 (the metal revision's from the change order of
+release 1.1), and each set's CSV files hold them for its own corners. A top level that
+applied release 1.1's arrivals must apply these. They count from the block's clock pin
+with no driver in front of it, as the timing models do. Sign-off's own clock arrival
+figures count from an ideal edge ahead of the ``buf_4`` on each clock port, so they
+read 0.06 to 0.27 ns later, the most for ``core_clk`` at the slow corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 32 32
+   :widths: 16 12 24 24 24
 
    * - Clock
      - Corner
-     - Frozen block (from 1.0)
-     - Change order (from 1.0)
+     - Frozen block (from 1.1)
+     - Change order (from 1.1)
+     - Metal revision (from 1.1's change order)
    * - ``core_clk``
      - slow
-     - 3.208 ns (+0.075)
-     - 3.303 ns (+0.094)
+     - 3.115 ns (−0.093)
+     - 3.206 ns (−0.097)
+     - 3.207 ns (−0.096)
    * - ``core_clk``
      - typical
-     - 1.707 ns (+0.008)
-     - 1.755 ns (+0.016)
+     - 1.682 ns (−0.025)
+     - 1.730 ns (−0.025)
+     - 1.730 ns (−0.025)
    * - ``core_clk``
      - fast
-     - 1.118 ns (−0.005)
-     - 1.147 ns (0.000)
+     - 1.111 ns (−0.007)
+     - 1.141 ns (−0.006)
+     - 1.141 ns (−0.006)
    * - ``apb_pclk``
      - slow
-     - 0.750 ns (−0.074)
-     - 0.760 ns (−0.083)
+     - 0.748 ns (−0.002)
+     - 0.758 ns (−0.002)
+     - 0.758 ns (−0.002)
    * - ``apb_pclk``
      - typical
-     - 0.402 ns (−0.043)
-     - 0.407 ns (−0.048)
+     - 0.402 ns (0.000)
+     - 0.407 ns (0.000)
+     - 0.407 ns (0.000)
    * - ``apb_pclk``
      - fast
-     - 0.270 ns (−0.030)
-     - 0.273 ns (−0.033)
+     - 0.270 ns (0.000)
+     - 0.274 ns (+0.001)
+     - 0.274 ns (+0.001)
 
 For example, at the slow corner the frozen block's items become an input delay of
-8.808 ns (``-max``) and 3.208 ns (``-min``) against ``core_clk`` at the block's pin,
-and its accept outputs an output delay of 3.592 ns (``-max``) and −3.208 ns
+8.715 ns (``-max``) and 3.115 ns (``-min``) against ``core_clk`` at the block's pin,
+and its accept outputs an output delay of 3.685 ns (``-max``) and −3.115 ns
 (``-min``).
 
 If the top's clock tree instead reaches the block's clock pins earlier by the mean
@@ -232,14 +263,16 @@ Paused power
 The counting room's heat budget assumes the paused state. When ``CTRL.RUN`` is 0 and
 the block has drained, only crossing timing, run control, the synchronizers, three
 gates that open once a crossing and the APB bridge stay clocked, and no SRAM pin
-moves. The block's standard-cell power is then 11.14% of full load at the typical
-corner for the frozen block (2.29 mW against 20.58 mW) and 11.19% for the change
-order on its heavier wires (2.37 mW against 21.15 mW), from the project's
-paused-power script on each routed netlist. The limit is 15%, and the block's own
-design target 12%. Release 1.0 took 14.23% and 14.31%. Clock wiring added at the top
-between the PLL and the block's ``core_clk`` pin counts against the figure if it is
-booked to the block.
+moves. The block's standard-cell power is then 11.17% of full load at the typical
+corner for the frozen block (2.30 mW against 20.61 mW), 11.21% for the change order on
+its heavier wires (2.37 mW against 21.11 mW) and 11.24% for the metal revision (2.38 mW
+against 21.12 mW), from the project's paused-power script on each routed netlist with
+sign-off's extraction. The limit is 15%, and the block's own design target 12%. The
+spare cells add only leakage; the metal revision's one used spare flop is on the
+free-running clock, as ``CTRL.RUN`` is. Clock wiring added at the top between the PLL
+and the block's ``core_clk`` pin counts against the figure if it is booked to the
+block.
 
-Full-load power on the same workload is 1.9% and 2.2% above release 1.0's (20.20 mW
-and 20.70 mW), against the 1% that release 1.1 aimed at, because its clock tree
-behind the gates came out deeper. Budget the chip's full-load heat with the figures above.
+Full-load power on the same workload is within 0.2% of release 1.1's on sign-off's
+extraction, and 0.8% and 0.6% above it on the router's extraction that release 1.1's
+figures used. Budget the chip's full-load heat with the figures above.

@@ -172,6 +172,94 @@ cells of the two units where such fixes land, with two buffers each for the nets
 leave a group, and the mapping avoids the weak decode cells by decoding from
 registers.
 
+The metal revision of release 1.2
+---------------------------------
+
+The last mapping (metal-13 on spares-7, timed again on sign-off's extraction in
+xfix-2) takes 21 of the 552 spare cells, all in the groups amid the register bus
+(group 21) and the decision unit (group 22), and leaves 531 unused (listed by the
+stage in its report ``metal_spares_unused.txt``). It orphans no cell. The table below
+is eco/metal_spares.csv, the written table that the stage reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare cell
+     - Gate
+   * - ``spare_22_sdfrtp_1_1``
+     - CTRL.PREVENT_HIGH register
+   * - ``spare_22_mux2_1_0``
+     - CTRL.PREVENT_HIGH load on a CTRL write
+   * - ``spare_22_a21oi_1_0``
+     - busy or preventive cause while PREVENT_HIGH (inverted)
+   * - ``spare_22_inv_2_1``
+     - busy or preventive cause while PREVENT_HIGH
+   * - ``spare_22_inv_2_2``
+     - the same inverted for the loads that take busy inverted
+   * - ``spare_21_nor3_1_0``
+     - local read of a local address with no unit answer
+   * - ``spare_21_buf_4_1``
+     - local read to the decode
+   * - ``spare_22_nor2_1_2``
+     - address bits 5 and 4 clear
+   * - ``spare_22_and2_1_0``
+     - local read with address bits 5 and 4 clear
+   * - ``spare_22_nor2_1_0``
+     - address bits 3 and 2 clear
+   * - ``spare_22_nand2_1_2``
+     - no local read of ID
+   * - ``spare_22_buf_4_0``
+     - no local read of ID to answer bit 0
+   * - ``spare_22_nand3_1_0``
+     - local read with address bit 2 set and bits 5 and 4 clear (inverted)
+   * - ``spare_22_nor2_1_1``
+     - local read of CTRL
+   * - ``spare_22_nand2_1_0``
+     - no CTRL.PREVENT_HIGH read as 1
+   * - ``spare_22_nand2_1_1``
+     - ID bit 1 or CTRL.PREVENT_HIGH
+   * - ``spare_22_buf_4_1``
+     - ID bit 1 or CTRL.PREVENT_HIGH to answer bit 1
+   * - ``spare_21_and2_1_0``
+     - answer bit 0
+   * - ``spare_21_buf_4_0``
+     - answer bit 0 to its register
+   * - ``spare_21_nor2_1_0``
+     - answer bit 1 (inverted)
+   * - ``spare_21_inv_2_2``
+     - answer bit 1
+
+The stage moved three pins of the change order's logic: the D pins of answer bits 0
+and 1, and the one logic input that the busy flag reached in this database, which now
+takes the new veto term inverted. It rerouted 40 nets: the 21 that the spares drive,
+the tie nets of the two groups, ``CTRL.RUN``'s leaf clock net, and the nets whose pins
+it joined or moved. Sign-off's frozen check passed with the base layers, ports, pins,
+pin order and outline held to the change order's final DEF.
+
+.. list-table:: Change order and metal revision, sign-off's figures (partial record
+   runs on the xfix-2 build)
+   :header-rows: 1
+
+   * - Figure
+     - Change order
+     - Metal revision
+   * - setup slack, ss_100C_1v60
+     - 1.645 ns
+     - 1.632 ns
+   * - hold slack, ff_n40C_1v95
+     - 0.081 ns
+     - 0.081 ns
+   * - cell area
+     - 584,730 um²
+     - 584,730 um²
+   * - wire length
+     - 3,650,500 um
+     - 3,652,700 um
+   * - power at sign-off's corner
+     - 54.206 mW
+     - 54.215 mW
+
 Not done in this work
 ---------------------
 
