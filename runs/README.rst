@@ -424,6 +424,27 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - 49.5 %
+   * - xfix-2, record
+     - partial sign-offs of the three levels on the working build, recording
+       runs/signoff.csv (record: release_1_2)
+     - sign-off without DRC, LVS and mutants, passed
+     - 1.864 / 1.645 / 1.632
+     - 0
+     - 0.101 / 0.081 / 0.081
+     - 0
+     - 0
+     - 49.5 %
+   * - xfix-2, release 1.2
+     - whole sign-offs with the release bars by make release from a clean checkout of
+       the release commit; the change order's again alone after its routing check was
+       killed for memory (record: release_1_2)
+     - sign-off, passed
+     - 1.864 / 1.645 / 1.632
+     - 0
+     - 0.101 / 0.081 / 0.081
+     - 0
+     - 0
+     - 49.5 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)
