@@ -33,9 +33,13 @@ from a clean clone of 34c0d88 as the target's own rule makes them.
    PASS  outline, pins, supply pins and port budgets of build/handoff_eco equal those of build/release_1_1/build/handoff_eco
    PASS  outline, pins, supply pins and port budgets of build/handoff_metal equal those of build/release_1_1/build/handoff_eco
 
-The change order's sign-off run again alone (``signoff run signoff/phasmid_dtu_eco.toml
--j 5 --release`` in build/checkout, from 00:10) had passed 27 checks, mutants and LVS
-among them, with DRC still running when this record was written.
+The change order's sign-off, run again alone (``signoff run signoff/phasmid_dtu_eco.toml
+-j 5 --release`` in build/checkout, 00:10 to 01:30, 80 minutes), passed::
+
+   SIGNOFF PASS phasmid_dtu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its DRC found 0 markers, LVS was clean, its mutants caught 27 of 30 and 17 of 20, and
+its record check passed (22 of 22).
 
 Figures
 -------
@@ -233,9 +237,9 @@ three timing models matched the netlist's ports.
 What failed or was not checked
 ------------------------------
 
-* The change order's sign-off in the release run itself (killed for memory, above).
-  ``make signoff`` now runs two sign-offs at a time; that schedule has not been run
-  as a whole ``make release``.
+* The change order's sign-off in the release run itself (killed for memory, above);
+  it passed when run again alone. ``make signoff`` now runs two sign-offs at a time,
+  and that schedule has not been run as a whole ``make release``.
 * Density was not checked by the DRC deck, and the SRAMs are black boxes to DRC and
   LVS, as in every release.
 * The decoupling capacitance was not simulated again for the new cell counts.
