@@ -170,7 +170,7 @@ Each item *i* has a mask bit and a priority bit. An item is *present* when its i
 bit is 1 and its mask bit is 0. In a crossing that is decided (see Run control), two
 vetoes are formed:
 
-* ``veto_hp`` = busy OR full
+* ``veto_hp`` = busy OR full OR (``CTRL.PREVENT_HIGH`` AND preventive)
 * ``veto_lp`` = ``veto_hp`` OR preventive OR rule 0 OR rule 1 OR rule 2 OR rule 3
 
 A present high-priority item survives when ``veto_hp`` is 0, and a present
@@ -290,7 +290,9 @@ in the last cycle of a transfer. ``PPROT`` is ignored. A transfer ends with
 * a write has ``PSTRB`` other than ``4'b1111``;
 * a write goes to a read-only register;
 * a write carries a field value outside its range;
-* a write goes to ``RULE_CFG`` while ``STATUS.RULES_IDLE`` is 0.
+* a write goes to ``RULE_CFG`` while ``STATUS.RULES_IDLE`` is 0;
+* it is one of the cases that the section Memory self-test lists (a ``START`` that is
+  not ready, and the accesses that a running test refuses).
 
 ``PRDATA`` is 0 except in the last cycle of a read that completes without error.
 Reads never change state. A read of a counter that is counting returns its value at
@@ -315,13 +317,13 @@ The reset values below are those of a core reset.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x50445401
-     - block identifier and version
+     - 0x50445403
+     - block identifier and version (Revisions)
    * - 0x0004
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``RUN``
+     - bit 0 ``RUN``, bit 1 ``PREVENT_HIGH``
    * - 0x0008
      - ``STATUS``
      - RO
@@ -357,6 +359,11 @@ The reset values below are those of a core reset.
      - RO
      - 0
      - bits 9:0: index of the next history record to be written
+   * - 0x0024 to 0x002C
+     - ``MBIST_CTRL``, ``MBIST_STATUS``, ``MBIST_FAIL``
+     - 
+     - 
+     - the memory self-test (Memory self-test)
    * - 0x0040 + 4r
      - ``RULE_CFG[r]``, r = 0 to 3
      - RW
@@ -568,45 +575,16 @@ Order of requests that meet
    * - ``CLEAR_DEAD`` while running
      - every dead and cause counter restarts from 0 at the same crossing
 
-Metal revision
---------------
+Preventive veto of high-priority items
+--------------------------------------
 
-The metal revision adds ``CTRL.PREVENT_HIGH``, which makes the preventive cause veto
-high-priority items as well. With the bit at 0 the revision behaves as the frozen
-block and the change order, and everything above holds for all three, except for the
-registers and rules in this section.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 8 14 42
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Contents
-   * - 0x0000
-     - ``ID``
-     - RO
-     - 0x50445402
-     - block identifier and version
-   * - 0x0004
-     - ``CTRL``
-     - RW
-     - 0
-     - bit 0 ``RUN``, bit 1 ``PREVENT_HIGH``
-
-In a decided crossing the vetoes are:
-
-* ``veto_hp`` = busy OR full OR (``PREVENT_HIGH`` AND preventive)
-* ``veto_lp`` = ``veto_hp`` OR preventive OR rule 0 OR rule 1 OR rule 2 OR rule 3
-
-The causes are formed as before, so the history record, ``CAUSE_DEAD`` and the
-per-bunch live counts are the same functions of the crossing as in the other
-revisions. With ``PREVENT_HIGH`` at 1 no item is accepted while any enabled emulator
-with a threshold *T* > 0 has occupancy at or above *T*. An emulator's occupancy can
-still reach *T*, because its flag is set from the crossing after the accept that
-takes it there.
+``CTRL.PREVENT_HIGH`` makes the preventive cause veto high-priority items as well.
+With the bit at 0 the vetoes are those of releases 1.0 to 1.2 (Revisions). The causes
+are formed as before, so the history record, ``CAUSE_DEAD`` and the per-bunch live
+counts are the same functions of the crossing whatever the bit. With
+``PREVENT_HIGH`` at 1 no item is accepted while any enabled emulator with a threshold
+*T* > 0 has occupancy at or above *T*. An emulator's occupancy can still reach *T*,
+because its flag is set from the crossing after the accept that takes it there.
 
 ``PREVENT_HIGH`` does not wait for an orbit boundary. A write takes effect from a
 crossing between the first whose beats arrive after the transfer begins and the first
@@ -627,6 +605,213 @@ and a write of 0 also clears ``PREVENT_HIGH``.
      - kept. A ``CTRL`` write in progress takes effect in full or not at all, as for
        every other register.
 
-Software tells the revisions apart by ``ID``: 0x50445401 for the frozen block and the
-change order, which have the same function, and 0x50445402 for the metal revision.
-The older revisions ignore bit 1 of a ``CTRL`` write and read it as 0.
+Memory self-test
+----------------
+
+The block tests its nine macros itself, over APB, at the core clock. The test writes
+and reads every row of each macro in a mask, compares every read with the data it
+wrote, and reports a pass or the first failure. How it works inside, what it covers
+and what it does not are in the section Memory self-test of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0024
+     - ``MBIST_CTRL``
+     - WO
+     - 0
+     - bits 8:0 ``MASK``, bit 31 ``START``; reads return 0
+   * - 0x0028
+     - ``MBIST_STATUS``
+     - RO
+     - see below
+     - state and result of the self-test
+   * - 0x002C
+     - ``MBIST_FAIL``
+     - RO
+     - 0
+     - the first failure of the latest test
+
+``MASK`` bit *m* selects macro *m*: bits 0 to 6 the bunch macros ``u_bunch_ram_0`` to
+``u_bunch_ram_6`` (bunch *b* lives in macro *b* mod 7), bits 7 and 8 the history
+macros ``u_history_ram_0`` (record bits 7:0) and ``u_history_ram_1`` (record bits
+15:8). A write with ``START`` = 1 starts a test of the macros in ``MASK``. A write
+with ``START`` = 0 is accepted and has no effect.
+
+``MBIST_STATUS`` bits (all others read 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``BUSY``
+     - a test runs
+   * - 1
+     - ``DONE``
+     - the latest test has completed; cleared by ``START`` and by a core reset
+   * - 2
+     - ``PASS``
+     - ``DONE`` and no read of the latest test failed
+   * - 3
+     - ``READY``
+     - a ``START`` would be taken now (see below)
+   * - 16:8
+     - ``FAIL``
+     - bit 8 + *m*: some read of macro *m* failed in the latest test; cleared by
+       ``START`` and by a core reset. Set while the test runs, as failures are found.
+
+``MBIST_FAIL`` fields (all others read 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 9:0
+     - ``ROW``
+     - row of the failing read (0 to 511 for a bunch macro, 0 to 1,023 for a history
+       macro)
+   * - 14:12
+     - ``ELEMENT``
+     - March element of the failing read: 1 ⇑(r0,w1), 2 ⇑(r1,w0), 3 ⇓(r0,w1),
+       4 ⇓(r1,w0), 5 ⇑(r0), 6 the port-1 read of a history macro
+   * - 15
+     - ``BACKGROUND``
+     - 0 solid data, 1 alternating data (the port-1 read reports 1)
+   * - 19:16
+     - ``MACRO``
+     - number of the failing macro, as in ``MASK``
+   * - 31
+     - ``VALID``
+     - a failure is recorded; all other fields are 0 when it is 0
+
+``MBIST_FAIL`` holds the first failure of the test: the failing read that came
+earliest, and among reads of one step, the lowest macro number. Later failures set
+only their macro's ``FAIL`` bit. ``START`` and a core reset clear it.
+
+Sequence and time
+^^^^^^^^^^^^^^^^^
+
+The test runs March C- (⇑w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇑r0) on port 0 of every
+macro in ``MASK``, first with solid data (all zeros and all ones) and then with
+alternating data (0x55…55 in even rows and 0xAA…AA in odd rows, and its complement).
+It then reads every row of each history macro in ``MASK`` through port 1, expecting
+the alternating data, and last writes 0 to every row of every macro in ``MASK``. Each
+row of each element takes two core cycles. With a history macro in ``MASK`` the test
+takes 28,672 core cycles and a few more for its pipeline (0.358 ms at 80.16 MHz), and
+with bunch macros alone 13,312 and a few more. ``BUSY`` is 1 in every read that
+begins after the ``START`` transfer has completed, until the test ends.
+
+When the test completes, every row of every macro in ``MASK`` is 0: ``HISTORY`` of a
+tested history macro reads 0 in its bits, and ``BUNCH_COUNT`` of a bunch in a tested
+bunch macro reads 0, as after a ``CLEAR_BUNCH``. Macros outside ``MASK`` keep their
+contents. ``RING_POINTER``, ``STATUS.RING_SWEPT``, ``STATUS.RULES_IDLE`` and every
+rule count are as before the test.
+
+Rules
+^^^^^
+
+A ``START`` is taken only while ``READY`` is 1, which needs all of:
+
+* ``CTRL.RUN`` = 0 and ``STATUS.RUNNING`` = 0;
+* ``STATUS.EMULATORS_EMPTY`` = 1 and ``STATUS.SWEEP_BUSY`` = 0;
+* ``STATUS.RULES_IDLE`` = 1, or ``STATUS.LOCKED`` = 0;
+* no test runs.
+
+A pause therefore has to take effect at bunch 0, the emulators drain and the ring
+write its 1,024 records without an accept before a test can start. Right after a core
+reset, before the block locks, ``READY`` is 1 and a test can start at once.
+
+A transfer ends with ``PSLVERR`` high, ``PRDATA`` 0 and no effect, in addition to the
+cases of APB access, when it is:
+
+* a write to ``MBIST_CTRL`` with ``START`` = 1 while ``READY`` is 0;
+* a write to ``MBIST_CTRL`` with ``START`` = 1 and ``MASK`` = 0 (a field value out of
+  range);
+* while a test runs: a ``CTRL`` write with ``RUN`` = 1 (its ``PREVENT_HIGH`` is not
+  stored either), a ``COMMAND`` write with ``CLEAR_BUNCH`` = 1 (with any other bits),
+  and every read of ``HISTORY`` or ``BUNCH_COUNT``;
+* a write to ``MBIST_STATUS`` or ``MBIST_FAIL`` (read-only).
+
+While a test runs every other register behaves as usual. A ``CTRL`` write of ``RUN``
+= 0 stores ``PREVENT_HIGH``. The history ring records nothing and the per-bunch
+counters make no access while a test runs. If the block locks during a test, the
+ring's sweep after the core reset begins when the test ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests that meet
+     - Outcome
+   * - ``START`` against a ``CTRL`` write of ``RUN`` = 1
+     - APB serves one transfer at a time: whichever completes first is taken, and the
+       other is refused with ``PSLVERR`` (``START`` when ``RUN`` is already 1;
+       ``RUN`` = 1 when the test is already running)
+   * - ``MBIST_STATUS`` or ``MBIST_FAIL`` read while a test runs
+     - the value at some core cycle during the transfer
+   * - test against the ring's records, the leaving reads, the bunch counters'
+       reads and write-backs, and the ``CLEAR_BUNCH`` sweep
+     - cannot meet: none of them runs while ``READY`` is 1, and the test holds them
+       until it ends
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect on the self-test
+   * - ``core_rst_n`` alone
+     - The test stops at once, ``MBIST_STATUS`` reads 0 apart from ``READY``, and
+       ``MBIST_FAIL`` reads 0. The macros hold what the test had written: the ring
+       is written again after the lock and counts as swept after 1,024 records, and
+       the bunch counts are undefined until ``CLEAR_BUNCH``. A ``START`` may be
+       written as soon as the core takes transfers again (see Resets).
+   * - ``apb_presetn`` alone
+     - The test runs on, and its status and result read as without the reset once
+       the bridge leaves reset. A ``START`` write in progress takes effect in full or
+       not at all.
+
+A test program runs the self-test as follows: write ``CTRL`` = 0 and wait for
+``MBIST_STATUS.READY`` (at most one orbit for the pause, the emulators' drain and
+1,024 crossings for the ring), write ``MBIST_CTRL`` = 0x800001FF, then read
+``MBIST_STATUS`` until ``DONE`` is 1, at least 0.36 ms later. ``PASS`` = 1 is a pass.
+Otherwise ``FAIL`` names every failing macro and ``MBIST_FAIL`` the first failing
+read. Then write ``COMMAND.CLEAR_DEAD`` if the dead counters should restart, and
+``CTRL.RUN`` = 1 to run again: the ring and the bunch counts are clear.
+
+Revisions
+---------
+
+Software tells the revisions apart by ``ID``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - ``ID``
+     - Revision
+     - Differences from this document
+   * - 0x50445401
+     - releases 1.0, 1.1 and 1.2: frozen block and change order
+     - no ``PREVENT_HIGH`` (bit 1 of a ``CTRL`` write is ignored and reads 0), and
+       no self-test (0x0024 to 0x002C are not in the register map and end with
+       ``PSLVERR``)
+   * - 0x50445402
+     - release 1.2: metal revision of the change order
+     - no self-test, as above; ``PREVENT_HIGH`` as here
+   * - 0x50445403
+     - release 1.3: frozen block and change order
+     - none

@@ -187,6 +187,29 @@ The accept at the north pins comes from its own register, loaded with the same v
 as the register that feeds the loop. The output budget then does not carry the loop's
 fan-out. Synthesis must keep both registers.
 
+Preventive veto of high-priority items
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The preventive threshold holds back only low-priority items, so a burst of
+high-priority accepts can still take a front-end buffer that sits at its threshold to
+full. During high-rate calibration runs no buffer may go past its threshold, and
+``CTRL.PREVENT_HIGH`` makes the preventive cause hold back high-priority items too:
+
+* ``veto_hp`` = busy OR full OR (``PREVENT_HIGH`` AND preventive)
+* ``veto_lp`` = ``veto_hp`` OR preventive OR rules 0 to 3, which the bit does not change
+
+``PREVENT_HIGH`` is a core-domain register in ``register_bus``, beside ``CTRL.RUN``,
+and the decision reads it directly. The preventive cause is formed and counted as
+before, so the cause word, the history record, ``CAUSE_DEAD`` and the per-bunch live
+counts do not depend on the bit. Only ``veto_hp`` does, and with it the accept, the
+registered veto pair and the after-veto word. With the bit set no accept is taken
+while any emulator is at or above its threshold *T*, so an occupancy at or below *T*
+stays there. It can reach *T*, because the flag rises only with the step that takes
+the accept reaching it. To keep a buffer strictly below a level, set *T* one lower. A
+buffer that is already past *T* when the bit is set drains back to it. The bit was
+first built as the metal revision of release 1.2 (Revisions), and from release 1.3 it
+is part of the base.
+
 Units
 -----
 
@@ -242,9 +265,15 @@ accepted) is the only sizing parameter. Sizes are sky130hd estimates before scan
      - APB4 slave, toggle handshake, unit decode, pipelined read mux, run control
      - 400
      - 1,000
+   * - ``mbist``, ``mbist_stage`` (3), ``mbist_collar_512x32`` (7),
+       ``mbist_collar_1024x8`` (2)
+     - memory self-test: sequencer, broadcast stages and the collars inside the SRAM
+       wrappers (Memory self-test), from release 1.3
+     - 450
+     - 1,500
    * - wrappers
-     - ``sram_512x32``, ``sram_1024x8``, ``clock_gate``, ``sync_cell``,
-       ``reset_sync``
+     - ``sram_512x32``, ``sram_1024x8`` (each with its collar, and the bunch
+       macros' capture register), ``clock_gate``, ``sync_cell``, ``reset_sync``
      -
      -
    * - total
@@ -397,6 +426,228 @@ those hit bits and the after-veto gating uses the held copy, so a write that lan
 between the reduction and the gating of a crossing changes neither, and the accept
 always equals the OR of the crossing's after-veto word. A mask or priority word covers
 32 items of one beat, so each write takes effect from one crossing.
+
+Memory self-test
+----------------
+
+The nine macros get a production test of their own: a memory built-in self-test that
+software or the chip's tester starts over APB, at the core clock, with no new pin. It
+consists of one sequencer, ``mbist``, beside the register bus, a collar inside each
+SRAM wrapper, and a broadcast pipeline between them. The registers and the rules that
+software sees are in the section Memory self-test of the interface document.
+
+Sequence
+^^^^^^^^
+
+The test runs March C- on port 0 of every macro in its mask, twice: first with a solid
+background and then with an alternating one. It then reads every row of each history
+macro in the mask through port 1, and last writes 0 to every row of every macro in the
+mask. The elements, with the code that ``MBIST_FAIL.ELEMENT`` gives, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Code
+     - Element
+     - Operations on each row, in row order
+   * - 0
+     - ⇑ (w0)
+     - write "0"
+   * - 1
+     - ⇑ (r0, w1)
+     - read and expect "0", write "1"
+   * - 2
+     - ⇑ (r1, w0)
+     - read and expect "1", write "0"
+   * - 3
+     - ⇓ (r0, w1)
+     - read and expect "0", write "1"
+   * - 4
+     - ⇓ (r1, w0)
+     - read and expect "1", write "0"
+   * - 5
+     - ⇑ (r0)
+     - read and expect "0"
+   * - 6
+     - ⇑ (r0) on port 1
+     - history macros only: read through port 1 and expect the alternating
+       background's "0"
+   * - 7
+     - ⇑ (w) final
+     - write 0x0…0; no read, so never reported
+
+⇑ is rows 0 upward and ⇓ is the last row downward. Elements 0 to 5 run once with each
+background, in the order solid, alternating. With the solid background "0" is all
+zeros and "1" all ones. With the alternating background "0" in row *r* is 0x55…55
+when *r* is even and 0xAA…AA when it is odd, and "1" is its complement, so
+neighbouring rows always hold opposite data. Bunch macros take the 32-bit forms and
+history macros the 8-bit forms.
+
+The address counter runs over 1,024 rows when a history macro is in the mask and over
+512 otherwise. A bunch macro takes only the operations on rows 0 to 511 and stays
+idle in the others, so all nine macros run side by side and the history macros set
+the time.
+
+Each row of an element takes one *step* of two core cycles: a read slot and then a
+write slot, one of them empty in the elements with a single operation. A bunch macro
+reads in the first cycle of a step and writes in the second, as its pipeline reads on
+one parity and writes back on the other. Each history collar takes every operation
+one cycle later, so a history macro writes in the first cycle of a step and reads in
+the second, as its port 0 writes records on one parity and serves ``HISTORY`` reads
+on the other. Every access is of the kind that the functional schedule makes: the
+macro takes address and data at a rising edge, gives read data after the falling
+edge, and a capture register takes it at the next rising edge. Steps are counted from
+``START``, not from the crossing phase, because the test also runs before the block
+has locked, and no functional access shares a macro with the test.
+
+The test therefore takes 12 × 1,024 + 1,024 + 1,024 = 14,336 steps, 28,672 core
+cycles, when a history macro is in the mask, and 12 × 512 + 512 = 6,656 steps, 13,312
+cycles, with bunch macros alone, plus the broadcast and compare latency, which is
+under 16 cycles. At 80.16 MHz the full test takes 0.358 ms. The exact figure from
+``START`` to ``DONE`` is measured by the testbench (``+test=mbist``).
+
+What it covers and what it does not
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+March C- finds every stuck-at fault and transition fault of a cell, every address
+decoder fault of port 0 (a row that no address reaches, an address that reaches no
+row or two rows, two addresses that reach one row), and the state, idempotent and
+inversion coupling faults between cells of different rows. The alternating background
+puts opposite data in neighbouring rows and bits, so a short between neighbouring
+rows or bit lines shows as well. The port-1 read finds a stuck or wrong bit on port
+1's read path of a history macro and an address decoder fault of port 1 between rows
+of opposite parity.
+
+It does not cover:
+
+* port 1 of the bunch macros, which is tied off and unused in the function;
+* the write mask pins, which the function ties to all ones;
+* address decoder faults of port 1 between two rows of the same parity, which hold the
+  same data when port 1 reads them;
+* coupling faults between bits of one word beyond those that the two backgrounds
+  expose, neighbourhood pattern-sensitive faults, and data retention, since the test
+  never waits;
+* reads and writes on both ports on one edge, which the function never makes on one
+  row;
+* the macros' timing margin beyond the core clock at the corner where the chip is
+  tested. The test runs at speed, with the functional edges, so it shows a macro that
+  fails at the test's supply, temperature and clock.
+
+The collars and the sequencer are logic and are covered by scan like the rest of the
+block.
+
+Collars and the broadcast pipeline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Contents
+   * - ``mbist``
+     - the sequencer beside ``register_bus``: element, background and row counters,
+       the step's two slots, the mask, ``MBIST_STATUS`` and ``MBIST_FAIL``, and a
+       record of the operations in flight from which it names the first failure.
+       Behind its own clock gate, which opens on ``START`` and stays open while the
+       test runs and its last results come back.
+   * - ``mbist_stage`` (three)
+     - one registered copy of the operation and of the returning fail levels for each
+       group of macros: ``u_mbist_stage_south`` for bunch macros 0 to 3,
+       ``u_mbist_stage_north`` for bunch macros 4 to 6 and ``u_mbist_stage_history``
+       for the two history macros. Behind a gate that opens while a test runs.
+   * - ``mbist_collar_512x32`` (in ``sram_512x32``, seven)
+     - registered test select, write enable, address, and the values of the even and
+       odd data bits, from which the 32-bit word is wired; a 2:1 mux into
+       each port-0 input of the macro (select, write enable, address, data) ahead of
+       the existing pin drivers; the expected data of each read, carried to the
+       compare; a compare on the output of the capture register one cycle after
+       capture; a sticky fail bit. The macro's capture register and its gate move from
+       ``bunch_counters`` into the wrapper, so that the function and the test share
+       it.
+   * - ``mbist_collar_1024x8`` (in ``sram_1024x8``, two)
+     - the same for port 0, one more register stage that delays each operation by a
+       cycle, port 1's select and address muxed likewise, and a capture register of
+       its own for each port: the function captures only part of each word (port 0's
+       reads go to the register read path, port 1 keeps only the accept bit), so the
+       collar captures all eight bits of the port that the test reads.
+
+The sequencer registers one operation in every cycle: read, write or none, port 0 or
+port 1, the row, the background and the polarity ("0" or "1"). The stage of each group
+registers it again, and the collar registers the macro's inputs from it, so the
+macro sees an operation three edges after the sequencer formed it (four for the
+history macros) and no test path crosses the die in one cycle. The collar forms the
+write data and the expected data from the row's parity, the background and the
+polarity, and carries the expected word beside the read to the compare. Each
+collar's fail bit returns through its group's stage to the sequencer, which sees a
+failing read at a fixed number of cycles after it issued it. The sequencer keeps its
+issued operations for that long, so when a fail level rises it names the macro, the
+row, the element and the background of that read. It records only the first failure:
+the earliest failing read, and among reads that fail in the same cycle, the lowest
+macro number. Since a bunch macro reads a cycle before a history macro in each step,
+that is also the lowest macro of the earliest step.
+
+The collar's mux selects, the test select and the test write enable come from
+registers that a core reset clears and that change only at the start and the end of
+a test. Outside a test the muxes pass the functional inputs and their selects are
+static. In ``scan_mode`` the wrapper holds every chip select inactive after the mux,
+as before. The macro's port clock gates open on the muxed select, so a macro is
+clocked only on the edges that the test or the function accesses it.
+
+Rules against the function
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The test owns the macros while it runs, so it starts only when nothing else uses
+them: the block is paused and quiet. ``register_bus`` takes a ``START`` only when
+``CTRL.RUN`` is 0, the block is not running, every emulator is empty, no
+``CLEAR_BUNCH`` sweep runs, no test runs, and either the ring has stopped with every
+rule count 0 (``STATUS.RULES_IDLE``) or the block is not yet locked. Before the lock
+nothing writes the ring or reads it, and every count is 0 since the core reset. The
+combined condition is ``MBIST_STATUS.READY``. Otherwise the write ends with
+``PSLVERR`` and no effect. The emulators need not be empty for the macros' sake, but
+a test that waits for them leaves the block in the same state as any long pause.
+
+From the edge that takes ``START`` until the test ends:
+
+* the history ring writes no record and reads no leaving entry. A block that locks
+  during the test starts its ring sweep when the test ends, and the ring pointer and
+  the run of records without an accept do not move in the test;
+* the bunch counters' pipeline makes no read, including the read of bunch 0 that it
+  makes in every orbit while paused;
+* ``register_bus`` refuses, with ``PSLVERR`` and no effect, a ``CTRL`` write with
+  ``RUN`` = 1, a ``COMMAND`` write with ``CLEAR_BUNCH`` = 1, every read of ``HISTORY``
+  and ``BUNCH_COUNT``, and another ``START``. It decides this before any unit sees the
+  transfer, so no unit starts an access to a macro. Every other register behaves as
+  usual, including a ``CTRL`` write of ``RUN`` = 0 with either value of
+  ``PREVENT_HIGH``.
+
+A core reset stops the test at once. The sequencer, the stages and the collars return
+to their reset values, which hands every macro back to the function, and
+``MBIST_STATUS`` and ``MBIST_FAIL`` read 0. The macros then hold whatever the test had
+written, as after any core reset: the ring is swept after the lock, and the bunch
+counts are undefined until ``CLEAR_BUNCH``. An APB reset alone does not reach the
+test, which runs on and leaves its result readable.
+
+A test that completes leaves every row of every macro in its mask at 0, so the ring
+and the bunch counts read as after a ring sweep and a ``CLEAR_BUNCH``. The ring
+pointer, the run of records without an accept and ``RING_SWEPT`` are as before the
+test. The rule counts were 0 when the test started and stay 0, and the ring then
+holds no accept, so the counts stay consistent with the ring when the block runs
+again, for every *W* up to 1,024 and every *N*. Macros outside the mask keep their
+contents.
+
+Size and power
+^^^^^^^^^^^^^^
+
+The sequencer, stages and collars are estimated at about 1,500 cells with about 450
+flops. Their flops are on the scan chains. The sequencer and the stages are behind
+their own gates, and every collar register is behind the collar's gate or the
+capture gate, so paused power gains only their leakage, and the share of gated core
+flops rises. In the function, the collars add a 2:1 mux to each port-0 input of the
+nine macros and to port 1's select and address of the history macros. Their selects
+are static, so only the data inputs toggle, and each mux adds one gate delay ahead of
+the address pins' strong drivers.
 
 Clock gating and power
 ----------------------
@@ -584,6 +835,18 @@ The north gap spans 683.1 to 1,633.8 um, west of the core's centre line at 1,530
 and the south pin channel (1,426.2 to 1,633.8 um) is centred on that line. The history
 macros stand at mid-height in the middle band, which leaves 375 um above and below
 them for the buses that run east.
+
+The self-test's parts stand beside what they serve. The sequencer stands with the
+register bus over the south channel. Each collar is wired to its macro's pins and is
+placed, like the capture registers and the pin drivers, in the channel beside them.
+The three broadcast stages are placed by query: the layout finds the macros of each
+group in the database (bunch macros 0 to 3 in the south row, 4 to 6 in the north row,
+and the history pair), takes the middle of their port-0 pin edges, and places the
+stage's registers on the middle-band side of it before global placement, where the
+placer may not move them. The south stage then stands in the south channel beside the
+sequencer, the north stage near the east end of the north gap, and the history stage
+between the two history macros, so that no path of the test crosses more than about
+half the die in one cycle.
 
 Pins are placed by query on their names, on the sides that the interface document
 gives. Their counts set the space they need at three routing tracks per pin:
@@ -877,113 +1140,38 @@ under Timing budgets. It also leaves room near the register read muxes, where mu
 cells gather. Every mux4 gets a placement padding of three sites on each side (7.5
 um²), which is the area that three mux2_1 cells need beyond one mux4_1.
 
-Metal revision
---------------
-
-The metal revision adds one control bit to the change order, and is built from the
-change order's base layers with a new set of metal masks. The frozen block and the
-change order keep the function described above. The preventive threshold holds back
-only low-priority items, so a burst of high-priority accepts can still take a
-front-end buffer that sits at its threshold to full. During high-rate calibration
-runs no buffer may go past its threshold, and the new bit makes the preventive cause
-hold back high-priority items too.
+Revisions
+---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 18 14 68
 
-   * - Item
-     - Frozen block and change order
-     - Metal revision
-   * - ``ID``
+   * - Release
+     - ``ID``
+     - What changed
+   * - 1.0, 1.1, 1.2: frozen block and change order
      - 0x50445401
+     - the function above without ``CTRL.PREVENT_HIGH`` and without the self-test;
+       release 1.2's base carries the spare-cell groups
+   * - 1.2: metal revision
      - 0x50445402
-   * - ``CTRL`` bit 1
-     - ignored on write, reads 0
-     - ``PREVENT_HIGH``, RW, 0 after a core reset
-   * - ``veto_hp``
-     - busy OR full
-     - busy OR full OR (``PREVENT_HIGH`` AND preventive)
-   * - ``veto_lp``
-     - ``veto_hp`` OR preventive OR rules 0 to 3
-     - unchanged
+     - ``CTRL.PREVENT_HIGH``, taken as a metal-only revision of release 1.2's change
+       order: 21 spare cells of its base layers and new wiring, mapped by a written
+       table, with the spare flop of ``PREVENT_HIGH`` on no scan chain
+   * - 1.3: new base and its change order
+     - 0x50445403
+     - ``CTRL.PREVENT_HIGH`` in the RTL, with its register on a scan chain like any
+       other, and the memory self-test
 
-``PREVENT_HIGH`` is a core-domain register in ``register_bus``, beside ``CTRL.RUN``,
-and the decision reads it directly. With the bit at 0 the revision behaves exactly as
-the change order, apart from ``ID``. The preventive cause is formed and counted as
-before, so the cause word, the history record, ``CAUSE_DEAD`` and the per-bunch live
-counts do not change. Only ``veto_hp`` does, and with it the accept, the registered
-veto pair and the after-veto word. With the bit set no accept is taken while any
-emulator is at or above its threshold *T*, so an occupancy at or below *T* stays
-there. It can reach *T*, because the flag rises only with the step that takes the
-accept reaching it. To keep a buffer strictly below a level, set *T* one lower. A
-buffer that is already past *T* when the bit is set drains back to it. What you see at
-the registers, including the crossing from which a write takes effect, is in the
-section Metal revision of the interface document.
-
-The change is a patch (eco/metal_revision.patch) to the RTL, the testbench and
-design.json, which ``make metal-src`` applies to a copy in build/metal/src, so that
-rtl/ and tb/ stay as frozen. The copy's testbench adds the run ``+test=prevent``, its
-model follows the new veto, and its register checks expect the new ``ID`` and
-``CTRL``. The reference model takes the revision as an argument
-(``PhasmidDtuModel(revision="metal")``), and its default is the frozen block.
-
-Metal revision layout
----------------------
-
-The metal revision takes its functional change (Metal revision) on the change
-order's routed database, in metal alone. ``make metal`` applies the patch in eco/ to
-a copy of the RTL and testbench, synthesizes the copy for sign-off's equivalence
-check, and runs flow/metal.tcl on the change order's database. The script places,
-moves, resizes and removes no cell, fill and decoupling cells included. It reconnects
-spare cells named by a table (eco/metal_spares.csv), moves the existing pins that a
-second table names (eco/metal_rewires.csv), and routes again only the nets whose pins
-changed, with the rest of the wiring in place. Timing, slew and hold are repaired only
-by rewiring and by spares. Sign-off's ``frozen`` check with ``base_layers`` compares
-the result with the change order's final DEF.
-
-Resynthesis is not used for the mapping, because a one-line change redraws the cells
-of every unit (runs/metal_revision_rtl.rst). The change is instead written in 21
-spare cells in front of the existing logic, with nets that the change order's
-database already has. Where a signal is carried by a buffer tree, the spare takes the
-branch that passes nearest to it, weighed by the drive of that branch, so that no
-weak cell gets a long new load:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Function
-     - Gates
-   * - ``CTRL.PREVENT_HIGH``
-     - a spare flop of the decision unit's group, loaded through a mux from write data
-       bit 1 on the select that loads ``CTRL.RUN`` (inverted, from its inverter),
-       clocked from ``CTRL.RUN``'s own leaf of the free-running tree 60 um away, and
-       reset from the nearest net of the core reset tree. The answer gate's leaves,
-       which would have kept it gated, lie 190 um away, and that stub broke the clock
-       slew limit at sign-off (154 ps at tt).
-   * - high-priority veto
-     - an a21oi of the preventive cause and ``PREVENT_HIGH`` with the busy flag, and
-       an inverter, which take the place of the busy flag at every logic input that
-       it reaches through buffers and inverters, with a second inverter for the
-       inputs that take it inverted. The cause register keeps the busy flag itself.
-   * - ``ID`` and ``CTRL`` reads
-     - a local read is no unit answer, no write and a clear error bit at the input of
-       the answer's error register, which an inv_8 drives. The word is decoded from
-       the address register's own bits, not from the register bus's weak decode. A
-       local read of word 0 clears answer bit 0 and sets bit 1, and a local read of
-       word 1 sets bit 1 from ``PREVENT_HIGH`` (16 gates and buffers in the groups
-       beside the register bus and the decision unit)
-
-The veto term is applied to the busy flag because the low-priority veto already
-contains the preventive cause, so adding it there changes nothing for low-priority
-items, while the high-priority veto then reads busy or full or preventive. The table
-names instances and nets of this database. If the change order is rebuilt with other
-results, the script stops on a name that no longer exists. A logic input that it does
-not find is caught by sign-off's equivalence check.
-
-No existing cell loses its function, so the change orphans nothing. The spare flop is
-not on a scan chain.
+Release 1.3 is a new base revision, since the self-test changes the base layers. A new
+base normally takes in the metal fixes made before it, so the release 1.2 metal
+revision's function is now RTL (Preventive veto of high-priority items), with the
+same register, reset and timing of a write as in release 1.2. The metal revision
+itself stays release 1.2's: its patch, its spare and rewiring tables, its layout
+script and its sign-off configuration are in release 1.2's commit, and the README
+says how to build them from there. The base keeps its 23 spare groups (Spare cells),
+all unused, for the next metal change.
 
 Decisions taken where the plan was silent
 -----------------------------------------
