@@ -67,7 +67,8 @@
       "+test=history",
       "+test=apb",
       "+test=resets",
-      "+test=timing"
+      "+test=timing",
+      "+test=prevent"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,7 @@ module decision (
   input  logic        locked,
   input  logic        even_cycle,
   input  logic        running,
+  input  logic        prevent_high,
   input  logic        hit_high,
   input  logic        hit_low,
   input  logic        busy_flag,
@@ -44,7 +45,7 @@ module decision (
   );
 
   // Combine the vetoes
-  assign veto_high = busy_flag | full_any;
+  assign veto_high = busy_flag | full_any | (prevent_high & threshold_any);
   assign veto_low = veto_high | threshold_any | (|rule_flags);
   assign accept_now = decide_cycle & running & ((hit_high & ~veto_high) | (hit_low & ~veto_low));
 

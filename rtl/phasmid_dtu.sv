@@ -69,6 +69,7 @@ module phasmid_dtu #(
   logic [17:0]  holdoff_count;
   logic         phase_error;
   logic         running;
+  logic         prevent_high;
   logic         run_window;
   logic         datapath_enable;
   logic         holdoff_write;
@@ -187,6 +188,7 @@ module phasmid_dtu #(
     .emulators_empty       (emulators_empty),
     .sweep_busy            (sweep_busy),
     .running               (running),
+    .prevent_high          (prevent_high),
     .run_window            (run_window),
     .datapath_enable       (datapath_enable),
     .holdoff_write         (holdoff_write),
@@ -259,6 +261,7 @@ module phasmid_dtu #(
     .locked          (locked),
     .even_cycle      (even_cycle),
     .running         (running),
+    .prevent_high    (prevent_high),
     .hit_high        (hit_high),
     .hit_low         (hit_low),
     .busy_flag       (busy_flag),

@@ -37,6 +37,7 @@ module register_bus #(
   input  logic         emulators_empty,
   input  logic         sweep_busy,
   output logic         running,
+  output logic         prevent_high,
   output logic         run_window,
   output logic         datapath_enable,
   output logic         holdoff_write,
@@ -46,7 +47,7 @@ module register_bus #(
   output logic         clear_phase_error
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5044_5401;
+  localparam logic [31:0] BLOCK_ID = 32'h5044_5403;
   localparam int UNITS = 6;
   localparam int WINDOW_UNIT = 0;
   localparam int BUSY_UNIT = 1;
@@ -154,7 +155,7 @@ module register_bus #(
     local_refused = 1'b0;
     case (cfg_address[5:2])
       4'd0: local_word = BLOCK_ID;
-      4'd1: local_word = {31'd0, ctrl_run};
+      4'd1: local_word = {30'd0, prevent_high, ctrl_run};
       4'd2: local_word = status_word;
       4'd3: local_word = {14'd0, holdoff_count};
       4'd4: local_word = 32'd0;
@@ -280,6 +281,7 @@ module register_bus #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_run <= 1'b0;
+      prevent_high <= 1'b0;
       holdoff_write <= 1'b0;
       clear_bunch <= 1'b0;
       clear_high_water <= 1'b0;
@@ -293,6 +295,7 @@ module register_bus #(
       clear_phase_error <= local_write & (cfg_address[5:2] == 4'd4) & cfg_write_data[3];
       if (local_write && cfg_address[5:2] == 4'd1) begin
         ctrl_run <= cfg_write_data[0];
+        prevent_high <= cfg_write_data[1];
       end
       if (local_write && cfg_address[5:2] == 4'd4 && cfg_write_data[0]) begin
         clear_dead_pending <= 1'b1;

@@ -24,6 +24,7 @@
   localparam bit [15:0] A_BUSY_STATE_LO = 16'h0068;
   localparam bit [15:0] A_BUSY_STATE_HI = 16'h006C;
 
+  localparam bit [31:0] BLOCK_ID = 32'h5044_5403;
   localparam bit [31:0] MASK_RESET = 32'hFFFF_FFFF;
 
   localparam bit [31:0] CLEAR_DEAD        = 32'h1;
@@ -145,7 +146,7 @@
   // Bits outside every field of a writable register
   function automatic bit [31:0] unused_bits(input reg_kind_t kind);
     case (kind)
-      K_CTRL:         return 32'hFFFF_FFFE;
+      K_CTRL:         return 32'hFFFF_FFFC;
       K_HOLDOFF:      return 32'hFFFC_0000;
       K_COMMAND:      return 32'hFFFF_FFF0;
       K_RULE_CFG:     return 32'h7800_FC00;
@@ -264,7 +265,7 @@
     return g_mode == 2 && core_rst_n === 1'b1;
   endfunction
 
-  task automatic prepare_write(input reg_kind_t kind, input int index, output int style);
+  task automatic prepare_write(input reg_kind_t kind, input int index, input bit [31:0] data, output int style);
     style = 0;
     if (!crossings_flow()) return;
     if (kind == K_CTRL || kind == K_HOLDOFF) begin
@@ -275,6 +276,15 @@
         while (m_bunch < 3 || m_bunch > BUNCHES - 60) @(negedge core_clk);
       if (kind == K_CTRL) m_run_unsure = 1;
       else m_holdoff_unsure = 1;
+
+      // Send no items while a change of PREVENT_HIGH is in flight, because it reaches
+      // the decision in some crossing of the transfer. The crossings on either side are
+      // modelled exactly.
+      if (kind == K_CTRL && m_running && data[1] != m_prevent_high) begin
+        style = 3;
+        g_quiet_depth++;
+        g_quiet = 1;
+      end
     end else if (kind == K_ITEM_MASK || kind == K_ITEM_PRIORITY || kind == K_BUSY_MASK_LO ||
                  kind == K_BUSY_MASK_HI || kind == K_EMU_CFG || kind == K_EMU_READOUT) begin
       if (m_running || !m_ring_stopped) begin
@@ -291,10 +301,14 @@
   endtask
 
   task automatic finish_write(input int style);
-    if (style == 1) begin
+    if (style == 1 || style == 3) begin
       m_run_unsure = 0;
       m_holdoff_unsure = 0;
       g_hold_strobes--;
+    end
+    if (style == 3) begin
+      g_quiet_depth--;
+      if (g_quiet_depth == 0) g_quiet = 0;
     end else if (style == 2) begin
       wait_crossings(2);
       g_quiet_depth--;
@@ -305,7 +319,10 @@
   task automatic model_write(input reg_kind_t kind, input int index, input bit [31:0] data,
                              input longint xb, input longint xe);
     case (kind)
-      K_CTRL: m_run = data[0];
+      K_CTRL: begin
+        m_run = data[0];
+        m_prevent_high = data[1];
+      end
       K_HOLDOFF: begin
         m_holdoff_hi = data[17:0] + 1;
         m_holdoff_lo = int'(data[17:0]) - int'(xe - xb) - 1;
@@ -413,8 +430,8 @@
     expected = 0;
     what = "";
     case (kind)
-      K_ID: begin expected = 32'h5044_5401; ok = value == expected; end
-      K_CTRL: begin expected = {31'b0, m_run}; ok = value == expected; end
+      K_ID: begin expected = BLOCK_ID; ok = value == expected; end
+      K_CTRL: begin expected = {30'b0, m_prevent_high, m_run}; ok = value == expected; end
       K_COMMAND: begin expected = 0; ok = value == 0; end
       K_INFO: begin
         expected = {8'd0, 8'(BUSY_LINES), 8'(RULES), 8'(EMULATOR_COUNT)};
@@ -609,7 +626,7 @@
 
     kind = decode(addr, index);
     style = 0;
-    if (write && expected_error(write, addr, strb, wdata, m_cross, m_cross) != 1) prepare_write(kind, index, style);
+    if (write && expected_error(write, addr, strb, wdata, m_cross, m_cross) != 1) prepare_write(kind, index, wdata, style);
     live_begin = 0;
     acc_begin = 0;
     if (kind == K_BUNCH_COUNT) begin

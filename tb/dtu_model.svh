@@ -11,6 +11,7 @@
 
   // Configuration as written
   bit          m_run;
+  bit          m_prevent_high;
   bit [511:0]  m_mask;
   bit [511:0]  m_prio;
   bit [47:0]   m_busy_mask;
@@ -117,6 +118,7 @@
   // Reset values of a core reset
   task automatic model_core_reset();
     m_run = 0;
+    m_prevent_high = 0;
     m_mask = '1;
     m_prio = '0;
     m_busy_mask = '0;
@@ -393,7 +395,7 @@
     lp_present = present & ~m_prio;
     hp_any = |hp_present;
     lp_any = |lp_present;
-    veto_hp = busy_cause | full_cause;
+    veto_hp = busy_cause | full_cause | (m_prevent_high & prev_cause);
     veto_lp = veto_hp | prev_cause | (|rule_cause);
     decided = m_running;
     survive = '0;

@@ -1544,7 +1544,7 @@
         write_reg(a_item_mask(3), expected);
         addr = a_item_mask(3);
       end else begin
-        expected = 32'h5044_5401;
+        expected = BLOCK_ID;
         addr = A_ID;
       end
       transfer_across_core_reset(0, addr, 32'h0, offset, period_ns * (0.5 + ($urandom % 50) / 10.0), rdata, error, hit);
@@ -2124,6 +2124,94 @@
     check_reg(A_STATUS);
     check_reg(A_EVENT_NOW);
     check_reg(A_BUNCH_NOW);
+  endtask
+
+  // Preventive veto of high-priority items
+
+  task automatic read_emulator_high_water(input int e, output int high_water);
+    bit [31:0] state;
+    read_reg(a_emu_state(e), state);
+    high_water = state[14:8];
+  endtask
+
+  task automatic test_prevent();
+    bit [31:0] data;
+    int high_water;
+    int threshold;
+    traffic_defaults();
+    g_busy_pm = 0;
+    g_orbit_period = 64;
+    g_orbit_jitter = 0;
+    g_active_pm = 1000;
+    g_items_max = 2;
+    g_class = 1;
+    threshold = 3;
+    power_on();
+    check_reg(A_ID);
+    write_reg(A_HOLDOFF, 0);
+    write_masks(100, 500);
+    write_reg(a_emu_readout(0), 20);
+    write_reg(a_emu_cfg(0), emu_word(1, 64, threshold));
+    wait_rules_idle();
+    write_reg(A_COMMAND, CLEAR_DEAD);
+
+    // Hold high-priority accepts at the threshold from the start
+    write_reg(A_CTRL, 3);
+    check_reg(A_CTRL);
+    wait_running(1);
+    traffic(300, "high priority, PREVENT_HIGH set");
+    read_emulator_high_water(0, high_water);
+    if (high_water != threshold)
+      fail($sformatf("high-water mark %0d with PREVENT_HIGH set, expected the threshold %0d", high_water, threshold));
+    read_reg(a_cause_dead(1), data);
+    if (data != 0) fail($sformatf("full cause counted %0d crossings with PREVENT_HIGH set", data));
+    read_reg(a_cause_dead(2), data);
+    if (data == 0) fail("preventive cause not counted with PREVENT_HIGH set");
+
+    // Mix both priorities and busy lines into dense words
+    g_class = 0;
+    g_items_max = 3;
+    g_dense_pm = 300;
+    g_busy_pm = 30;
+    traffic(200, "mixed items, PREVENT_HIGH set");
+    g_class = 1;
+    g_items_max = 2;
+    g_dense_pm = 0;
+    g_busy_pm = 0;
+
+    // Clear the bit while deciding, and let high-priority accepts fill the buffer past
+    // the threshold but not to its depth
+    write_reg(A_CTRL, 1);
+    check_reg(A_CTRL);
+    traffic(40, "high priority, PREVENT_HIGH clear");
+    read_emulator_high_water(0, high_water);
+    if (high_water <= threshold)
+      fail($sformatf("high-water mark %0d with PREVENT_HIGH clear, expected above the threshold %0d", high_water, threshold));
+    check_reg(a_cause_dead(1));
+    check_reg(a_cause_dead(2));
+
+    // Set it again between the threshold and the depth
+    write_reg(A_CTRL, 3);
+    traffic(100, "high priority, PREVENT_HIGH set above the threshold");
+    check_reg(a_emu_state(0));
+
+    // Reset the APB side alone, which keeps the bit
+    fork
+      apb_reset_pulse(6);
+      traffic(40, "APB reset with PREVENT_HIGH set");
+    join
+    check_reg(A_CTRL);
+    traffic(100, "after the APB reset");
+    for (int k = 0; k < 3; k++) check_reg(a_cause_dead(k));
+    check_reg(a_emu_dead(0));
+
+    // Pause with the bit kept, then reset the core, which clears it
+    write_reg(A_CTRL, 2);
+    wait_running(0);
+    check_reg(A_CTRL);
+    core_reset_pulse(20, 1);
+    check_reg(A_CTRL);
+    check_reg(A_ID);
   endtask
 
   // Dead counter of one busy line past its low half

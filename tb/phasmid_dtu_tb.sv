@@ -216,6 +216,7 @@ module phasmid_dtu_tb;
       "apb":       test_apb();
       "resets":    test_resets();
       "timing":    test_timing();
+      "prevent":   test_prevent();
       "dead":      test_dead();
       default:     fail($sformatf("unknown test %s", test));
     endcase
@@ -246,6 +247,7 @@ module phasmid_dtu_tb;
       "apb":       limit_us = 700;
       "resets":    limit_us = 1500;
       "timing":    limit_us = 700;
+      "prevent":   limit_us = 120;
       "dead":      limit_us = 3400;
       default:     limit_us = 100;
     endcase
