@@ -14,7 +14,10 @@ release 1.1, also with no flow run. Findings 26 to 35 come from a review of the
 release 1.1 change, which read only the statement of work and the changed plan and
 worked the cases named in each row through them. Findings 36 to 47 come from a review
 of the spare-cell plan and the metal revision, by the same rule, and findings 48 to 50
-from reading release 1.1 before release 1.2, with no flow run for them. Where the
+from reading release 1.1 before release 1.2, with no flow run for them. Findings 51
+to 54 come from reading release 1.2 before release 1.3, again with no flow run for
+them, and findings 55 onward from a review of the self-test plan by the same rule as
+findings 26 to 47. Where the
 design already handled a case, the table says so, and the test was added all the same.
 
 .. list-table::
@@ -406,12 +409,12 @@ design already handled a case, the table says so, and the test was added all the
      - The spare mix of drive-1 gates with one buffer a group cannot drive the 200 to
        300 um nets that a fix between groups needs: a nor2_1 over 84 fF reached 2.4 ns.
      - medium
-     - Open. Drive-2 groups in 250 um tiles nearly closed the metal revision (one
-       untouched clock net 0.018 ns over at sign-off) but raised full-load power by
-       1.9 to 2.1%, so the drive-1 plan stays. The mapping uses each group's buffer at
-       the driving end of a long net and taps weak logic at the nearest spare.
-     - sign-off's electrical check of the metal revision (not passed,
-       runs/spares_metal.rst)
+     - Two more groups stand amid the cells of the register bus and of the decision
+       unit, where register-map and veto fixes tap weak cells, and the decode is taken
+       from the address register's own bits. The drive-1 mix stays, since drive-2 groups
+       in 250 um tiles raised full-load power by 1.9 to 2.1%.
+     - sign-off's electrical check of the metal revision, passed in release 1.2's sign-off
+       (runs/release_1_2.rst, runs/spares_metal.rst)
    * - 39
      - The plan named a functional section of the metal revision that neither the
        specification nor the interface had.
@@ -446,8 +449,9 @@ design already handled a case, the table says so, and the test was added all the
      - A used spare flop is on no scan chain, so its faults and those of its fan-in are
        not tested by scan.
      - low
-     - Stated in the specification's Spare cells section. Stitching it into a chain is
-       left to a later revision.
+     - Stated in the specification's Spare cells section. From release 1.3 the base
+       takes ``PREVENT_HIGH`` in as RTL, and its register is an ordinary flop on a scan
+       chain. The unscanned spare flop remains only in release 1.2's metal revision.
      - ``make check-scan-shift`` lists the spare flops off the chains and those in use
    * - 44
      - A don't-touch flop stops the tree builder.
@@ -499,3 +503,28 @@ design already handled a case, the table says so, and the test was added all the
        the root gates and ungated flops with delay cells of small drive is the first
        step if full-load power is worked on.
      - ``make paused-power-split``
+   * - 51
+     - Release 1.2's own ``make release`` did not give SIGNOFF PASS at every level in one
+       run: with three sign-offs side by side the kernel killed the change order's
+       routing check for memory, and it passed only when run again alone.
+     - medium
+     - RELEASE_RERUN_FIX
+     - RELEASE_RERUN_COVER
+   * - 52
+     - Row 38 still read "Open" and "not passed" after the metal revision had passed
+       sign-off with the groups amid the register bus and the decision unit.
+     - low
+     - Row 38 now gives that fix and the release 1.2 sign-off that closed it.
+     - none needed
+   * - 53
+     - The spare placement searched for the cell nearest a centroid twice, once for the
+       tiles and once for the units, in two copies of the same loop.
+     - low
+     - One procedure serves both.
+     - the spare groups of the release 1.3 sign-off runs, placed as before (23 groups)
+   * - 54
+     - The used spare flop of release 1.2 is on no scan chain (finding 43).
+     - low
+     - Release 1.3 takes ``PREVENT_HIGH`` in as RTL, so its register is scanned like
+       any other; row 43 says so.
+     - ``make check-scan-shift`` on the release 1.3 frozen block and change order

@@ -359,11 +359,21 @@ The reset values below are those of a core reset.
      - RO
      - 0
      - bits 9:0: index of the next history record to be written
-   * - 0x0024 to 0x002C
-     - ``MBIST_CTRL``, ``MBIST_STATUS``, ``MBIST_FAIL``
-     - 
-     - 
-     - the memory self-test (Memory self-test)
+   * - 0x0024
+     - ``MBIST_CTRL``
+     - WO
+     - 0
+     - memory self-test: start and mask (Memory self-test)
+   * - 0x0028
+     - ``MBIST_STATUS``
+     - RO
+     - 0x00000008
+     - memory self-test: state and result
+   * - 0x002C
+     - ``MBIST_FAIL``
+     - RO
+     - 0
+     - memory self-test: first failure
    * - 0x0040 + 4r
      - ``RULE_CFG[r]``, r = 0 to 3
      - RW
@@ -630,7 +640,7 @@ and what it does not are in the section Memory self-test of the specification.
    * - 0x0028
      - ``MBIST_STATUS``
      - RO
-     - see below
+     - 0x00000008
      - state and result of the self-test
    * - 0x002C
      - ``MBIST_FAIL``
@@ -686,10 +696,10 @@ with ``START`` = 0 is accepted and has no effect.
    * - 14:12
      - ``ELEMENT``
      - March element of the failing read: 1 ⇑(r0,w1), 2 ⇑(r1,w0), 3 ⇓(r0,w1),
-       4 ⇓(r1,w0), 5 ⇑(r0), 6 the port-1 read of a history macro
+       4 ⇓(r1,w0), 5 ⇑(r0), 6 ⇑(r0 on port 1, w1), 7 ⇓(r1 on port 1, w0)
    * - 15
      - ``BACKGROUND``
-     - 0 solid data, 1 alternating data (the port-1 read reports 1)
+     - 0 solid data, 1 checkerboard (elements 6 and 7 report 1)
    * - 19:16
      - ``MACRO``
      - number of the failing macro, as in ``MASK``
@@ -705,13 +715,15 @@ Sequence and time
 ^^^^^^^^^^^^^^^^^
 
 The test runs March C- (⇑w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇑r0) on port 0 of every
-macro in ``MASK``, first with solid data (all zeros and all ones) and then with
-alternating data (0x55…55 in even rows and 0xAA…AA in odd rows, and its complement).
-It then reads every row of each history macro in ``MASK`` through port 1, expecting
-the alternating data, and last writes 0 to every row of every macro in ``MASK``. Each
-row of each element takes two core cycles. With a history macro in ``MASK`` the test
-takes 28,672 core cycles and a few more for its pipeline (0.358 ms at 80.16 MHz), and
-with bunch macros alone 13,312 and a few more. ``BUSY`` is 1 in every read that
+macro in ``MASK``, first with solid data (all zeros and all ones) and then with a
+checkerboard of the physical array. In the checkerboard "0" is a word of ones where
+address bits 3 and 0 differ for a history macro, or bits 2 and 0 for a bunch macro,
+and a word of zeros elsewhere, and "1" is its complement. Then, on
+each history macro in ``MASK``, ⇑(r0 on port 1, w1 on port 0) and ⇓(r1 on port 1, w0
+on port 0) run with the checkerboard. Last, 0 is written to every row of every macro
+in ``MASK``. Each row of each element takes two core cycles. With a history macro in
+``MASK`` the test takes 30,720 core cycles and a few more for its pipeline (0.383 ms
+at 80.16 MHz), and with bunch macros alone 13,312 and a few more. ``BUSY`` is 1 in every read that
 begins after the ``START`` transfer has completed, until the test ends.
 
 When the test completes, every row of every macro in ``MASK`` is 0: ``HISTORY`` of a
@@ -727,12 +739,13 @@ A ``START`` is taken only while ``READY`` is 1, which needs all of:
 
 * ``CTRL.RUN`` = 0 and ``STATUS.RUNNING`` = 0;
 * ``STATUS.EMULATORS_EMPTY`` = 1 and ``STATUS.SWEEP_BUSY`` = 0;
-* ``STATUS.RULES_IDLE`` = 1, or ``STATUS.LOCKED`` = 0;
+* ``STATUS.RULES_IDLE`` = 1, or ``STATUS.RING_SWEPT`` = 0;
 * no test runs.
 
 A pause therefore has to take effect at bunch 0, the emulators drain and the ring
-write its 1,024 records without an accept before a test can start. Right after a core
-reset, before the block locks, ``READY`` is 1 and a test can start at once.
+write its 1,024 records without an accept before a test can start. After a core reset,
+until the ring has been swept, ``READY`` is 1 and a test can start at once. The test
+then holds the sweep, which goes on where it stopped when the test ends.
 
 A transfer ends with ``PSLVERR`` high, ``PRDATA`` 0 and no effect, in addition to the
 cases of APB access, when it is:
@@ -747,8 +760,9 @@ cases of APB access, when it is:
 
 While a test runs every other register behaves as usual. A ``CTRL`` write of ``RUN``
 = 0 stores ``PREVENT_HIGH``. The history ring records nothing and the per-bunch
-counters make no access while a test runs. If the block locks during a test, the
-ring's sweep after the core reset begins when the test ends.
+counters make no access while a test runs. A sweep of the ring after a core reset
+that the test held, or that a lock during the test would have started, goes on when
+the test ends.
 
 .. list-table::
    :header-rows: 1
@@ -774,7 +788,7 @@ ring's sweep after the core reset begins when the test ends.
    * - Reset
      - Effect on the self-test
    * - ``core_rst_n`` alone
-     - The test stops at once, ``MBIST_STATUS`` reads 0 apart from ``READY``, and
+     - The test stops at once, ``MBIST_STATUS`` reads 0x00000008 (only ``READY``), and
        ``MBIST_FAIL`` reads 0. The macros hold what the test had written: the ring
        is written again after the lock and counts as swept after 1,024 records, and
        the bunch counts are undefined until ``CLEAR_BUNCH``. A ``START`` may be
@@ -784,13 +798,14 @@ ring's sweep after the core reset begins when the test ends.
        the bridge leaves reset. A ``START`` write in progress takes effect in full or
        not at all.
 
-A test program runs the self-test as follows: write ``CTRL`` = 0 and wait for
-``MBIST_STATUS.READY`` (at most one orbit for the pause, the emulators' drain and
-1,024 crossings for the ring), write ``MBIST_CTRL`` = 0x800001FF, then read
-``MBIST_STATUS`` until ``DONE`` is 1, at least 0.36 ms later. ``PASS`` = 1 is a pass.
-Otherwise ``FAIL`` names every failing macro and ``MBIST_FAIL`` the first failing
-read. Then write ``COMMAND.CLEAR_DEAD`` if the dead counters should restart, and
-``CTRL.RUN`` = 1 to run again: the ring and the bunch counts are clear.
+A test program runs the self-test as follows: write ``CTRL`` = 0 (or 2 to keep
+``PREVENT_HIGH``) and wait for ``MBIST_STATUS.READY`` (at most one orbit for the
+pause, the emulators' drain and 1,024 crossings for the ring), write ``MBIST_CTRL`` =
+0x800001FF, then read ``MBIST_STATUS`` until ``DONE`` is 1, at least 0.383 ms later.
+``PASS`` = 1 is a pass. Otherwise ``FAIL`` names every failing macro and
+``MBIST_FAIL`` the first failing read. Then write ``COMMAND.CLEAR_DEAD`` if the dead
+counters should restart, and ``CTRL`` = 1 (or 3) to run again: the ring and the bunch
+counts are clear.
 
 Revisions
 ---------

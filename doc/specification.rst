@@ -278,8 +278,8 @@ accepted) is the only sizing parameter. Sizes are sky130hd estimates before scan
      -
    * - total
      -
-     - 8,880
-     - 33,950
+     - 9,330
+     - 35,450
 
 Memories
 --------
@@ -440,9 +440,10 @@ Sequence
 ^^^^^^^^
 
 The test runs March C- on port 0 of every macro in its mask, twice: first with a solid
-background and then with an alternating one. It then reads every row of each history
-macro in the mask through port 1, and last writes 0 to every row of every macro in the
-mask. The elements, with the code that ``MBIST_FAIL.ELEMENT`` gives, are:
+background and then with a physical checkerboard. It then runs two March elements that
+read each history macro in the mask through port 1 while port 0 writes, and last
+writes 0 to every row of every macro in the mask. The elements, with the code that
+``MBIST_FAIL.ELEMENT`` gives, are:
 
 .. list-table::
    :header-rows: 1
@@ -470,19 +471,32 @@ mask. The elements, with the code that ``MBIST_FAIL.ELEMENT`` gives, are:
      - ⇑ (r0)
      - read and expect "0"
    * - 6
-     - ⇑ (r0) on port 1
-     - history macros only: read through port 1 and expect the alternating
-       background's "0"
+     - ⇑ (r0 on port 1, w1 on port 0)
+     - history macros only, checkerboard background: read through port 1 and expect
+       "0", then write "1" through port 0
    * - 7
+     - ⇓ (r1 on port 1, w0 on port 0)
+     - history macros only, checkerboard background: read through port 1 and expect
+       "1", then write "0" through port 0
+   * -
      - ⇑ (w) final
      - write 0x0…0; no read, so never reported
 
-⇑ is rows 0 upward and ⇓ is the last row downward. Elements 0 to 5 run once with each
-background, in the order solid, alternating. With the solid background "0" is all
-zeros and "1" all ones. With the alternating background "0" in row *r* is 0x55…55
-when *r* is even and 0xAA…AA when it is odd, and "1" is its complement, so
-neighbouring rows always hold opposite data. Bunch macros take the 32-bit forms and
-history macros the 8-bit forms.
+⇑ is rows 0 upward and ⇓ is the last row downward, by address. Elements 0 to 5 run
+once with each background, in the order solid, checkerboard. With the solid
+background "0" is all zeros and "1" all ones.
+
+The checkerboard is laid on the macros' physical array, not on the addresses. Each
+macro puts several words on one word line, bit by bit: the 8x1024 macro has 128 word
+lines of 64 columns with 8 words on each, chosen by address bits 2:0, and the 32x512
+macro 128 word lines of 128 columns with 4 words on each, chosen by address bits 1:0
+(the kit's netlists give 8 and 4 words per row). Bit *i* of word *w* then lies in
+column *i* × 8 + *w* or *i* × 4 + *w*, and, since the number of words is even, every
+cell of a word has the same checkerboard value. "0" of the checkerboard at an address
+is therefore a whole word of ones where address bits 3 and 0 differ (8x1024) or bits 2
+and 0 differ (32x512), and a word of zeros elsewhere, and "1" is its complement. Every
+cell then holds the opposite of each of its four neighbours, along the word line and
+along the bit line.
 
 The address counter runs over 1,024 rows when a history macro is in the mask and over
 512 otherwise. A bunch macro takes only the operations on rows 0 to 511 and stays
@@ -501,10 +515,13 @@ edge, and a capture register takes it at the next rising edge. Steps are counted
 ``START``, not from the crossing phase, because the test also runs before the block
 has locked, and no functional access shares a macro with the test.
 
-The test therefore takes 12 × 1,024 + 1,024 + 1,024 = 14,336 steps, 28,672 core
+In elements 6 and 7 port 1 reads in the read slot and port 0 writes the same row in
+the write slot, with the history collars' one-cycle delay as above.
+
+The test therefore takes 12 × 1,024 + 2 × 1,024 + 1,024 = 15,360 steps, 30,720 core
 cycles, when a history macro is in the mask, and 12 × 512 + 512 = 6,656 steps, 13,312
 cycles, with bunch macros alone, plus the broadcast and compare latency, which is
-under 16 cycles. At 80.16 MHz the full test takes 0.358 ms. The exact figure from
+under 16 cycles. At 80.16 MHz the full test takes 0.383 ms. The exact figure from
 ``START`` to ``DONE`` is measured by the testbench (``+test=mbist``).
 
 What it covers and what it does not
@@ -513,23 +530,28 @@ What it covers and what it does not
 March C- finds every stuck-at fault and transition fault of a cell, every address
 decoder fault of port 0 (a row that no address reaches, an address that reaches no
 row or two rows, two addresses that reach one row), and the state, idempotent and
-inversion coupling faults between cells of different rows. The alternating background
-puts opposite data in neighbouring rows and bits, so a short between neighbouring
-rows or bit lines shows as well. The port-1 read finds a stuck or wrong bit on port
-1's read path of a history macro and an address decoder fault of port 1 between rows
-of opposite parity.
+inversion coupling faults between cells of different words. The checkerboard puts
+opposite data in every pair of neighbouring cells, so a short between neighbouring
+word lines or bit lines shows as well. Elements 6 and 7 are a March test of port 1's
+read path and address decoder on the history macros: a stuck or wrong bit on port 1,
+and any two addresses that port 1 takes to one row, whatever their data, because
+every row is inverted after it is read, upward and then downward.
 
 It does not cover:
 
 * port 1 of the bunch macros, which is tied off and unused in the function;
 * the write mask pins, which the function ties to all ones;
-* address decoder faults of port 1 between two rows of the same parity, which hold the
-  same data when port 1 reads them;
-* coupling faults between bits of one word beyond those that the two backgrounds
-  expose, neighbourhood pattern-sensitive faults, and data retention, since the test
-  never waits;
-* reads and writes on both ports on one edge, which the function never makes on one
-  row;
+* coupling faults between bits of one word, since both backgrounds write a word with
+  all its bits equal, neighbourhood pattern-sensitive faults, and data retention,
+  since the test never waits;
+* a read on port 1 on the same edge as a write on port 0, which the function makes in
+  every crossing (on different rows) and the test does not;
+* the functional input of each collar mux and the pin drivers behind it. In scan the
+  macros are not observed and their chip selects are held inactive, and the self-test
+  drives the macros through the test input, so a fault on the functional leg shows
+  neither in scan nor in the self-test. This was true before the collars for the
+  logic that drives the macro pins, and it is left to the chip's test plan
+  (memory-aware pattern generation or observation logic).
 * the macros' timing margin beyond the core clock at the corner where the chip is
   tested. The test runs at speed, with the functional edges, so it shows a macro that
   fails at the test's supply, temperature and clock.
@@ -558,8 +580,9 @@ Collars and the broadcast pipeline
        ``u_mbist_stage_north`` for bunch macros 4 to 6 and ``u_mbist_stage_history``
        for the two history macros. Behind a gate that opens while a test runs.
    * - ``mbist_collar_512x32`` (in ``sram_512x32``, seven)
-     - registered test select, write enable, address, and the values of the even and
-       odd data bits, from which the 32-bit word is wired; a 2:1 mux into
+     - registered test select, write enable, address, and the value of the data bits,
+       from which the 32-bit word is wired, since both backgrounds write whole words
+       of equal bits; a 2:1 mux into
        each port-0 input of the macro (select, write enable, address, data) ahead of
        the existing pin drivers; the expected data of each read, carried to the
        compare; a compare on the output of the capture register one cycle after
@@ -574,11 +597,14 @@ Collars and the broadcast pipeline
        collar captures all eight bits of the port that the test reads.
 
 The sequencer registers one operation in every cycle: read, write or none, port 0 or
-port 1, the row, the background and the polarity ("0" or "1"). The stage of each group
+port 1, the row, the background and the polarity ("0" or "1"). The operation that
+``START`` sends first clears every collar's fail bit and compare pipeline, and the
+sequencer takes no fail level until the first read of the test has had time to
+return. The stage of each group
 registers it again, and the collar registers the macro's inputs from it, so the
 macro sees an operation three edges after the sequencer formed it (four for the
 history macros) and no test path crosses the die in one cycle. The collar forms the
-write data and the expected data from the row's parity, the background and the
+write data and the expected data from the row's address bits, the background and the
 polarity, and carries the expected word beside the read to the compare. Each
 collar's fail bit returns through its group's stage to the sequencer, which sees a
 failing read at a fixed number of cycles after it issued it. The sequencer keeps its
@@ -602,19 +628,25 @@ The test owns the macros while it runs, so it starts only when nothing else uses
 them: the block is paused and quiet. ``register_bus`` takes a ``START`` only when
 ``CTRL.RUN`` is 0, the block is not running, every emulator is empty, no
 ``CLEAR_BUNCH`` sweep runs, no test runs, and either the ring has stopped with every
-rule count 0 (``STATUS.RULES_IDLE``) or the block is not yet locked. Before the lock
-nothing writes the ring or reads it, and every count is 0 since the core reset. The
+rule count 0 (``STATUS.RULES_IDLE``) or it has not yet been swept since the core reset
+(``STATUS.RING_SWEPT`` = 0). Until the sweep ends the block cannot run, no accept has
+been made, every leaving bit is taken as 0 and every count is 0, so the test may
+interrupt the sweep, which then goes on where it stopped. The
 combined condition is ``MBIST_STATUS.READY``. Otherwise the write ends with
 ``PSLVERR`` and no effect. The emulators need not be empty for the macros' sake, but
 a test that waits for them leaves the block in the same state as any long pause.
 
 From the edge that takes ``START`` until the test ends:
 
-* the history ring writes no record and reads no leaving entry. A block that locks
-  during the test starts its ring sweep when the test ends, and the ring pointer and
-  the run of records without an accept do not move in the test;
+* the history ring writes no record and reads no leaving entry, and the ring pointer
+  and the run of records without an accept do not move. A sweep that the test
+  interrupted, or that a lock during the test would start, goes on when the test
+  ends. A record write or leaving read that was already on its way to a macro at
+  that edge reaches it through the functional input, before the test's first
+  operation arrives three edges later, and the test then overwrites the row;
 * the bunch counters' pipeline makes no read, including the read of bunch 0 that it
-  makes in every orbit while paused;
+  makes in every orbit while paused. A paused block makes no write-back, so no
+  write-back is in flight;
 * ``register_bus`` refuses, with ``PSLVERR`` and no effect, a ``CTRL`` write with
   ``RUN`` = 1, a ``COMMAND`` write with ``CLEAR_BUNCH`` = 1, every read of ``HISTORY``
   and ``BUNCH_COUNT``, and another ``START``. It decides this before any unit sees the
@@ -841,9 +873,10 @@ register bus over the south channel. Each collar is wired to its macro's pins an
 placed, like the capture registers and the pin drivers, in the channel beside them.
 The three broadcast stages are placed by query: the layout finds the macros of each
 group in the database (bunch macros 0 to 3 in the south row, 4 to 6 in the north row,
-and the history pair), takes the middle of their port-0 pin edges, and places the
-stage's registers on the middle-band side of it before global placement, where the
-placer may not move them. The south stage then stands in the south channel beside the
+and the history pair), takes the mean of the centres of their port-0 pin edges, and
+places the stage's registers beside that point, on the middle-band side for a row and
+on the south side of the port-0 edges for the history pair, before global placement,
+where the placer may not move them. The south stage then stands in the south channel beside the
 sequencer, the north stage near the east end of the north gap, and the history stage
 between the two history macros, so that no path of the test crosses more than about
 half the die in one cycle.
