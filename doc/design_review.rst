@@ -528,3 +528,98 @@ design already handled a case, the table says so, and the test was added all the
      - Release 1.3 takes ``PREVENT_HIGH`` in as RTL, so its register is scanned like
        any other; row 43 says so.
      - ``make check-scan-shift`` on the release 1.3 frozen block and change order
+   * - 55
+     - The review read the macros' read delay as 2.1 to 2.9 ns after the falling edge,
+       from a public release of the macros, which would break the half-cycle capture
+       that the self-test's compare also uses.
+     - high
+     - Not a fault of this kit. The installed typical views give 0.363 to 0.508 ns
+       (8x1024, port 1) and at most 0.529 ns (32x512), as the specification's timing
+       budgets say, and the project may use no other view. The margin rule of the
+       Memories section stays, and the collars' capture registers are in its check.
+     - ``make check-sram-read`` on both routed designs of release 1.3
+   * - 56
+     - The planned second background of 0x55 and 0xAA by row is not a checkerboard of
+       the array: each word line holds 8 (8x1024) or 4 (32x512) words bit by bit, so
+       addresses *r* and *r* + 8 lie on neighbouring word lines with equal data.
+     - medium
+     - The checkerboard is laid on the physical array from the kit's netlists: a whole
+       word of ones where address bits 3 and 0 (bits 2 and 0) differ, zeros elsewhere.
+     - the self-test run with a short between neighbouring word lines injected
+   * - 57
+     - One read of port 1 misses a port-1 decoder fault between two rows with equal
+       data, which would give a rule the wrong leaving bit.
+     - medium
+     - Two March elements on port 1, ⇑(r0 on port 1, w1 on port 0) and ⇓(r1 on port 1,
+       w0 on port 0), find any two addresses that port 1 takes to one row. The test
+       grows to 30,720 cycles.
+     - the self-test run with a port-1 alias injected
+   * - 58
+     - The collars' fail bits were not said to clear at ``START``, so a second test
+       could pass a failing macro or name a wrong row.
+     - medium
+     - ``START``'s first operation clears every fail bit and compare pipeline, and the
+       sequencer takes no fail level before the first read can return.
+     - two tests in a row with a fault, and a third without it
+   * - 59
+     - The functional input of each collar mux and the pin drivers are tested neither by
+       scan, where the macros are not observed, nor by the self-test.
+     - medium
+     - Open, and listed in the specification's coverage list. It was already true for
+       the logic that drives the macro pins, and it is left to the chip's test plan
+       (memory-aware pattern generation or observation logic).
+     - none; listed as not covered
+   * - 60
+     - The self-test adds about 18,000 um² of cells to a die sized at RTL freeze, and the
+       size tables left it out.
+     - medium
+     - The die, core and pins stay those of release 1.0, since the chip expects them;
+       the starting utilization is reported as measured, inside the floorplan check's
+       one point of 45%. The tables include the self-test, and the spare groups are
+       placed by their rule and counted again.
+     - ``make check-floorplan`` and the spare placement report of the release 1.3 runs
+   * - 61
+     - After a core reset with items arriving, the block locks and sweeps the ring for
+       1,024 crossings, and ``START`` would be refused then, against the interface.
+     - low
+     - ``READY`` admits a ring that has not yet been swept. Every count is then 0 and
+       no accept exists, so the test may hold the sweep, which goes on afterwards.
+     - the self-test started right after a core reset with items running
+   * - 62
+     - A functional access on its way to a macro when ``START`` is taken could meet the
+       test's first operation.
+     - low
+     - Already handled: a paused block makes no bunch write-back, and a record write or
+       leaving read in flight reaches its macro through the functional input before the
+       test's first operation, three edges later, which then overwrites the row. The
+       ring pointer does not move from the edge that takes ``START``.
+     - ``START`` at each cycle around the paused bunch-0 read and around the lock
+   * - 63
+     - The architecture has the test use its macros' functional edges, while the
+       specification counts steps from ``START``.
+     - low
+     - The specification's rule stands. Static timing has no parity, and no timing
+       exception touches the collars or the capture registers.
+     - sign-off's timing checks; the constraints carry no exception on these paths
+   * - 64
+     - Hold padding on the collars' paths to the macro pins, and mux4 cells that
+       synthesis may form from the address muxes, crowd the channels beside the macros.
+     - low
+     - The change order replaces every banned cell as before, and the flow repairs hold
+       on every macro input at both corners.
+     - ``make check-banned-cells`` and sign-off's hold and placement checks of the
+       change order
+   * - 65
+     - The test program's ``CTRL`` = 0 and 1 would clear ``PREVENT_HIGH``, and the
+       register map left the self-test's access and reset values blank.
+     - low
+     - The program writes 2 and 3 when the veto is in use, and the map gives every
+       access and reset value (``MBIST_STATUS`` 0x00000008).
+     - the register checks of the testbench
+   * - 66
+     - The stage placement rule named no point for the history pair and two possible
+       middles for the north row.
+     - low
+     - The point is the mean of the centres of the group's port-0 pin edges, on the
+       middle-band side of a row and on the south side of the history pair.
+     - the placement stage's printout of each stage's location
