@@ -4,6 +4,8 @@
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/mbist_collar_512x32.sv",
+    "rtl/mbist_collar_1024x8.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_1024x8.sv",
     "rtl/crossing_timing.sv",
@@ -17,6 +19,8 @@
     "rtl/bunch_counters.sv",
     "rtl/apb_bridge.sv",
     "rtl/register_bus.sv",
+    "rtl/mbist_stage.sv",
+    "rtl/mbist.sv",
     "rtl/phasmid_dtu.sv"
   ],
   "inc": [],

@@ -21,7 +21,13 @@ module bunch_counters (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        cfg_done,
   output logic [31:0] cfg_read_data,
-  output logic        cfg_error
+  output logic        cfg_error,
+  input  logic        test_hold,
+  input  logic        test_open,
+  input  logic [6:0]  test_active,
+  input  logic [14:0] south_operation,
+  input  logic [14:0] north_operation,
+  output logic [6:0]  test_fail
 );
 
   localparam int MACROS = 7;
@@ -71,9 +77,7 @@ module bunch_counters (
   logic [MACROS-1:0] ram_write;
   logic [8:0] ram_address [MACROS];
   logic [31:0] ram_write_data;
-  logic [31:0] ram_read_data [MACROS];
-  logic [MACROS-1:0] read_issued;
-  logic [MACROS-1:0] capture_clk;
+  logic [MACROS-1:0] capture_pending;
   logic [31:0] captured [MACROS];
 
   logic refused;
@@ -93,9 +97,9 @@ module bunch_counters (
   logic [MACROS-1:0] sweep_pending;
 
   // Gate the unit clock
-  assign unit_enable = start_read | read_valid | capture_valid | add_valid | write_valid | (|read_issued)
+  assign unit_enable = start_read | read_valid | capture_valid | add_valid | write_valid | (|capture_pending)
                      | cfg_select | access_divide | access_pending | access_capture | access_take | cfg_done
-                     | clear_request | sweep_busy;
+                     | clear_request | sweep_busy | test_open;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -107,9 +111,10 @@ module bunch_counters (
   // Read only crossings that can be decided
   // The running state changes only at bunch 0, so a crossing that follows a
   // running one is read, and bunch 0 is always read because it may start a run.
+  // No crossing is read while the self-test owns the macros.
   assign bunch_zero = (crossing_bunch == 12'd0);
   assign previous_running = capture_valid & decision_valid & decision_running;
-  assign start_read = crossing_start & (bunch_zero | previous_running);
+  assign start_read = crossing_start & (bunch_zero | previous_running) & ~test_hold;
 
   // Track bunch div 7 and mod 7
   // The tracker moves only with read crossings. A read crossing other than
@@ -168,111 +173,120 @@ module bunch_counters (
     end
   end
 
-  // Instantiate the counter macros
+  // Instantiate the counter macros, each with its capture register
+  // Macros 0 to 3 stand in the south row and 4 to 6 in the north row, and each
+  // row takes the self-test operation from its own stage.
   sram_512x32 u_bunch_ram_0 (
-    .clk         (unit_clk),
-    .scan_mode   (scan_mode),
-    .test_enable (scan_en),
-    .select      (ram_select[0]),
-    .write       (ram_write[0]),
-    .address     (ram_address[0]),
-    .write_data  (ram_write_data),
-    .read_data   (ram_read_data[0])
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .test_enable     (scan_en),
+    .select          (ram_select[0]),
+    .write           (ram_write[0]),
+    .address         (ram_address[0]),
+    .write_data      (ram_write_data),
+    .read_data       (captured[0]),
+    .capture_pending (capture_pending[0]),
+    .test_active     (test_active[0]),
+    .test_operation  (south_operation),
+    .test_fail       (test_fail[0])
   );
 
   sram_512x32 u_bunch_ram_1 (
-    .clk         (unit_clk),
-    .scan_mode   (scan_mode),
-    .test_enable (scan_en),
-    .select      (ram_select[1]),
-    .write       (ram_write[1]),
-    .address     (ram_address[1]),
-    .write_data  (ram_write_data),
-    .read_data   (ram_read_data[1])
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .test_enable     (scan_en),
+    .select          (ram_select[1]),
+    .write           (ram_write[1]),
+    .address         (ram_address[1]),
+    .write_data      (ram_write_data),
+    .read_data       (captured[1]),
+    .capture_pending (capture_pending[1]),
+    .test_active     (test_active[1]),
+    .test_operation  (south_operation),
+    .test_fail       (test_fail[1])
   );
 
   sram_512x32 u_bunch_ram_2 (
-    .clk         (unit_clk),
-    .scan_mode   (scan_mode),
-    .test_enable (scan_en),
-    .select      (ram_select[2]),
-    .write       (ram_write[2]),
-    .address     (ram_address[2]),
-    .write_data  (ram_write_data),
-    .read_data   (ram_read_data[2])
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .test_enable     (scan_en),
+    .select          (ram_select[2]),
+    .write           (ram_write[2]),
+    .address         (ram_address[2]),
+    .write_data      (ram_write_data),
+    .read_data       (captured[2]),
+    .capture_pending (capture_pending[2]),
+    .test_active     (test_active[2]),
+    .test_operation  (south_operation),
+    .test_fail       (test_fail[2])
   );
 
   sram_512x32 u_bunch_ram_3 (
-    .clk         (unit_clk),
-    .scan_mode   (scan_mode),
-    .test_enable (scan_en),
-    .select      (ram_select[3]),
-    .write       (ram_write[3]),
-    .address     (ram_address[3]),
-    .write_data  (ram_write_data),
-    .read_data   (ram_read_data[3])
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .test_enable     (scan_en),
+    .select          (ram_select[3]),
+    .write           (ram_write[3]),
+    .address         (ram_address[3]),
+    .write_data      (ram_write_data),
+    .read_data       (captured[3]),
+    .capture_pending (capture_pending[3]),
+    .test_active     (test_active[3]),
+    .test_operation  (south_operation),
+    .test_fail       (test_fail[3])
   );
 
   sram_512x32 u_bunch_ram_4 (
-    .clk         (unit_clk),
-    .scan_mode   (scan_mode),
-    .test_enable (scan_en),
-    .select      (ram_select[4]),
-    .write       (ram_write[4]),
-    .address     (ram_address[4]),
-    .write_data  (ram_write_data),
-    .read_data   (ram_read_data[4])
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .test_enable     (scan_en),
+    .select          (ram_select[4]),
+    .write           (ram_write[4]),
+    .address         (ram_address[4]),
+    .write_data      (ram_write_data),
+    .read_data       (captured[4]),
+    .capture_pending (capture_pending[4]),
+    .test_active     (test_active[4]),
+    .test_operation  (north_operation),
+    .test_fail       (test_fail[4])
   );
 
   sram_512x32 u_bunch_ram_5 (
-    .clk         (unit_clk),
-    .scan_mode   (scan_mode),
-    .test_enable (scan_en),
-    .select      (ram_select[5]),
-    .write       (ram_write[5]),
-    .address     (ram_address[5]),
-    .write_data  (ram_write_data),
-    .read_data   (ram_read_data[5])
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .test_enable     (scan_en),
+    .select          (ram_select[5]),
+    .write           (ram_write[5]),
+    .address         (ram_address[5]),
+    .write_data      (ram_write_data),
+    .read_data       (captured[5]),
+    .capture_pending (capture_pending[5]),
+    .test_active     (test_active[5]),
+    .test_operation  (north_operation),
+    .test_fail       (test_fail[5])
   );
 
   sram_512x32 u_bunch_ram_6 (
-    .clk         (unit_clk),
-    .scan_mode   (scan_mode),
-    .test_enable (scan_en),
-    .select      (ram_select[6]),
-    .write       (ram_write[6]),
-    .address     (ram_address[6]),
-    .write_data  (ram_write_data),
-    .read_data   (ram_read_data[6])
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .test_enable     (scan_en),
+    .select          (ram_select[6]),
+    .write           (ram_write[6]),
+    .address         (ram_address[6]),
+    .write_data      (ram_write_data),
+    .read_data       (captured[6]),
+    .capture_pending (capture_pending[6]),
+    .test_active     (test_active[6]),
+    .test_operation  (north_operation),
+    .test_fail       (test_fail[6])
   );
-
-  // Capture read data beside each macro
-  // The data is valid only from the falling edge, so nothing but this
-  // register may follow the macro in that half cycle.
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_issued <= '0;
-    end else begin
-      read_issued <= pipeline_read | access_read;
-    end
-  end
-
-  for (genvar m = 0; m < MACROS; m++) begin : g_capture
-    clock_gate u_capture_gate (
-      .clk         (unit_clk),
-      .enable      (read_issued[m]),
-      .test_enable (scan_en),
-      .gated_clk   (capture_clk[m])
-    );
-
-    logic [31:0] row_data;
-
-    always_ff @(posedge capture_clk[m]) begin
-      row_data <= ram_read_data[m];
-    end
-
-    assign captured[m] = row_data;
-  end
 
   // Select the captured row of the crossing
   always_comb begin

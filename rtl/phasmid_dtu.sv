@@ -103,6 +103,27 @@ module phasmid_dtu #(
   logic [9:0]   ring_pointer;
   logic         sweep_busy;
 
+  // Memory self-test
+  logic         mbist_start;
+  logic         mbist_busy;
+  logic         mbist_hold;
+  logic         mbist_bunch_open;
+  logic [8:0]   mbist_active;
+  logic [14:0]  mbist_operation;
+  logic [8:0]   mbist_fail_level;
+  logic [31:0]  mbist_status;
+  logic [31:0]  mbist_fail;
+  logic [3:0]   south_active;
+  logic [14:0]  south_operation;
+  logic [3:0]   south_fail;
+  logic [2:0]   north_active;
+  logic [14:0]  north_operation;
+  logic [2:0]   north_fail;
+  logic [1:0]   history_active;
+  logic [14:0]  history_operation;
+  logic [1:0]   history_fail;
+  logic [6:0]   bunch_fail;
+
   // Scan chains are stitched after synthesis
   assign scan_out = 16'd0;
 
@@ -195,8 +216,76 @@ module phasmid_dtu #(
     .clear_dead            (clear_dead),
     .clear_bunch           (clear_bunch),
     .clear_high_water      (clear_high_water),
-    .clear_phase_error     (clear_phase_error)
+    .clear_phase_error     (clear_phase_error),
+    .mbist_busy            (mbist_busy),
+    .mbist_status          (mbist_status),
+    .mbist_fail            (mbist_fail),
+    .mbist_start           (mbist_start)
   );
+
+  mbist u_mbist (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .start       (mbist_start),
+    .start_mask  (cfg_write_data[8:0]),
+    .busy        (mbist_busy),
+    .hold        (mbist_hold),
+    .bunch_open  (mbist_bunch_open),
+    .active      (mbist_active),
+    .operation   (mbist_operation),
+    .fail_level  (mbist_fail_level),
+    .status_word (mbist_status),
+    .fail_word   (mbist_fail)
+  );
+
+  // Broadcast the self-test to the south and north macro rows and the history macros
+  mbist_stage #(
+    .MACROS (4)
+  ) u_mbist_stage_south (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .open          (mbist_busy),
+    .active_in     (mbist_active[3:0]),
+    .operation_in  (mbist_operation),
+    .fail_in       (bunch_fail[3:0]),
+    .active_out    (south_active),
+    .operation_out (south_operation),
+    .fail_out      (south_fail)
+  );
+
+  mbist_stage #(
+    .MACROS (3)
+  ) u_mbist_stage_north (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .open          (mbist_busy),
+    .active_in     (mbist_active[6:4]),
+    .operation_in  (mbist_operation),
+    .fail_in       (bunch_fail[6:4]),
+    .active_out    (north_active),
+    .operation_out (north_operation),
+    .fail_out      (north_fail)
+  );
+
+  mbist_stage #(
+    .MACROS (2)
+  ) u_mbist_stage_history (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .open          (mbist_busy),
+    .active_in     (mbist_active[8:7]),
+    .operation_in  (mbist_operation),
+    .fail_in       (history_fail),
+    .active_out    (history_active),
+    .operation_out (history_operation),
+    .fail_out      (mbist_fail_level[8:7])
+  );
+
+  assign mbist_fail_level[6:0] = {north_fail, south_fail};
 
   crossing_timing u_crossing_timing (
     .clk                 (core_clk),
@@ -333,7 +422,11 @@ module phasmid_dtu #(
     .cfg_write_data  (cfg_write_data),
     .cfg_done        (unit_done[0]),
     .cfg_read_data   (unit_read_data[31:0]),
-    .cfg_error       (unit_error[0])
+    .cfg_error       (unit_error[0]),
+    .test_hold       (mbist_hold),
+    .test_active     (history_active),
+    .test_operation  (history_operation),
+    .test_fail       (history_fail)
   );
 
   busy_merge u_busy_merge (
@@ -391,7 +484,13 @@ module phasmid_dtu #(
     .cfg_write_data   (cfg_write_data),
     .cfg_done         (unit_done[5]),
     .cfg_read_data    (unit_read_data[191:160]),
-    .cfg_error        (unit_error[5])
+    .cfg_error        (unit_error[5]),
+    .test_hold        (mbist_hold),
+    .test_open        (mbist_bunch_open),
+    .test_active      ({north_active, south_active}),
+    .south_operation  (south_operation),
+    .north_operation  (north_operation),
+    .test_fail        (bunch_fail)
   );
 
 endmodule

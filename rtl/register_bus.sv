@@ -44,7 +44,11 @@ module register_bus #(
   output logic         clear_dead,
   output logic         clear_bunch,
   output logic         clear_high_water,
-  output logic         clear_phase_error
+  output logic         clear_phase_error,
+  input  logic         mbist_busy,
+  input  logic [31:0]  mbist_status,
+  input  logic [31:0]  mbist_fail,
+  output logic         mbist_start
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5044_5403;
@@ -83,6 +87,8 @@ module register_bus #(
   logic [31:0]      status_word;
   logic [31:0]      unit_word;
   logic             local_write;
+  logic             mbist_ready;
+  logic             test_refused;
 
   logic             ctrl_run;
   logic             conditions;
@@ -146,6 +152,12 @@ module register_bus #(
 
   assign local_access = (cfg_address[15:6] == 10'd0);
 
+  // Take a self-test only while nothing else uses the macros
+  assign mbist_ready = ~ctrl_run & ~running & emulators_empty & ~sweep_busy & (rules_idle | ~locked) & ~mbist_busy;
+
+  // Refuse the memory reads of a running self-test before any unit sees them
+  assign test_refused = mbist_busy & ~cfg_write & ((cfg_address[15:12] == 4'h1) | unit_decode[BUNCH_UNIT]);
+
   // Local registers
   assign status_word = {24'd0, phase_error, sweep_busy, emulators_empty, rules_idle, ring_swept,
                         holdoff_count != 18'd0, locked, running};
@@ -163,14 +175,28 @@ module register_bus #(
       4'd6: local_word = {20'd0, bunch_now};
       4'd7: local_word = accept_event;
       4'd8: local_word = {22'd0, ring_pointer};
+      4'd9: local_word = 32'd0;
+      4'd10: local_word = mbist_status | {28'd0, mbist_ready, 3'd0};
+      4'd11: local_word = mbist_fail;
       default: local_refused = 1'b1;
     endcase
-    if (cfg_write && cfg_address[5:2] != 4'd1 && cfg_address[5:2] != 4'd3 && cfg_address[5:2] != 4'd4) begin
+    if (cfg_write && cfg_address[5:2] != 4'd1 && cfg_address[5:2] != 4'd3 && cfg_address[5:2] != 4'd4
+        && cfg_address[5:2] != 4'd9) begin
+      local_refused = 1'b1;
+    end
+    if (cfg_write && cfg_address[5:2] == 4'd9 && cfg_write_data[31] && (!mbist_ready || cfg_write_data[8:0] == 9'd0)) begin
+      local_refused = 1'b1;
+    end
+    if (cfg_write && mbist_busy && cfg_address[5:2] == 4'd1 && cfg_write_data[0]) begin
+      local_refused = 1'b1;
+    end
+    if (cfg_write && mbist_busy && cfg_address[5:2] == 4'd4 && cfg_write_data[1]) begin
       local_refused = 1'b1;
     end
   end
 
   assign local_write = (state == DECODE) & local_access & cfg_write & ~local_refused;
+  assign mbist_start = local_write & (cfg_address[5:2] == 4'd9) & cfg_write_data[31];
 
   // Combine the unit answers
   always_comb begin
@@ -202,7 +228,7 @@ module register_bus #(
 
   // Hold the answer until the next request
   assign unit_answer = (state == WAIT) & (unit_done != '0);
-  assign answer_load = ((state == DECODE) & (local_access | (unit_decode == '0))) | unit_answer;
+  assign answer_load = ((state == DECODE) & (local_access | (unit_decode == '0) | test_refused)) | unit_answer;
 
   // The answer fields have no reset and their gate stays shut in reset, because the
   // APB side may be taking them when a core reset arrives.
@@ -253,7 +279,7 @@ module register_bus #(
           end
         end
         DECODE: begin
-          if (local_access || unit_decode == '0) begin
+          if (local_access || unit_decode == '0 || test_refused) begin
             state <= ANSWER;
           end else begin
             unit_select <= unit_decode;

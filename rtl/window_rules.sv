@@ -25,7 +25,11 @@ module window_rules (
   input  logic [31:0] cfg_write_data,
   output logic        cfg_done,
   output logic [31:0] cfg_read_data,
-  output logic        cfg_error
+  output logic        cfg_error,
+  input  logic        test_hold,
+  input  logic [1:0]  test_active,
+  input  logic [14:0] test_operation,
+  output logic [1:0]  test_fail
 );
 
   localparam logic [10:0] RING_RECORDS = 11'd1024;
@@ -101,7 +105,8 @@ module window_rules (
   assign ring_phase = even_cycle & (~rst_n | run_window | ring_busy | leaving_read_first | leaving_read_second);
 
   // Decide in the decision cycle whether the ring records this crossing
-  assign record_due = locked & (running | (idle_run != RING_RECORDS));
+  // The self-test holds the ring, so a block that locks during a test sweeps it after.
+  assign record_due = locked & (running | (idle_run != RING_RECORDS)) & ~test_hold;
   assign write_now = ring_phase & write_record;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -167,8 +172,8 @@ module window_rules (
       leaving_read_first <= 1'b0;
       leaving_read_second <= 1'b0;
     end else begin
-      leaving_read_first <= locked & (run_window | ring_busy) & (span_first >= 10'd2);
-      leaving_read_second <= locked & (run_window | ring_busy) & (span_second >= 10'd2);
+      leaving_read_first <= locked & (run_window | ring_busy) & (span_first >= 10'd2) & ~test_hold;
+      leaving_read_second <= locked & (run_window | ring_busy) & (span_second >= 10'd2) & ~test_hold;
     end
   end
 
@@ -183,31 +188,39 @@ module window_rules (
   assign port_address = ring_phase ? ring_pointer : cfg_address[11:2];
 
   sram_1024x8 u_history_ram_0 (
-    .clk         (clk),
-    .scan_mode   (scan_mode),
-    .test_enable (scan_en),
-    .select0     (port_select),
-    .write0      (ring_phase),
-    .address0    (port_address),
-    .write_data0 (record_first_half),
-    .read_data0  (ring_data_first),
-    .select1     (leaving_read_first),
-    .address1    (leaving_address_first),
-    .read_data1  (leaving_data_first)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
+    .test_enable    (scan_en),
+    .select0        (port_select),
+    .write0         (ring_phase),
+    .address0       (port_address),
+    .write_data0    (record_first_half),
+    .read_data0     (ring_data_first),
+    .select1        (leaving_read_first),
+    .address1       (leaving_address_first),
+    .read_data1     (leaving_data_first),
+    .test_active    (test_active[0]),
+    .test_operation (test_operation),
+    .test_fail      (test_fail[0])
   );
 
   sram_1024x8 u_history_ram_1 (
-    .clk         (clk),
-    .scan_mode   (scan_mode),
-    .test_enable (scan_en),
-    .select0     (port_select),
-    .write0      (ring_phase),
-    .address0    (port_address),
-    .write_data0 (record_second_half),
-    .read_data0  (ring_data_second),
-    .select1     (leaving_read_second),
-    .address1    (leaving_address_second),
-    .read_data1  (leaving_data_second)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
+    .test_enable    (scan_en),
+    .select0        (port_select),
+    .write0         (ring_phase),
+    .address0       (port_address),
+    .write_data0    (record_second_half),
+    .read_data0     (ring_data_second),
+    .select1        (leaving_read_second),
+    .address1       (leaving_address_second),
+    .read_data1     (leaving_data_second),
+    .test_active    (test_active[1]),
+    .test_operation (test_operation),
+    .test_fail      (test_fail[1])
   );
 
   // Capture the leaving accept bits beside the macros

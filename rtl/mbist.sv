@@ -1,0 +1,230 @@
+// Memory self-test sequencer
+
+module mbist (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic [8:0]  start_mask,
+  output logic        busy,
+  output logic        hold,
+  output logic        bunch_open,
+  output logic [8:0]  active,
+  output logic [14:0] operation,
+  input  logic [8:0]  fail_level,
+  output logic [31:0] status_word,
+  output logic [31:0] fail_word
+);
+
+  localparam int RECORDS = 4;
+  localparam logic [2:0] LAST_ELEMENT = 3'd7;
+  localparam logic [2:0] PORT1_ELEMENT = 3'd6;
+  localparam logic [2:0] MODE_END = 3'd3;
+  localparam logic [2:0] TAIL_END = 3'd7;
+
+  logic        unit_clk;
+
+  logic        done;
+  logic        testing;
+  logic        issuing;
+  logic [2:0]  tail;
+  logic [8:0]  mask;
+  logic        history;
+
+  logic [2:0]  element;
+  logic        background;
+  logic [9:0]  row;
+  logic        slot;
+  logic [9:0]  last_row;
+  logic        descending;
+  logic        row_end;
+  logic [2:0]  next_element;
+  logic        next_background;
+  logic        next_descending;
+  logic        sequence_end;
+
+  logic        element_reads;
+  logic        element_writes;
+  logic        read_polarity;
+  logic        write_polarity;
+  logic        next_read;
+  logic        next_write;
+  logic        next_port;
+  logic        next_alternating;
+  logic        next_polarity;
+
+  logic [13:0] record [RECORDS];
+  logic [8:0]  fail_bits;
+  logic [8:0]  rises;
+  logic [3:0]  first_macro;
+  logic        fail_valid;
+  logic [9:0]  fail_row;
+  logic [2:0]  fail_element;
+  logic        fail_background;
+  logic [3:0]  fail_macro;
+
+  // Clock gate, open during reset, on START and until the test has drained
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (~rst_n | start | busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // Hold the function off from the edge that takes START
+  assign hold = busy | start;
+  assign bunch_open = busy & (mask[6:0] != 7'd0);
+  assign active = mask & {9{testing}};
+
+  // Walk the rows of an element, up or down
+  assign history = mask[7] | mask[8];
+  assign last_row = history ? 10'd1023 : 10'd511;
+  assign descending = (element == 3'd3) | (element == 3'd4);
+  assign row_end = descending ? (row == 10'd0) : (row == last_row);
+
+  // Choose the element after this one
+  // The solid pass runs elements 0 to 5, then the alternating pass repeats them.
+  // The port-1 read follows only when a history macro is tested.
+  always_comb begin
+    next_element = element + 3'd1;
+    next_background = background;
+    if (element == 3'd5 && !background) begin
+      next_element = 3'd0;
+      next_background = 1'b1;
+    end else if (element == 3'd5 && !history) begin
+      next_element = LAST_ELEMENT;
+    end
+  end
+
+  assign next_descending = (next_element == 3'd3) | (next_element == 3'd4);
+  assign sequence_end = (element == LAST_ELEMENT) & row_end;
+
+  // Form the operation of the slot
+  // Slot 0 of a step reads and slot 1 writes. The final element writes 0 whatever
+  // the background, so it goes out as a solid write.
+  assign element_reads = (element != 3'd0) & (element != LAST_ELEMENT);
+  assign element_writes = (element != 3'd5) & (element != PORT1_ELEMENT);
+  assign read_polarity = (element == 3'd2) | (element == 3'd4);
+  assign write_polarity = (element == 3'd1) | (element == 3'd3);
+  assign next_read = issuing & ~slot & element_reads;
+  assign next_write = issuing & slot & element_writes;
+  assign next_port = (element == PORT1_ELEMENT);
+  assign next_alternating = background & (element != LAST_ELEMENT);
+  assign next_polarity = slot ? write_polarity : read_polarity;
+
+  // Step through the sequence
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      testing <= 1'b0;
+      issuing <= 1'b0;
+      tail <= 3'd0;
+      mask <= 9'd0;
+      element <= 3'd0;
+      background <= 1'b0;
+      row <= 10'd0;
+      slot <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+      done <= 1'b0;
+      testing <= 1'b1;
+      issuing <= 1'b1;
+      tail <= 3'd0;
+      mask <= start_mask;
+      element <= 3'd0;
+      background <= 1'b0;
+      row <= 10'd0;
+      slot <= 1'b0;
+    end else if (issuing) begin
+      slot <= ~slot;
+      if (slot && sequence_end) begin
+        issuing <= 1'b0;
+      end else if (slot && row_end) begin
+        element <= next_element;
+        background <= next_background;
+        row <= next_descending ? last_row : 10'd0;
+      end else if (slot && descending) begin
+        row <= row - 10'd1;
+      end else if (slot) begin
+        row <= row + 10'd1;
+      end
+    end else if (busy) begin
+      // Keep the collars selected until the last write has reached its macro, and
+      // release the function two edges after the collars hand the macros back
+      tail <= tail + 3'd1;
+      if (tail == MODE_END) begin
+        testing <= 1'b0;
+      end
+      if (tail == TAIL_END) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+  end
+
+  // Register the operation for the stages
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operation <= 15'd0;
+    end else begin
+      operation <= {next_read, next_write, next_port, next_alternating, next_polarity, row};
+    end
+  end
+
+  // Keep the steps in flight
+  // A failing read reaches the sequencer seven edges after its operation left
+  // (eight for a history macro), when its step is the oldest of four records.
+  always_ff @(posedge unit_clk) begin
+    if (issuing && !slot) begin
+      record[0] <= {row, element, background};
+      for (int index = 1; index < RECORDS; index++) begin
+        record[index] <= record[index - 1];
+      end
+    end
+  end
+
+  // Name the first failure, the lowest macro of the earliest read
+  assign rises = fail_level & ~fail_bits;
+
+  always_comb begin
+    first_macro = 4'd0;
+    for (int m = 8; m >= 0; m--) begin
+      if (rises[m]) begin
+        first_macro = 4'(m);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_bits <= 9'd0;
+      fail_valid <= 1'b0;
+      fail_row <= 10'd0;
+      fail_element <= 3'd0;
+      fail_background <= 1'b0;
+      fail_macro <= 4'd0;
+    end else if (start) begin
+      fail_bits <= 9'd0;
+      fail_valid <= 1'b0;
+      fail_row <= 10'd0;
+      fail_element <= 3'd0;
+      fail_background <= 1'b0;
+      fail_macro <= 4'd0;
+    end else begin
+      fail_bits <= fail_bits | fail_level;
+      if (!fail_valid && rises != 9'd0) begin
+        fail_valid <= 1'b1;
+        fail_row <= record[RECORDS - 1][13:4];
+        fail_element <= record[RECORDS - 1][3:1];
+        fail_background <= record[RECORDS - 1][0];
+        fail_macro <= first_macro;
+      end
+    end
+  end
+
+  // Status and first failure; READY is added by the register bus
+  assign status_word = {15'd0, fail_bits, 5'd0, done & (fail_bits == 9'd0), done, busy};
+  assign fail_word = {fail_valid, 11'd0, fail_macro, fail_background, fail_element, 2'd0, fail_row};
+
+endmodule
