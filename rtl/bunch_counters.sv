@@ -25,8 +25,8 @@ module bunch_counters (
   input  logic        test_hold,
   input  logic        test_open,
   input  logic [6:0]  test_active,
-  input  logic [14:0] south_operation,
-  input  logic [14:0] north_operation,
+  input  logic [15:0] south_operation,
+  input  logic [15:0] north_operation,
   output logic [6:0]  test_fail
 );
 

@@ -10,15 +10,14 @@ module mbist (
   output logic        hold,
   output logic        bunch_open,
   output logic [8:0]  active,
-  output logic [14:0] operation,
+  output logic [15:0] operation,
   input  logic [8:0]  fail_level,
   output logic [31:0] status_word,
   output logic [31:0] fail_word
 );
 
   localparam int RECORDS = 4;
-  localparam logic [2:0] LAST_ELEMENT = 3'd7;
-  localparam logic [2:0] PORT1_ELEMENT = 3'd6;
+  localparam logic [3:0] FINAL_ELEMENT = 4'd8;
   localparam logic [2:0] MODE_END = 3'd3;
   localparam logic [2:0] TAIL_END = 3'd7;
 
@@ -31,14 +30,14 @@ module mbist (
   logic [8:0]  mask;
   logic        history;
 
-  logic [2:0]  element;
+  logic [3:0]  element;
   logic        background;
   logic [9:0]  row;
   logic        slot;
   logic [9:0]  last_row;
   logic        descending;
   logic        row_end;
-  logic [2:0]  next_element;
+  logic [3:0]  next_element;
   logic        next_background;
   logic        next_descending;
   logic        sequence_end;
@@ -50,10 +49,12 @@ module mbist (
   logic        next_read;
   logic        next_write;
   logic        next_port;
-  logic        next_alternating;
+  logic        next_checkerboard;
   logic        next_polarity;
 
   logic [13:0] record [RECORDS];
+  logic [RECORDS-1:0] record_read;
+  logic [8:0]  fail_taken;
   logic [8:0]  fail_bits;
   logic [8:0]  rises;
   logic [3:0]  first_macro;
@@ -79,37 +80,39 @@ module mbist (
   // Walk the rows of an element, up or down
   assign history = mask[7] | mask[8];
   assign last_row = history ? 10'd1023 : 10'd511;
-  assign descending = (element == 3'd3) | (element == 3'd4);
+  assign descending = (element == 4'd3) | (element == 4'd4) | (element == 4'd7);
   assign row_end = descending ? (row == 10'd0) : (row == last_row);
 
   // Choose the element after this one
-  // The solid pass runs elements 0 to 5, then the alternating pass repeats them.
-  // The port-1 read follows only when a history macro is tested.
+  // The solid pass runs elements 0 to 5, then the checkerboard pass repeats them.
+  // Elements 6 and 7 on port 1 follow only when a history macro is tested, and the
+  // final write of 0 comes last.
   always_comb begin
-    next_element = element + 3'd1;
+    next_element = element + 4'd1;
     next_background = background;
-    if (element == 3'd5 && !background) begin
-      next_element = 3'd0;
+    if (element == 4'd5 && !background) begin
+      next_element = 4'd0;
       next_background = 1'b1;
-    end else if (element == 3'd5 && !history) begin
-      next_element = LAST_ELEMENT;
+    end else if (element == 4'd5 && !history) begin
+      next_element = FINAL_ELEMENT;
     end
   end
 
-  assign next_descending = (next_element == 3'd3) | (next_element == 3'd4);
-  assign sequence_end = (element == LAST_ELEMENT) & row_end;
+  assign next_descending = (next_element == 4'd3) | (next_element == 4'd4) | (next_element == 4'd7);
+  assign sequence_end = (element == FINAL_ELEMENT) & row_end;
 
   // Form the operation of the slot
-  // Slot 0 of a step reads and slot 1 writes. The final element writes 0 whatever
-  // the background, so it goes out as a solid write.
-  assign element_reads = (element != 3'd0) & (element != LAST_ELEMENT);
-  assign element_writes = (element != 3'd5) & (element != PORT1_ELEMENT);
-  assign read_polarity = (element == 3'd2) | (element == 3'd4);
-  assign write_polarity = (element == 3'd1) | (element == 3'd3);
+  // Slot 0 of a step reads and slot 1 writes. The port bit marks elements 6 and 7,
+  // which read through port 1 and which the bunch macros skip. The final element
+  // writes 0 whatever the background, so it goes out as a solid write.
+  assign element_reads = (element != 4'd0) & (element != FINAL_ELEMENT);
+  assign element_writes = (element != 4'd5);
+  assign read_polarity = (element == 4'd2) | (element == 4'd4) | (element == 4'd7);
+  assign write_polarity = (element == 4'd1) | (element == 4'd3) | (element == 4'd6);
   assign next_read = issuing & ~slot & element_reads;
   assign next_write = issuing & slot & element_writes;
-  assign next_port = (element == PORT1_ELEMENT);
-  assign next_alternating = background & (element != LAST_ELEMENT);
+  assign next_port = (element == 4'd6) | (element == 4'd7);
+  assign next_checkerboard = background & (element != FINAL_ELEMENT);
   assign next_polarity = slot ? write_polarity : read_polarity;
 
   // Step through the sequence
@@ -121,7 +124,7 @@ module mbist (
       issuing <= 1'b0;
       tail <= 3'd0;
       mask <= 9'd0;
-      element <= 3'd0;
+      element <= 4'd0;
       background <= 1'b0;
       row <= 10'd0;
       slot <= 1'b0;
@@ -132,7 +135,7 @@ module mbist (
       issuing <= 1'b1;
       tail <= 3'd0;
       mask <= start_mask;
-      element <= 3'd0;
+      element <= 4'd0;
       background <= 1'b0;
       row <= 10'd0;
       slot <= 1'b0;
@@ -164,11 +167,13 @@ module mbist (
   end
 
   // Register the operation for the stages
+  // The operation sent on START clears the fail bits and compare pipelines of
+  // every collar.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      operation <= 15'd0;
+      operation <= 16'd0;
     end else begin
-      operation <= {next_read, next_write, next_port, next_alternating, next_polarity, row};
+      operation <= {start, next_read, next_write, next_port, next_checkerboard, next_polarity, row};
     end
   end
 
@@ -177,15 +182,29 @@ module mbist (
   // (eight for a history macro), when its step is the oldest of four records.
   always_ff @(posedge unit_clk) begin
     if (issuing && !slot) begin
-      record[0] <= {row, element, background};
+      record[0] <= {row, element[2:0], background};
       for (int index = 1; index < RECORDS; index++) begin
         record[index] <= record[index - 1];
       end
     end
   end
 
+  // Take fail levels only while the oldest record is a read
+  // Levels left from the last test are ignored until the collars have been cleared.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_read <= '0;
+    end else if (start) begin
+      record_read <= '0;
+    end else if (issuing && !slot) begin
+      record_read <= {record_read[RECORDS-2:0], element_reads};
+    end
+  end
+
+  assign fail_taken = fail_level & {9{record_read[RECORDS-1]}};
+
   // Name the first failure, the lowest macro of the earliest read
-  assign rises = fail_level & ~fail_bits;
+  assign rises = fail_taken & ~fail_bits;
 
   always_comb begin
     first_macro = 4'd0;
@@ -212,7 +231,7 @@ module mbist (
       fail_background <= 1'b0;
       fail_macro <= 4'd0;
     end else begin
-      fail_bits <= fail_bits | fail_level;
+      fail_bits <= fail_bits | fail_taken;
       if (!fail_valid && rises != 9'd0) begin
         fail_valid <= 1'b1;
         fail_row <= record[RECORDS - 1][13:4];

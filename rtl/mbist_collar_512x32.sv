@@ -5,7 +5,7 @@ module mbist_collar_512x32 (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        test_active,
-  input  logic [14:0] operation,
+  input  logic [15:0] operation,
   input  logic        select,
   input  logic        write,
   input  logic [8:0]  address,
@@ -19,65 +19,60 @@ module mbist_collar_512x32 (
 );
 
   logic        collar_clk;
+  logic        operation_clear;
   logic        operation_read;
   logic        operation_write;
   logic        operation_port;
-  logic        operation_alternating;
+  logic        operation_checkerboard;
   logic        operation_polarity;
   logic [9:0]  operation_row;
-  logic        even_value;
-  logic        odd_value;
+  logic        data_value;
 
   logic        test_mode;
   logic        test_select;
   logic        test_write;
   logic [8:0]  test_address;
-  logic        test_even;
-  logic        test_odd;
+  logic        test_value;
   logic        expect_valid;
-  logic        expect_even;
-  logic        expect_odd;
+  logic        expect_value;
   logic        compare_valid;
-  logic        compare_even;
-  logic        compare_odd;
+  logic        compare_value;
   logic        mismatch;
 
   clock_gate u_collar_gate (
     .clk         (clk),
-    .enable      (~rst_n | test_active | test_mode),
+    .enable      (~rst_n | test_active | test_mode | operation_clear),
     .test_enable (scan_en),
     .gated_clk   (collar_clk)
   );
 
   // Split the operation
+  assign operation_clear = operation[15];
   assign operation_read = operation[14];
   assign operation_write = operation[13];
   assign operation_port = operation[12];
-  assign operation_alternating = operation[11];
+  assign operation_checkerboard = operation[11];
   assign operation_polarity = operation[10];
   assign operation_row = operation[9:0];
 
-  // Form the even and odd data bits from the row parity
-  assign even_value = operation_polarity ^ (operation_alternating & ~operation_row[0]);
-  assign odd_value = operation_polarity ^ (operation_alternating & operation_row[0]);
+  // Lay the checkerboard on the array, which puts four words on a word line
+  assign data_value = operation_polarity ^ (operation_checkerboard & (operation_row[2] ^ operation_row[0]));
 
   // Register the macro's test inputs
-  // Rows from 512 up belong to the history macros alone.
+  // Rows from 512 up and the port-1 elements belong to the history macros alone.
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       test_mode <= 1'b0;
       test_select <= 1'b0;
       test_write <= 1'b0;
       test_address <= 9'd0;
-      test_even <= 1'b0;
-      test_odd <= 1'b0;
+      test_value <= 1'b0;
     end else begin
       test_mode <= test_active;
-      test_select <= test_active & ~operation_row[9] & ((operation_read & ~operation_port) | operation_write);
+      test_select <= test_active & ~operation_port & ~operation_row[9] & (operation_read | operation_write);
       test_write <= operation_write;
       test_address <= operation_row[8:0];
-      test_even <= even_value;
-      test_odd <= odd_value;
+      test_value <= data_value;
     end
   end
 
@@ -85,35 +80,31 @@ module mbist_collar_512x32 (
   assign macro_select = test_mode ? test_select : select;
   assign macro_write = test_mode ? test_write : write;
   assign macro_address = test_mode ? test_address : address;
-  assign macro_write_data = test_mode ? {16{test_odd, test_even}} : write_data;
+  assign macro_write_data = test_mode ? {32{test_value}} : write_data;
 
   // Carry the expected data beside the read to the capture register
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_valid <= 1'b0;
-      expect_even <= 1'b0;
-      expect_odd <= 1'b0;
+      expect_value <= 1'b0;
       compare_valid <= 1'b0;
-      compare_even <= 1'b0;
-      compare_odd <= 1'b0;
+      compare_value <= 1'b0;
     end else begin
-      expect_valid <= test_mode & test_select & ~test_write;
-      expect_even <= test_even;
-      expect_odd <= test_odd;
-      compare_valid <= expect_valid;
-      compare_even <= expect_even;
-      compare_odd <= expect_odd;
+      expect_valid <= ~operation_clear & test_mode & test_select & ~test_write;
+      expect_value <= test_value;
+      compare_valid <= ~operation_clear & expect_valid;
+      compare_value <= expect_value;
     end
   end
 
-  // Compare one cycle after capture, and hold a failure until the test ends
-  assign mismatch = compare_valid & (captured != {16{compare_odd, compare_even}});
+  // Compare one cycle after capture, and hold a failure until the next test starts
+  assign mismatch = compare_valid & (captured != {32{compare_value}});
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else begin
-      fail <= test_active & (fail | mismatch);
+      fail <= ~operation_clear & (fail | mismatch);
     end
   end
 

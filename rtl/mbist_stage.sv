@@ -8,10 +8,10 @@ module mbist_stage #(
   input  logic              scan_en,
   input  logic              open,
   input  logic [MACROS-1:0] active_in,
-  input  logic [14:0]       operation_in,
+  input  logic [15:0]       operation_in,
   input  logic [MACROS-1:0] fail_in,
   output logic [MACROS-1:0] active_out,
-  output logic [14:0]       operation_out,
+  output logic [15:0]       operation_out,
   output logic [MACROS-1:0] fail_out
 );
 
@@ -25,17 +25,15 @@ module mbist_stage #(
   );
 
   // Pass the operation out and the fail levels back
-  // A fail level is dropped with its macro's active bit, so that none is left
-  // standing for the next test.
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_out <= '0;
-      operation_out <= 15'd0;
+      operation_out <= 16'd0;
       fail_out <= '0;
     end else begin
       active_out <= active_in;
       operation_out <= operation_in;
-      fail_out <= fail_in & active_in;
+      fail_out <= fail_in;
     end
   end
 

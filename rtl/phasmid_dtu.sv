@@ -109,18 +109,18 @@ module phasmid_dtu #(
   logic         mbist_hold;
   logic         mbist_bunch_open;
   logic [8:0]   mbist_active;
-  logic [14:0]  mbist_operation;
+  logic [15:0]  mbist_operation;
   logic [8:0]   mbist_fail_level;
   logic [31:0]  mbist_status;
   logic [31:0]  mbist_fail;
   logic [3:0]   south_active;
-  logic [14:0]  south_operation;
+  logic [15:0]  south_operation;
   logic [3:0]   south_fail;
   logic [2:0]   north_active;
-  logic [14:0]  north_operation;
+  logic [15:0]  north_operation;
   logic [2:0]   north_fail;
   logic [1:0]   history_active;
-  logic [14:0]  history_operation;
+  logic [15:0]  history_operation;
   logic [1:0]   history_fail;
   logic [6:0]   bunch_fail;
 

@@ -153,7 +153,7 @@ module register_bus #(
   assign local_access = (cfg_address[15:6] == 10'd0);
 
   // Take a self-test only while nothing else uses the macros
-  assign mbist_ready = ~ctrl_run & ~running & emulators_empty & ~sweep_busy & (rules_idle | ~locked) & ~mbist_busy;
+  assign mbist_ready = ~ctrl_run & ~running & emulators_empty & ~sweep_busy & (rules_idle | ~ring_swept) & ~mbist_busy;
 
   // Refuse the memory reads of a running self-test before any unit sees them
   assign test_refused = mbist_busy & ~cfg_write & ((cfg_address[15:12] == 4'h1) | unit_decode[BUNCH_UNIT]);

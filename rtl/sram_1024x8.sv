@@ -14,7 +14,7 @@ module sram_1024x8 (
   input  logic [9:0]  address1,
   output logic [7:0]  read_data1,
   input  logic        test_active,
-  input  logic [14:0] test_operation,
+  input  logic [15:0] test_operation,
   output logic        test_fail
 );
 

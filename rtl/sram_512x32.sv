@@ -12,7 +12,7 @@ module sram_512x32 (
   output logic [31:0] read_data,
   output logic        capture_pending,
   input  logic        test_active,
-  input  logic [14:0] test_operation,
+  input  logic [15:0] test_operation,
   output logic        test_fail
 );
 

@@ -28,7 +28,7 @@ module window_rules (
   output logic        cfg_error,
   input  logic        test_hold,
   input  logic [1:0]  test_active,
-  input  logic [14:0] test_operation,
+  input  logic [15:0] test_operation,
   output logic [1:0]  test_fail
 );
 
@@ -105,7 +105,7 @@ module window_rules (
   assign ring_phase = even_cycle & (~rst_n | run_window | ring_busy | leaving_read_first | leaving_read_second);
 
   // Decide in the decision cycle whether the ring records this crossing
-  // The self-test holds the ring, so a block that locks during a test sweeps it after.
+  // The self-test holds the ring, and a sweep that it interrupts goes on afterwards.
   assign record_due = locked & (running | (idle_run != RING_RECORDS)) & ~test_hold;
   assign write_now = ring_phase & write_record;
 
