@@ -133,7 +133,7 @@ $(STAMPS)/picture-$(PICTURE_HASH): | $(call stamp,07_place)
 	touch $@
 
 # CI: synthesis and layout through placement, then the flow's own checks
-ci: model-tests bench bench-dead test-ring-phase ci-flow check-floorplan equiv early metal-bench
+ci: model-tests bench bench-dead test-mbist test-ring-phase ci-flow check-floorplan equiv early metal-bench
 
 # Reference model tests
 model-tests:
@@ -160,6 +160,26 @@ bench-dead:
 	grep -qx "BENCH PASS" build/bench_dead/run.log
 	! grep -q "BENCH FAIL\|ERROR" build/bench_dead/run.log
 .PHONY: bench-dead
+
+# Memory self-test runs
+# The bench list of design.json already holds the sign-off's limit of twelve runs,
+# so these run here. The fault run binds tests/mbist_faults.sv into the testbench,
+# which injects faults into the macro models and checks the test's operations at
+# the macro pins.
+MBIST_RUNS := mbist mbist_rules mbist_faults
+test-mbist: $(MBIST_RUNS:%=bench-%)
+bench-mbist_faults: MBIST_EXTRA := tests/mbist_faults.sv
+$(MBIST_RUNS:%=bench-%): bench-%:
+	@echo "== testbench run $*"
+	mkdir -p build/bench_$*
+	$(SIMULATE) --top $(DESIGN_TOP)_tb --include tb --threads 4 --work build/bench_$* \
+	  $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v $(SRAMS:%=$(SRAM_DIR)/verilog/%.v) \
+	  $(RTL_FILES) $(MBIST_EXTRA) tb/$(DESIGN_TOP)_tb.sv +test=$* +period_ns=12.475 2>&1 \
+	  | grep -v " Reading \| Writing " > build/bench_$*/run.log
+	grep "MBIST cycles\|fault:\|macro pins:\|ERROR\|BENCH" build/bench_$*/run.log
+	grep -qx "BENCH PASS" build/bench_$*/run.log
+	! grep -q "BENCH FAIL\|ERROR" build/bench_$*/run.log
+.PHONY: test-mbist $(MBIST_RUNS:%=bench-%)
 
 # History ring phase across the pause runs of the testbench
 # The checks are bound into window_rules beside the locked testbench. They pass

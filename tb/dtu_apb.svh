@@ -23,6 +23,9 @@
   localparam bit [15:0] A_BUSY_MASK_HI  = 16'h0064;
   localparam bit [15:0] A_BUSY_STATE_LO = 16'h0068;
   localparam bit [15:0] A_BUSY_STATE_HI = 16'h006C;
+  localparam bit [15:0] A_MBIST_CTRL    = 16'h0024;
+  localparam bit [15:0] A_MBIST_STATUS  = 16'h0028;
+  localparam bit [15:0] A_MBIST_FAIL    = 16'h002C;
 
   localparam bit [31:0] BLOCK_ID = 32'h5044_5403;
   localparam bit [31:0] MASK_RESET = 32'hFFFF_FFFF;
@@ -40,6 +43,19 @@
   localparam int ST_EMULATORS_EMPTY = 5;
   localparam int ST_SWEEP_BUSY = 6;
   localparam int ST_PHASE_ERROR = 7;
+
+  localparam int MB_BUSY = 0;
+  localparam int MB_DONE = 1;
+  localparam int MB_PASS = 2;
+  localparam int MB_READY = 3;
+  localparam bit [31:0] MB_START = 32'h8000_0000;
+  localparam int MB_FULL_CYCLES = 28672;
+  localparam int MB_BUNCH_CYCLES = 13312;
+  localparam int MB_LATENCY = 16;
+
+  // Core cycles at the start and end of the latest transfer
+  longint      t_cycle_begin;
+  longint      t_cycle_end;
 
   function automatic bit [15:0] a_rule_cfg(input int r);     return 16'h0040 + 16'(4 * r); endfunction
   function automatic bit [15:0] a_rule_count(input int r);   return 16'h0050 + 16'(4 * r); endfunction
@@ -89,6 +105,9 @@
       A_BUSY_MASK_HI:  return K_BUSY_MASK_HI;
       A_BUSY_STATE_LO: return K_BUSY_STATE_LO;
       A_BUSY_STATE_HI: return K_BUSY_STATE_HI;
+      A_MBIST_CTRL:    return K_MBIST_CTRL;
+      A_MBIST_STATUS:  return K_MBIST_STATUS;
+      A_MBIST_FAIL:    return K_MBIST_FAIL;
       default: ;
     endcase
     if (addr >= 16'h0040 && addr < 16'h0050) begin
@@ -138,7 +157,7 @@
   function automatic bit writable(input reg_kind_t kind);
     case (kind)
       K_CTRL, K_HOLDOFF, K_COMMAND, K_RULE_CFG, K_BUSY_MASK_LO, K_BUSY_MASK_HI,
-      K_EMU_CFG, K_EMU_READOUT, K_ITEM_MASK, K_ITEM_PRIORITY: return 1;
+      K_EMU_CFG, K_EMU_READOUT, K_ITEM_MASK, K_ITEM_PRIORITY, K_MBIST_CTRL: return 1;
       default: return 0;
     endcase
   endfunction
@@ -153,6 +172,7 @@
       K_BUSY_MASK_HI: return 32'hFFFF_0000;
       K_EMU_CFG:      return 32'h7FFF_8080;
       K_EMU_READOUT:  return 32'hFFFF_F000;
+      K_MBIST_CTRL:   return 32'h7FFF_FE00;
       default:        return 32'h0;
     endcase
   endfunction
@@ -165,21 +185,74 @@
     return from;
   endfunction
 
+  // Self-test running over the core cycles cb to ce, as 0, 1 or 2 where it may start or end
+  function automatic int mbist_running(input longint cb, input longint ce);
+    if (!m_mb_started) return 0;
+    if (ce < m_mb_start_lo || cb > m_mb_end_hi) return 0;
+    if (cb > m_mb_start_hi && ce < m_mb_end_lo) return 1;
+    return 2;
+  endfunction
+
+  // READY over a transfer, as 0, 1 or 2
+  function automatic int mbist_ready(input longint xb, input longint xe, input longint cb, input longint ce);
+    int running;
+    bit zero_seen;
+    bit one_seen;
+    running = mbist_running(cb, ce);
+    if (running == 1) return 0;
+    zero_seen = 0;
+    one_seen = 0;
+    for (longint s = window_start(xb, xe); s <= xe; s++) begin
+      int slot;
+      slot = int'(s % SNAPS);
+      if (s_ready[slot] != 1) zero_seen = 1;
+      if (s_ready[slot] != 0) one_seen = 1;
+    end
+    if (running == 2) zero_seen = 1;
+    if (zero_seen && one_seen) return 2;
+    return one_seen ? 1 : 0;
+  endfunction
+
   // Expected PSLVERR, as 0 for none, 1 for refused and 2 where either is allowed
   function automatic int expected_error(input bit write, input bit [15:0] addr, input bit [3:0] strb,
-                                        input bit [31:0] data, input longint xb, input longint xe);
+                                        input bit [31:0] data, input longint xb, input longint xe,
+                                        input longint cb = -1, input longint ce = -1);
     reg_kind_t kind;
     int index;
     int result;
     int idle_seen;
     int busy_seen;
+    int running;
+    if (cb < 0) begin
+      cb = cycle;
+      ce = cycle;
+    end
     kind = decode(addr, index);
     if (kind == K_NONE) return 1;
-    if (!write) return 0;
+    running = mbist_running(cb, ce);
+    if (!write) begin
+      if (kind == K_HISTORY || kind == K_BUNCH_COUNT) return running;
+      return 0;
+    end
     if (strb != 4'hF) return 1;
     if (!writable(kind)) return 1;
     result = 0;
     case (kind)
+      K_CTRL, K_COMMAND: begin
+        if ((kind == K_CTRL && data[0]) || (kind == K_COMMAND && data[1])) begin
+          if (running == 1) return 1;
+          if (running == 2) result = 2;
+        end
+      end
+      K_MBIST_CTRL: begin
+        if (data[31]) begin
+          int ready;
+          if (data[8:0] == 0) return 1;
+          ready = mbist_ready(xb, xe, cb, ce);
+          if (ready == 0) return 1;
+          if (ready == 2) result = 2;
+        end
+      end
       K_EMU_CFG: if (data[6:0] < 1 || data[6:0] > 64 || data[14:8] > 64) return 1;
       K_EMU_READOUT: if (data[11:0] == 0) return 1;
       K_RULE_CFG: begin
@@ -219,6 +292,7 @@
     apb_pprot = 3'($urandom);
     xb = m_cross;
     begin_time = $realtime;
+    t_cycle_begin = cycle;
     #1;
     if (apb_pready === 1'b1) fail($sformatf("APB %h: PREADY high in the setup phase", addr));
     cycles = 1;
@@ -242,6 +316,7 @@
     @(posedge apb_pclk);
     #1;
     xe = m_cross;
+    t_cycle_end = cycle;
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
@@ -373,8 +448,10 @@
         m_prio[index*32 +: 32] = data;
         g_items_dirty = 1;
       end
+      K_MBIST_CTRL: if (data[31]) mbist_model_start(data[8:0]);
       default: ;
     endcase
+    s_ready[int'(m_cross % SNAPS)] = byte'(ready_condition(s_status[int'(m_cross % SNAPS)], s_status_free[int'(m_cross % SNAPS)]));
     if (kind != K_COMMAND || data[2]) begin
       int slot;
       slot = int'(m_cross % SNAPS);
@@ -400,7 +477,60 @@
       m_bunch_base_acc_lo[b] = m_bunch_acc[b];
     end
     m_bunch_defined = 1;
+    m_bunch_macro_defined = '1;
     m_sweep_pending = 0;
+    s_ready[int'(m_cross % SNAPS)] = byte'(ready_condition(s_status[int'(m_cross % SNAPS)], s_status_free[int'(m_cross % SNAPS)]));
+  endtask
+
+  // Take START into the model. The test leaves every row of its macros at 0, and no
+  // access can reach them before it ends, so the end state is entered at once.
+  task automatic mbist_model_start(input bit [8:0] mask);
+    bit [8:0] clean;
+    bit [8:0] faulty;
+    longint length;
+    m_mb_started = 1;
+    m_mb_mask = mask;
+    m_mb_fail = m_mb_predict_fail;
+    m_mb_word = m_mb_predict_word;
+    faulty = mask & m_mb_predict_faulty;
+    clean = mask & ~faulty;
+    m_mb_predict_fail = 0;
+    m_mb_predict_word = 0;
+    m_mb_predict_faulty = 0;
+    length = (mask[8:7] != 0) ? MB_FULL_CYCLES : MB_BUNCH_CYCLES;
+    m_mb_start_lo = t_cycle_begin;
+    m_mb_start_hi = t_cycle_end;
+    m_mb_end_lo = t_cycle_begin + length;
+    m_mb_end_hi = t_cycle_end + length + MB_LATENCY - 1;
+
+    // Hold the ring, and widen the margins of its sweep if the test delays it
+    m_mb_ring_held = 1;
+    m_mb_release = (m_mb_end_lo + m_mb_end_hi) / 2;
+    if (!m_locked || m_records < RING) m_sweep_slack = 16;
+
+    for (int i = 0; i < RING; i++) begin
+      if (mask[7]) begin
+        m_hist[i][7:0] = 0;
+        m_hist_old[i][7:0] = 0;
+      end
+      if (mask[8]) begin
+        m_hist[i][15:8] = 0;
+        m_hist_old[i][15:8] = 0;
+      end
+      if (faulty[8:7] != 0) m_hist_kind[i] = 0;
+      else if (clean[8:7] == 2'b11) m_hist_kind[i] = 2;
+    end
+    for (int b = 0; b < BUNCHES; b++) begin
+      if (clean[b % 7]) begin
+        m_bunch_base_live_hi[b] = m_bunch_live[b];
+        m_bunch_base_acc_hi[b] = m_bunch_acc[b];
+        m_bunch_base_live_lo[b] = m_bunch_live[b];
+        m_bunch_base_acc_lo[b] = m_bunch_acc[b];
+        m_bunch_recent_live[b] = 0;
+        m_bunch_recent_acc[b] = 0;
+      end
+    end
+    m_bunch_macro_defined = (m_bunch_macro_defined | clean[6:0]) & ~faulty[6:0];
   endtask
 
   function automatic bit in_range16(input bit [15:0] value, input int lo, input int hi);
@@ -416,6 +546,61 @@
 
   longint      checked_reads;
   longint      skipped_reads;
+
+  // Self-test status and first failure over a transfer. The status bits follow the
+  // test's start and end windows, READY the snapshots once the test has ended.
+  function automatic bit mbist_read_ok(input reg_kind_t kind, input bit [31:0] value, input longint xb,
+                                       input longint xe, input longint cb, input longint ce,
+                                       output bit [31:0] expected, output string what);
+    int running;
+    bit busy;
+    bit done;
+    bit ok;
+    running = mbist_running(cb, ce);
+    expected = 0;
+    what = "";
+    if (kind == K_MBIST_FAIL) begin
+      if (!m_mb_started) return value == 0;
+      expected = m_mb_word;
+      if (running == 0) return value == m_mb_word;
+      return value == m_mb_word || value == 0;
+    end
+
+    busy = value[MB_BUSY];
+    done = value[MB_DONE];
+    ok = (value & 32'hFFFE_00F0) == 0;
+    if (!m_mb_started) begin
+      ok = ok && !busy && !done && !value[MB_PASS] && value[16:8] == 0;
+    end else if (running == 1) begin
+      expected = 32'h1;
+      ok = ok && busy && !done && !value[MB_PASS] && !value[MB_READY] && (value[16:8] & ~m_mb_fail) == 0;
+    end else if (running == 0) begin
+      expected = {15'b0, m_mb_fail, 4'b0, 1'b0, m_mb_fail == 0, 1'b1, 1'b0};
+      ok = ok && !busy && done && value[MB_PASS] == (m_mb_fail == 0) && value[16:8] == m_mb_fail;
+    end else begin
+      expected = 32'h1;
+      what = " near the start or end of the test";
+      ok = ok && (busy != done) && value[MB_PASS] == (done && m_mb_fail == 0);
+      if (done) ok = ok && value[16:8] == m_mb_fail;
+      else ok = ok && (value[16:8] & ~m_mb_fail) == 0 && !value[MB_READY];
+    end
+
+    // Check READY against the snapshots once no test runs
+    if (!(m_mb_started && busy)) begin
+      bit ready_ok;
+      ready_ok = 0;
+      for (longint s = window_start(xb, xe); s <= xe; s++) begin
+        int slot;
+        slot = int'(s % SNAPS);
+        if (s_ready[slot] == 2 || s_ready[slot] == int'(value[MB_READY])) ready_ok = 1;
+      end
+      if (running == 2 && !value[MB_READY]) ready_ok = 1;
+      if (!ready_ok) what = {what, " READY"};
+      expected[MB_READY] = s_ready[int'(xe % SNAPS)] == 1;
+      ok = ok && ready_ok;
+    end
+    return ok;
+  endfunction
 
   // Compare a read with the model over the snapshots of the transfer
   task automatic check_read(input reg_kind_t kind, input int index, input bit [15:0] addr,
@@ -486,7 +671,16 @@
           else expected = s_ptr[slot];
           if (value == expected) ok = 1;
         end
+
+        // The pointer is not known while a sweep that a test delayed runs
+        if (kind == K_RING_POINTER && m_sweep_slack > 4 && m_locked && !m_mb_ring_held &&
+            m_xsweep < RING + m_sweep_slack) begin
+          ok = 1;
+          skipped_reads++;
+        end
       end
+      K_MBIST_CTRL: begin expected = 0; ok = value == 0; end
+      K_MBIST_STATUS, K_MBIST_FAIL: ok = mbist_read_ok(kind, value, xb, xe, t_cycle_begin, t_cycle_end, expected, what);
       K_RULE_COUNT: begin
         bit known;
         known = 1;
@@ -576,7 +770,7 @@
         expected = m_hist[index];
       end
       K_BUNCH_COUNT: begin
-        if (!m_bunch_defined || m_sweep_pending) begin
+        if (!m_bunch_macro_defined[index % 7] || m_sweep_pending) begin
           ok = 1;
           skipped_reads++;
         end else begin
@@ -623,9 +817,13 @@
     longint xb;
     longint xe;
     realtime begin_time;
+    int saved_live [BUNCHES];
+    int saved_acc [BUNCHES];
+    bit saved;
 
     kind = decode(addr, index);
     style = 0;
+    saved = 0;
     if (write && expected_error(write, addr, strb, wdata, m_cross, m_cross) != 1) prepare_write(kind, index, wdata, style);
     live_begin = 0;
     acc_begin = 0;
@@ -634,6 +832,9 @@
       acc_begin = m_bunch_acc[index];
     end
     if (write && kind == K_COMMAND && wdata[1] && core_rst_n === 1'b1) begin
+      saved_live = m_bunch_base_live_hi;
+      saved_acc = m_bunch_base_acc_hi;
+      saved = 1;
       bunch_sweep_begin(m_cross);
     end
     resets_before = core_resets;
@@ -641,7 +842,7 @@
 
     apb_transfer(write, addr, wdata, strb, rdata, error, xb, xe, begin_time);
 
-    expectation = expected_error(write, addr, strb, wdata, xb, xe);
+    expectation = expected_error(write, addr, strb, wdata, xb, xe, t_cycle_begin, t_cycle_end);
     if (core_low) expectation = 1;
     else if (core_resets != resets_before) expectation = 2;
     else if (begin_time - core_release_time <= CORE_WINDOW_CYCLES * 40.0 + 1.0 && expectation == 0) expectation = 2;
@@ -654,6 +855,12 @@
       fail($sformatf("APB %s %h data %h strobe %h: expected PSLVERR, transfer completed", write ? "write" : "read", addr, wdata, strb));
     end else if (error && rdata !== 32'h0) begin
       fail($sformatf("APB %h: PRDATA %h with PSLVERR, expected 0", addr, rdata));
+    end
+
+    // A refused CLEAR_BUNCH leaves the counts as they were
+    if (error && saved) begin
+      m_bunch_base_live_hi = saved_live;
+      m_bunch_base_acc_hi = saved_acc;
     end
 
     if (!error && core_resets == resets_before) begin

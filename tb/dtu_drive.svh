@@ -147,8 +147,8 @@
     else if (hi == 0) holdoff_zero = 1;
     else if (lo > 0) holdoff_zero = 0;
     else holdoff_zero = 2;
-    if (m_xlock + 1 >= RING + 4) swept = 1;
-    else if (m_xlock + 1 <= RING - 4) swept = 0;
+    if (m_xsweep + 1 >= RING + m_sweep_slack) swept = 1;
+    else if (m_xsweep + 1 <= RING - m_sweep_slack) swept = 0;
     else swept = 2;
     cond_next = tri_and(tri_and(run, holdoff_zero), swept);
     if (m_running) return cond_next != 2;

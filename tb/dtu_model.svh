@@ -6,7 +6,7 @@
     K_EVENT_NOW, K_RING_POINTER, K_RULE_CFG, K_RULE_COUNT, K_BUSY_MASK_LO,
     K_BUSY_MASK_HI, K_BUSY_STATE_LO, K_BUSY_STATE_HI, K_CAUSE_DEAD, K_BUSY_DEAD,
     K_EMU_CFG, K_EMU_READOUT, K_EMU_STATE, K_EMU_DEAD, K_ITEM_MASK, K_ITEM_PRIORITY,
-    K_HISTORY, K_BUNCH_COUNT
+    K_HISTORY, K_BUNCH_COUNT, K_MBIST_CTRL, K_MBIST_STATUS, K_MBIST_FAIL
   } reg_kind_t;
 
   // Configuration as written
@@ -68,8 +68,9 @@
   int          m_dead_bases;
   bit [31:0]   m_dead_viable;
 
-  // Per-bunch counts
+  // Per-bunch counts, defined by macro (bunch b in macro b mod 7)
   bit          m_bunch_defined;
+  bit [6:0]    m_bunch_macro_defined;
   bit          m_sweep_pending;
   longint      m_sweep_start_cycle;
   int          m_bunch_live      [BUNCHES];
@@ -82,6 +83,26 @@
   bit [2:0]    m_bunch_recent_acc  [BUNCHES];
   longint      m_bunch_last_x   [BUNCHES];
   longint      m_bunch_beat1_cycle [BUNCHES];
+
+  // Memory self-test, with the core cycles in which START may have been taken and
+  // in which the test may end
+  bit          m_mb_started;
+  bit [8:0]    m_mb_mask;
+  bit [8:0]    m_mb_fail;
+  bit [31:0]   m_mb_word;
+  longint      m_mb_start_lo;
+  longint      m_mb_start_hi;
+  longint      m_mb_end_lo;
+  longint      m_mb_end_hi;
+  bit          m_mb_ring_held;
+  longint      m_mb_release;
+  bit [8:0]    m_mb_predict_fail;
+  bit [31:0]   m_mb_predict_word;
+  bit [8:0]    m_mb_predict_faulty;
+
+  // Crossings since the ring sweep began, which a test can hold back after the lock
+  int          m_xsweep;
+  int          m_sweep_slack;
 
   // Busy values that a paused block may still show as last sampled
   bit [47:0]   m_busy_seen [$];
@@ -102,6 +123,7 @@
   bit          s_running [SNAPS];
   bit [31:0]   s_dead    [SNAPS][DEAD_COUNTERS];
   bit [31:0]   s_emu     [SNAPS][EMULATOR_COUNT];
+  byte         s_ready   [SNAPS];
 
   // Figures and totals
   longint      m_accepts;
@@ -170,7 +192,14 @@
     m_dead_bases = 1;
     m_dead_viable = 1;
     m_bunch_defined = 0;
+    m_bunch_macro_defined = 0;
     m_sweep_pending = 0;
+    m_mb_started = 0;
+    m_mb_fail = 0;
+    m_mb_word = 0;
+    m_mb_ring_held = 0;
+    m_xsweep = -1;
+    m_sweep_slack = 4;
     for (int b = 0; b < BUNCHES; b++) begin
       m_bunch_live[b] = 0;
       m_bunch_acc[b] = 0;
@@ -240,8 +269,8 @@
     else if (m_holdoff_hi == 0) holdoff_zero = 1;
     else if (m_holdoff_lo > 0) holdoff_zero = 0;
     else holdoff_zero = 2;
-    if (xlock >= RING + 4) swept = 1;
-    else if (xlock <= RING - 4) swept = 0;
+    if (xlock >= RING + m_sweep_slack) swept = 1;
+    else if (xlock <= RING - m_sweep_slack) swept = 0;
     else swept = 2;
     return tri_and(tri_and(run, holdoff_zero), swept);
   endfunction
@@ -261,8 +290,8 @@
     else free[2] = 1;
     if (m_holdoff_unsure) free[2] = 1;
     if (!m_locked) status[3] = 0;
-    else if (m_xlock >= RING + 3) status[3] = 1;
-    else if (m_xlock <= RING - 4) status[3] = 0;
+    else if (m_xsweep >= RING + m_sweep_slack - 1) status[3] = 1;
+    else if (m_xsweep <= RING - m_sweep_slack) status[3] = 0;
     else free[3] = 1;
     if (!m_locked || m_records < RING) begin
       status[4] = 0;
@@ -270,6 +299,11 @@
     end else begin
       status[4] = m_ring_stopped;
     end
+
+    // A ring held by the self-test is stopped but not swept, and the sweep after it
+    // ends within the slack of the test's end
+    if (m_locked && m_mb_ring_held && m_records < RING) free[4] = 1;
+    if (m_sweep_slack > 4 && m_xsweep > RING - m_sweep_slack && m_xsweep < RING + m_sweep_slack) free[4] = 1;
     status[5] = emulators_empty();
     status[6] = 0;
     if (m_sweep_pending) free[6] = 1;
@@ -286,7 +320,22 @@
     s_running[slot] = m_running;
     for (int d = 0; d < DEAD_COUNTERS; d++) s_dead[slot][d] = m_dead[d];
     for (int e = 0; e < EMULATOR_COUNT; e++) s_emu[slot][e] = emu_state_word(e);
+    s_ready[slot] = byte'(ready_condition(status, free));
   endtask
+
+  // READY without the test itself, as 0, 1 or 2 where either is allowed
+  function automatic int ready_condition(input bit [31:0] status, input bit [31:0] free);
+    int ready;
+    int idle;
+    ready = m_run_unsure ? 2 : (m_run ? 0 : 1);
+    ready = tri_and(ready, m_running ? 0 : 1);
+    ready = tri_and(ready, emulators_empty() ? 1 : 0);
+    ready = tri_and(ready, m_sweep_pending ? 2 : 1);
+    if (!status[1]) idle = 1;
+    else if (free[4]) idle = 2;
+    else idle = status[4] ? 1 : 0;
+    return tri_and(ready, idle);
+  endfunction
 
   task automatic schedule_error(input string text);
     m_schedule_errors++;
@@ -331,6 +380,7 @@
     end else begin
       m_xlock++;
     end
+    if (!m_mb_ring_held) m_xsweep++;
     if (!(c.first0 && !c.first1)) m_phase_error = 1;
 
     // Count the bunch ID and apply an ECR
@@ -378,7 +428,7 @@
       rule_cause[r] = m_rule_en[r] && (m_count[r] >= m_rule_n[r]);
 
     // Change the run state at orbit boundaries
-    cond_now = run_condition(m_xlock);
+    cond_now = run_condition(m_xsweep);
     if (m_bunch == 0) begin
       if (m_running) next = cond_now;
       else next = tri_and(tri_and(cond_now, m_cond1), m_cond2);
@@ -428,7 +478,7 @@
     record[11] = (m_bunch == 0);
     record[12] = !decided;
     sweeping = m_records < RING;
-    active = sweeping || decided || m_zero_run < RING;
+    active = (sweeping || decided || m_zero_run < RING) && !m_mb_ring_held;
     record_index = active ? m_ptr : -1;
     if (active) begin
       if (c.mark >= 0) begin

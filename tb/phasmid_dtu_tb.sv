@@ -100,6 +100,7 @@ module phasmid_dtu_tb;
   `include "dtu_apb.svh"
   `include "dtu_live.svh"
   `include "dtu_tests.svh"
+  `include "dtu_mbist.svh"
 
   // Generate the core clock in whole picoseconds and the APB clock at 25 MHz
   initial begin
@@ -218,6 +219,9 @@ module phasmid_dtu_tb;
       "timing":    test_timing();
       "prevent":   test_prevent();
       "dead":      test_dead();
+      "mbist":     test_mbist();
+      "mbist_rules": test_mbist_rules();
+      "mbist_faults": test_mbist_faults();
       default:     fail($sformatf("unknown test %s", test));
     endcase
 
@@ -249,6 +253,9 @@ module phasmid_dtu_tb;
       "timing":    limit_us = 700;
       "prevent":   limit_us = 120;
       "dead":      limit_us = 3400;
+      "mbist":     limit_us = 3000;
+      "mbist_rules": limit_us = 2400;
+      "mbist_faults": limit_us = 4000;
       default:     limit_us = 100;
     endcase
     void'($value$plusargs("limit_us=%d", limit_us));

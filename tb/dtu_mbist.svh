@@ -1,0 +1,693 @@
+// Memory self-test
+
+  // Fault descriptors for the injector that the fault run binds into the testbench.
+  // The injector sets x_present, so the run fails without it.
+  localparam int FAULT_SLOTS = 4;
+  localparam int F_NONE = 0;
+  localparam int F_STUCK = 1;
+  localparam int F_NO_RISE = 2;
+  localparam int F_NO_FALL = 3;
+  localparam int F_ALIAS_WRITE = 4;
+  localparam int F_ALIAS_READ = 5;
+  localparam int F_COUPLING = 6;
+  localparam int F_BRIDGE = 7;
+  localparam int F_PORT1_FLIP = 8;
+  localparam int F_PORT1_STUCK = 9;
+
+  bit          x_present;
+  int          x_generation;
+  int          x_class [FAULT_SLOTS];
+  int          x_macro [FAULT_SLOTS];
+  int          x_row   [FAULT_SLOTS];
+  int          x_other [FAULT_SLOTS];
+  int          x_bit   [FAULT_SLOTS];
+  bit          x_watch;
+  bit [8:0]    x_watch_mask;
+  int          x_watch_tests;
+
+  // Bounds of START to DONE over the tests of one run, full mask and bunch macros alone
+  longint      mb_full_lo;
+  longint      mb_full_hi;
+  int          mb_full_tests;
+  longint      mb_bunch_lo;
+  longint      mb_bunch_hi;
+  int          mb_bunch_tests;
+
+  initial begin
+    x_generation = 0;
+    for (int k = 0; k < FAULT_SLOTS; k++) x_class[k] = F_NONE;
+    x_watch = 0;
+    x_watch_mask = 0;
+    x_watch_tests = 0;
+    mb_full_lo = 0;
+    mb_full_hi = 64'h7FFF_FFFF;
+    mb_full_tests = 0;
+    mb_bunch_lo = 0;
+    mb_bunch_hi = 64'h7FFF_FFFF;
+    mb_bunch_tests = 0;
+    m_mb_predict_fail = 0;
+    m_mb_predict_word = 0;
+    m_mb_predict_faulty = 0;
+  end
+
+  // Release the ring in the model once the test has ended
+  always @(negedge core_clk) begin
+    if (m_mb_ring_held && cycle >= m_mb_release) m_mb_ring_held = 0;
+  end
+
+  function automatic bit [31:0] fail_word(input int macro, input int row, input int element, input int background);
+    bit [31:0] word;
+    word = 0;
+    word[9:0] = row;
+    word[14:12] = element;
+    word[15] = background;
+    word[19:16] = macro;
+    word[31] = 1;
+    return word;
+  endfunction
+
+  function automatic string fail_text(input bit [31:0] word);
+    if (!word[31]) return "none";
+    return $sformatf("macro %0d row %0d element %0d background %0d", word[19:16], word[9:0], word[14:12], word[15]);
+  endfunction
+
+  function automatic int mbist_length(input bit [8:0] mask);
+    return (mask[8:7] != 0) ? MB_FULL_CYCLES : MB_BUNCH_CYCLES;
+  endfunction
+
+  // Write START and check the outcome: 0 taken, 1 refused, 2 either
+  task automatic mbist_start(input bit [8:0] mask, input int outcome, input string label, output bit error);
+    bit [31:0] rdata;
+    reg_access(1, A_MBIST_CTRL, MB_START | 32'(mask), 4'hF, rdata, error);
+    $display("[%0t] START mask %h %s: %s", $time, mask, label, error ? "refused" : "taken");
+    if (outcome == 0 && error) fail($sformatf("START mask %h %s refused", mask, label));
+    if (outcome == 1 && !error) fail($sformatf("START mask %h %s taken", mask, label));
+  endtask
+
+  task automatic read_mbist(output bit [31:0] status);
+    read_reg(A_MBIST_STATUS, status);
+  endtask
+
+  // Read MBIST_STATUS back to back from shortly before the earliest end until DONE,
+  // and bound START to DONE from the cycles of START and of the last two reads
+  task automatic mbist_wait_done(input string label, output bit [31:0] status);
+    longint length;
+    longint target;
+    longint before_begin;
+    longint lo;
+    longint hi;
+    int polls;
+    length = m_mb_end_lo - m_mb_start_lo;
+    target = m_mb_start_lo + length - 48;
+    while (cycle < target) begin
+      if (target - cycle > 4000) begin
+        wait_cycles(4000);
+        read_mbist(status);
+        $display("[%0t] %s: %0d cycles since START, MBIST_STATUS %h", $time, label, cycle - m_mb_start_lo, status);
+      end else begin
+        wait_cycles(int'(target - cycle));
+      end
+    end
+    before_begin = -1;
+    polls = 0;
+    status = 0;
+    while (!status[MB_DONE] && polls < 64) begin
+      read_mbist(status);
+      if (!status[MB_DONE]) before_begin = t_cycle_begin;
+      polls++;
+    end
+    if (!status[MB_DONE]) begin
+      fail($sformatf("%s: no DONE %0d cycles after START", label, cycle - m_mb_start_lo));
+      return;
+    end
+    hi = t_cycle_end - m_mb_start_lo;
+    lo = (before_begin < 0) ? 0 : before_begin - m_mb_start_hi;
+    $display("[%0t] %s: DONE after %0d to %0d cycles, MBIST_STATUS %h", $time, label, lo, hi, status);
+    if (length == MB_FULL_CYCLES) begin
+      if (lo > mb_full_lo) mb_full_lo = lo;
+      if (hi < mb_full_hi) mb_full_hi = hi;
+      mb_full_tests++;
+    end else begin
+      if (lo > mb_bunch_lo) mb_bunch_lo = lo;
+      if (hi < mb_bunch_hi) mb_bunch_hi = hi;
+      mb_bunch_tests++;
+    end
+  endtask
+
+  // Run one clean test and check its result and the memories it leaves
+  task automatic mbist_run(input bit [8:0] mask, input string label);
+    bit [31:0] status;
+    bit [31:0] data;
+    bit error;
+    mbist_start(mask, 0, label, error);
+    if (error) return;
+    read_mbist(status);
+    if (!status[MB_BUSY]) fail($sformatf("%s: BUSY low after START", label));
+    mbist_wait_done(label, status);
+    if (status != 32'h0000_000E)
+      fail($sformatf("%s: MBIST_STATUS %h at the end, expected 0000000e", label, status));
+    read_reg(A_MBIST_FAIL, data);
+    if (data != 0) fail($sformatf("%s: MBIST_FAIL %h after a clean test", label, data));
+  endtask
+
+  function automatic string mbist_bounds_text(input longint lo, input longint hi, input int tests);
+    if (lo == hi) return $sformatf("%0d", lo);
+    return $sformatf("%0d to %0d (bounds over %0d tests)", lo, hi, tests);
+  endfunction
+
+  // Check the measured bounds against the sequence length and the pipeline latency
+  task automatic mbist_report_cycles();
+    if (mb_full_tests > 0) begin
+      $display("MBIST cycles %s, all nine macros", mbist_bounds_text(mb_full_lo, mb_full_hi, mb_full_tests));
+      if (mb_full_lo > mb_full_hi || mb_full_hi < MB_FULL_CYCLES || mb_full_lo > MB_FULL_CYCLES + MB_LATENCY - 1)
+        fail($sformatf("START to DONE %0d to %0d cycles with a history macro, expected %0d plus under %0d",
+                       mb_full_lo, mb_full_hi, MB_FULL_CYCLES, MB_LATENCY));
+    end
+    if (mb_bunch_tests > 0) begin
+      $display("MBIST cycles %s, bunch macros alone", mbist_bounds_text(mb_bunch_lo, mb_bunch_hi, mb_bunch_tests));
+      if (mb_bunch_lo > mb_bunch_hi || mb_bunch_hi < MB_BUNCH_CYCLES || mb_bunch_lo > MB_BUNCH_CYCLES + MB_LATENCY - 1)
+        fail($sformatf("START to DONE %0d to %0d cycles with bunch macros alone, expected %0d plus under %0d",
+                       mb_bunch_lo, mb_bunch_hi, MB_BUNCH_CYCLES, MB_LATENCY));
+    end
+  endtask
+
+  // Read the rows that a test leaves at 0, and the ring state it keeps
+  task automatic read_after_mbist(input int reads);
+    check_reg(A_RING_POINTER);
+    check_reg(A_STATUS);
+    for (int r = 0; r < RULES; r++) check_reg(a_rule_count(r));
+    check_reg(a_history(0));
+    check_reg(a_history(RING - 1));
+    check_reg(a_bunch_count(0));
+    check_reg(a_bunch_count(BUNCHES - 1));
+    for (int k = 0; k < reads; k++) begin
+      check_reg(a_history(rand_below(RING)));
+      check_reg(a_bunch_count(rand_below(BUNCHES)));
+    end
+  endtask
+
+  task automatic expect_allowed(input bit write, input bit [15:0] addr, input bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    reg_access(write, addr, data, write ? 4'hF : 4'h0, rdata, error);
+    if (error) fail($sformatf("%s %h data %h refused during the self-test", write ? "write" : "read", addr, data));
+  endtask
+
+  // Accesses that a running test refuses, and those it leaves alone
+  task automatic mbist_accesses_during_test();
+    bit [31:0] data;
+    bit error;
+    $display("[%0t] accesses during the self-test", $time);
+    mbist_start(9'h1FF, 1, "during a test", error);
+    mbist_start(9'h001, 1, "during a test", error);
+
+    expect_refused(1, A_CTRL, 32'h3, 4'hF);
+    read_reg(A_CTRL, data);
+    if (data != 0) fail($sformatf("CTRL %h after a refused write of 3 during the test", data));
+    expect_refused(1, A_CTRL, 32'h1, 4'hF);
+    expect_allowed(1, A_CTRL, 32'h2);
+    check_reg(A_CTRL);
+    expect_refused(1, A_CTRL, 32'h3, 4'hF);
+    check_reg(A_CTRL);
+    expect_allowed(1, A_CTRL, 32'h0);
+    check_reg(A_CTRL);
+
+    expect_refused(1, A_COMMAND, CLEAR_BUNCH, 4'hF);
+    expect_refused(1, A_COMMAND, CLEAR_BUNCH | CLEAR_DEAD, 4'hF);
+    expect_refused(1, A_COMMAND, 32'hF, 4'hF);
+    for (int k = 0; k < 7; k++) check_reg(a_cause_dead(k));
+    check_reg(a_busy_dead(3));
+    expect_allowed(1, A_COMMAND, CLEAR_DEAD);
+    for (int k = 0; k < 7; k++) check_reg(a_cause_dead(k));
+    expect_allowed(1, A_COMMAND, CLEAR_HIGH_WATER | CLEAR_PHASE_ERROR);
+
+    expect_refused(0, a_history(0), 0, 0);
+    expect_refused(0, a_history(517), 0, 0);
+    expect_refused(0, a_history(RING - 1), 0, 0);
+    expect_refused(0, a_bunch_count(0), 0, 0);
+    expect_refused(0, a_bunch_count(1781), 0, 0);
+    expect_refused(0, a_bunch_count(BUNCHES - 1), 0, 0);
+    expect_refused(1, A_MBIST_STATUS, 32'h0, 4'hF);
+    expect_refused(1, A_MBIST_FAIL, 32'h0, 4'hF);
+    expect_refused(1, A_MBIST_STATUS, 32'hF, 4'hF);
+
+    expect_allowed(1, A_MBIST_CTRL, 32'h1FF);
+    check_reg(A_MBIST_CTRL);
+    check_reg(A_MBIST_STATUS);
+    check_reg(A_MBIST_FAIL);
+    check_reg(A_ID);
+    check_reg(A_INFO);
+    read_live_registers();
+    check_reg(A_EVENT_NOW);
+    read_emulator_states();
+    expect_allowed(1, A_HOLDOFF, 32'd77);
+    check_reg(A_HOLDOFF);
+    expect_allowed(1, A_HOLDOFF, 32'd0);
+    expect_allowed(1, a_item_mask(6), $urandom);
+    check_reg(a_item_mask(6));
+    expect_allowed(1, a_item_priority(9), $urandom);
+    check_reg(a_item_priority(9));
+    expect_allowed(1, A_BUSY_MASK_HI, $urandom & 32'hFFFF);
+    check_reg(A_BUSY_MASK_HI);
+    expect_allowed(1, a_emu_readout(2), 32'd5);
+    expect_allowed(1, a_emu_cfg(2), emu_word(1, 9, 4));
+    check_reg(a_emu_cfg(2));
+    expect_allowed(1, a_rule_cfg(3), rule_word(1, 9, 40));
+    check_reg(a_rule_cfg(3));
+    check_reg(a_rule_count(3));
+    check_reg(A_MBIST_STATUS);
+  endtask
+
+  // Pause, then try START while the ring still writes its records without an accept
+  task automatic start_while_ring_runs();
+    bit [31:0] status;
+    bit error;
+    write_reg(A_CTRL, 0);
+    wait_running(0);
+    while (!emulators_empty()) wait_crossings(1);
+    wait_crossings(8);
+    if (m_ring_stopped || m_zero_run > RING - 200) begin
+      schedule_error("ring stopped before the emulators drained");
+      return;
+    end
+    $display("[%0t] paused, emulators empty, ring at %0d of %0d records without an accept", $time, m_zero_run, RING);
+    mbist_start(9'h1FF, 1, "while the ring runs", error);
+    read_status(status);
+    if (status[ST_RULES_IDLE] || !status[ST_EMULATORS_EMPTY])
+      schedule_error($sformatf("status %h after START, expected the ring alone to be busy", status));
+    check_reg(A_MBIST_STATUS);
+    wait_rules_idle();
+  endtask
+
+  // Pause with one emulator holding events past the ring's stop, then try START
+  task automatic start_while_draining();
+    bit [31:0] status;
+    bit error;
+    write_reg(a_emu_readout(0), 400);
+    write_reg(a_emu_cfg(0), emu_word(1, 12, 0));
+    start_running();
+    traffic(200, "filling emulator 0");
+    write_reg(A_CTRL, 0);
+    wait_running(0);
+    wait_rules_idle();
+    if (emulators_empty()) begin
+      schedule_error("emulator 0 drained before the ring stopped");
+      return;
+    end
+    $display("[%0t] paused, ring stopped, emulator 0 holds %0d events", $time, m_occ[0]);
+    mbist_start(9'h1FF, 1, "while an emulator drains", error);
+    read_status(status);
+    if (!status[ST_RULES_IDLE] || status[ST_EMULATORS_EMPTY])
+      schedule_error($sformatf("status %h after START, expected the emulator alone to be busy", status));
+    check_reg(A_MBIST_STATUS);
+    check_reg(a_emu_state(0));
+    while (!emulators_empty()) wait_crossings(16);
+    wait_crossings(2);
+    write_reg(a_emu_cfg(0), emu_word(0, 12, 0));
+    check_reg(A_MBIST_STATUS);
+  endtask
+
+  // Release the core reset with a given first access in the first APB cycle after it
+  task automatic release_with_access(input bit start, output bit error);
+    bit [31:0] data;
+    g_mode = 0;
+    wait_cycles(3);
+    @(negedge apb_pclk);
+    #(period_ns * 0.3);
+    core_rst_n = 1;
+    core_release_time = $realtime;
+    if (start) reg_access(1, A_MBIST_CTRL, MB_START | 32'h1FF, 4'hF, data, error);
+    else reg_access(0, A_MBIST_STATUS, 32'h0, 4'h0, data, error);
+    $display("[%0t] %s in the first APB cycle after the core reset: %s, data %h", $time,
+             start ? "START" : "MBIST_STATUS read", error ? "refused" : "completed", data);
+    wait_core_window();
+  endtask
+
+  task automatic test_mbist();
+    bit [31:0] status;
+    bit [31:0] data;
+    bit error;
+    longint lock_cross;
+    longint done_cross;
+    longint swept_cross;
+    traffic_defaults();
+    g_orbit_period = 100;
+    g_orbit_jitter = 10;
+    bring_up(8, 4, 16, 1, 6);
+    for (int e = 8; e < EMULATOR_COUNT; e++) check_reg(a_emu_cfg(e));
+    clear_bunch_counts();
+    traffic(600, "before the self-test");
+    check_reg(A_MBIST_STATUS);
+    check_reg(A_MBIST_FAIL);
+
+    // Try START in each state that is not ready
+    mbist_start(9'h1FF, 1, "while running", error);
+    start_while_ring_runs();
+    start_while_draining();
+    wait_rules_idle();
+    read_mbist(status);
+    if (!status[MB_READY]) fail($sformatf("READY low when paused and quiet, MBIST_STATUS %h", status));
+    mbist_start(9'h000, 1, "with an empty mask", error);
+    expect_allowed(1, A_MBIST_CTRL, 32'h1FF);
+    read_mbist(status);
+    if (status[MB_BUSY] || status[MB_DONE]) fail($sformatf("MBIST_STATUS %h after a write without START", status));
+    write_reg(A_COMMAND, CLEAR_BUNCH);
+    mbist_start(9'h1FF, 2, "during a CLEAR_BUNCH sweep", error);
+    read_status(data);
+    if (data[ST_SWEEP_BUSY] && !error) fail("START taken while SWEEP_BUSY was still 1 after it");
+    if (!data[ST_SWEEP_BUSY]) $display("[%0t] sweep ended before the status read, START outcome free", $time);
+    while (data[ST_SWEEP_BUSY]) read_status(data);
+    bunch_sweep_end();
+    check_reg(A_MBIST_STATUS);
+
+    // Test all nine macros, with every kind of access during the test
+    $display("[%0t] self-test of all nine macros", $time);
+    mbist_start(9'h1FF, 0, "all macros", error);
+    mbist_accesses_during_test();
+    mbist_wait_done("all macros", status);
+    if (status != 32'h0000_000E) fail($sformatf("MBIST_STATUS %h after a clean test, expected 0000000e", status));
+    check_reg(A_MBIST_FAIL);
+    check_reg(A_CTRL);
+    read_after_mbist(24);
+    read_dead_counters();
+
+    // Test the bunch macros alone
+    $display("[%0t] self-test of the bunch macros", $time);
+    mbist_run(9'h07F, "bunch macros");
+    read_after_mbist(8);
+
+    // Reset the APB side in a test, and read the status in the first cycle after
+    $display("[%0t] APB reset during a test", $time);
+    mbist_start(9'h07F, 0, "before an APB reset", error);
+    wait_cycles(3000);
+    apb_reset_pulse(6);
+    read_mbist(status);
+    $display("[%0t] MBIST_STATUS %h in the first APB cycle after the APB reset", $time, status);
+    if (!status[MB_BUSY]) fail("test stopped by the APB reset");
+    mbist_wait_done("after an APB reset", status);
+    check_reg(A_MBIST_FAIL);
+
+    // Reset the APB side when ready, and START in the first cycle after
+    apb_reset_pulse(4);
+    mbist_start(9'h1FF, 0, "in the first APB cycle after an APB reset", error);
+    wait_cycles(4000);
+    read_mbist(status);
+
+    // Reset the core in that test, and START in the first cycle after
+    $display("[%0t] core reset during a test", $time);
+    request_core_reset(0, 1);
+    wait_cycles(20);
+    expect_refused(0, A_MBIST_STATUS, 0, 0);
+    expect_refused(1, A_MBIST_CTRL, MB_START | 32'h1FF, 4'hF);
+    release_with_access(1, error);
+    read_mbist(status);
+    if (!error && !status[MB_BUSY]) fail($sformatf("START taken after the core reset, MBIST_STATUS %h", status));
+    if (error && status != 32'h8) fail($sformatf("MBIST_STATUS %h after the core reset, expected 00000008", status));
+    check_reg(A_MBIST_FAIL);
+
+    // Reset the core again, and read the status in the first cycle after
+    wait_cycles(2000);
+    request_core_reset(0, 1);
+    wait_cycles(20);
+    release_with_access(0, error);
+    read_mbist(status);
+    if (status != 32'h8) fail($sformatf("MBIST_STATUS %h after a core reset in a test, expected 00000008", status));
+    read_reg(A_MBIST_FAIL, data);
+    if (data != 0) fail($sformatf("MBIST_FAIL %h after a core reset in a test", data));
+
+    // Lock, let the ring sweep again, and clear the bunch counts before reading them
+    start_crossings();
+    wait_crossings(40);
+    check_reg(A_STATUS);
+    check_reg(A_RING_POINTER);
+    wait_rules_idle();
+    check_reg(A_STATUS);
+    check_reg(A_RING_POINTER);
+    for (int k = 0; k < 8; k++) check_reg(a_history(rand_below(RING)));
+    clear_bunch_counts();
+    for (int k = 0; k < 16; k++) check_reg(a_bunch_count(rand_below(BUNCHES)));
+    check_reg(A_MBIST_STATUS);
+
+    // Start a test before the lock, refused first with RUN set
+    $display("[%0t] self-test before the lock", $time);
+    assert_core_reset(0);
+    wait_cycles(20);
+    release_core_reset(-1);
+    check_reg(A_STATUS);
+    check_reg(A_MBIST_STATUS);
+    write_reg(A_CTRL, 1);
+    mbist_start(9'h1FF, 1, "with RUN set before the lock", error);
+    write_reg(A_CTRL, 0);
+    mbist_start(9'h1FF, 0, "before the lock", error);
+    wait_cycles(2000);
+    lock_cross = m_cross + 1;
+    start_crossings();
+    wait_crossings(200);
+    read_status(status);
+    if (!status[ST_LOCKED] || status[ST_RING_SWEPT]) fail($sformatf("status %h in the test after the lock", status));
+    read_reg(A_RING_POINTER, data);
+    if (data != 0) fail($sformatf("RING_POINTER %0d in the test after the lock", data));
+    check_reg(A_BUNCH_NOW);
+    check_reg(A_HOLDOFF);
+    check_reg(A_MBIST_STATUS);
+    mbist_wait_done("locked during the test", status);
+    done_cross = m_cross;
+    read_reg(A_RING_POINTER, data);
+    $display("[%0t] test ended %0d crossings after the lock, RING_POINTER %0d", $time, done_cross - lock_cross, data);
+    if (data > 32) fail($sformatf("RING_POINTER %0d right after the test, the sweep began before it ended", data));
+
+    // See the sweep end about 1,024 crossings after the test, not after the lock
+    status = 0;
+    while (!status[ST_RING_SWEPT]) begin
+      wait_crossings(8);
+      read_status(status);
+    end
+    swept_cross = m_cross;
+    $display("[%0t] RING_SWEPT %0d crossings after the lock, %0d after the test", $time,
+             swept_cross - lock_cross, swept_cross - done_cross);
+    if (swept_cross - done_cross < RING - 40 || swept_cross - done_cross > RING + 60)
+      fail($sformatf("ring swept %0d crossings after the test, expected about %0d", swept_cross - done_cross, RING));
+    wait_rules_idle();
+    wait_crossings(20);
+    check_reg(A_RING_POINTER);
+    check_reg(A_STATUS);
+    check_reg(A_MBIST_STATUS);
+    for (int k = 0; k < 8; k++) check_reg(a_history(rand_below(RING)));
+
+    // Run again after it
+    write_reg(A_HOLDOFF, 0);
+    write_masks(150, 150);
+    clear_bunch_counts();
+    start_running();
+    traffic(300, "after the test before the lock");
+    read_live_registers();
+    pause_block(0);
+    for (int k = 0; k < 8; k++) check_reg(a_bunch_count(rand_below(BUNCHES)));
+    mbist_report_cycles();
+  endtask
+
+  // Rules, dead counters and bunch counts when the block runs again after a test
+
+  task automatic test_mbist_rules();
+    int counted;
+    traffic_defaults();
+    g_orbit_period = 90;
+    g_orbit_jitter = 10;
+    g_busy_pm = 0;
+    bring_up(0, 1, 1, 1, 1);
+    clear_bunch_counts();
+    traffic(1200, "before the partial test");
+    pause_block(1);
+    for (int k = 0; k < 8; k++) check_reg(a_bunch_count(rand_below(BUNCHES)));
+
+    // Test bunch macros 1 and 4 and the history macro of record bits 15:8
+    $display("[%0t] self-test of bunch macros 1 and 4 and history macro 8", $time);
+    mbist_run(9'h112, "partial mask");
+    check_reg(A_RING_POINTER);
+    check_reg(A_STATUS);
+    for (int r = 0; r < RULES; r++) check_reg(a_rule_count(r));
+    for (int k = 0; k < 40; k++) check_reg(a_history((m_ptr + RING - 1 - 3 * k) % RING));
+    for (int b = 0; b < 28; b++) check_reg(a_bunch_count(b));
+    for (int k = 0; k < 20; k++) check_reg(a_bunch_count(rand_below(BUNCHES)));
+
+    // Test all nine, then resume with the longest window at the largest count
+    $display("[%0t] self-test of all nine macros", $time);
+    mbist_run(9'h1FF, "all macros");
+    read_after_mbist(16);
+    write_rules(rule_word(1, 1023, 1024), rule_word(1, 3, 1024), rule_word(1, 2, 9), rule_word(0, 0, 1));
+    write_reg(A_COMMAND, CLEAR_DEAD);
+    g_active_pm = 1000;
+    g_class = 1;
+    g_items_max = 2;
+    start_running();
+    counted = 0;
+    for (int k = 0; k < 12; k++) begin
+      traffic(100, "high priority in every crossing, W=1024 N=1023");
+      for (int r = 0; r < 3; r++) check_reg(a_rule_count(r));
+      if (m_count[0] > counted) counted = m_count[0];
+    end
+    if (counted < 1023) schedule_error($sformatf("rule 0 counted at most %0d, never its N of 1023", counted));
+
+    // Mix low priority in, which rule 0 now vetoes with the others
+    g_class = 0;
+    g_items_max = 3;
+    traffic(600, "mixed items after the test");
+    for (int r = 0; r < 3; r++) check_reg(a_rule_count(r));
+    for (int k = 0; k < 7; k++) check_reg(a_cause_dead(k));
+    for (int k = 0; k < 12; k++) read_bunch_ahead(k % 3 + 4);
+    g_active_pm = 300;
+    traffic(1100, "sparse items after the test");
+    for (int r = 0; r < 3; r++) check_reg(a_rule_count(r));
+    pause_block(0);
+    read_dead_counters();
+    for (int b = 0; b < 60; b++) check_reg(a_bunch_count(b));
+    for (int k = 0; k < 40; k++) check_reg(a_bunch_count(rand_below(BUNCHES)));
+    mbist_report_cycles();
+  endtask
+
+  // Faults injected into the macro models
+
+  task automatic clear_faults();
+    for (int k = 0; k < FAULT_SLOTS; k++) x_class[k] = F_NONE;
+    x_generation++;
+  endtask
+
+  task automatic set_fault(input int slot, input int kind, input int macro, input int row, input int other, input int bit_index);
+    x_class[slot] = kind;
+    x_macro[slot] = macro;
+    x_row[slot] = row;
+    x_other[slot] = other;
+    x_bit[slot] = bit_index;
+  endtask
+
+  // Run a test with the faults set, expecting a first failure at a given step
+  // (counted from START, two cycles a step) and the FAIL bits of the macros
+  task automatic fault_case(input string label, input bit [8:0] mask, input bit [31:0] word,
+                            input bit [8:0] failing, input int step, input bit to_done);
+    bit [31:0] status;
+    bit [31:0] data;
+    bit error;
+    longint before_begin;
+    longint due;
+    int polls;
+    $display("[%0t] fault: %s, mask %h, expected %s", $time, label, mask, fail_text(word));
+    assert_core_reset(0);
+    wait_cycles(8);
+    release_core_reset(-1);
+    x_generation++;
+    x_watch_mask = mask;
+    x_watch = to_done;
+    m_mb_predict_fail = failing;
+    m_mb_predict_word = word;
+    m_mb_predict_faulty = failing;
+    mbist_start(mask, 0, label, error);
+    if (error) return;
+
+    // Read MBIST_FAIL back to back around the failing step
+    due = m_mb_start_lo + 2 * longint'(step);
+    if (due - 40 > cycle) wait_cycles(int'(due - 40 - cycle));
+    before_begin = -1;
+    polls = 0;
+    data = 0;
+    while (!data[31] && polls < 2000) begin
+      read_reg(A_MBIST_FAIL, data);
+      if (!data[31]) before_begin = t_cycle_begin;
+      polls++;
+    end
+    $display("[%0t] fault: %s: MBIST_FAIL %h (%s) seen %0d cycles after START", $time, label, data,
+             fail_text(data), t_cycle_end - m_mb_start_lo);
+    if (data != word) fail($sformatf("fault %s: MBIST_FAIL %h (%s), expected %h (%s)", label, data, fail_text(data), word, fail_text(word)));
+    else if (t_cycle_end < m_mb_start_lo + 2 * step || before_begin > m_mb_start_hi + 2 * step + 64)
+      fail($sformatf("fault %s: failure reported between cycles %0d and %0d after START, step %0d is at %0d",
+                     label, before_begin - m_mb_start_hi, t_cycle_end - m_mb_start_lo, step, 2 * step));
+
+    // Wait for every failing macro's bit, or for the end
+    if (to_done) begin
+      mbist_wait_done(label, status);
+    end else begin
+      status = 0;
+      polls = 0;
+      while (status[16:8] != failing && polls < 200) begin
+        read_mbist(status);
+        polls++;
+      end
+    end
+    $display("[%0t] fault: %s: MBIST_STATUS %h", $time, label, status);
+    if (status[16:8] != failing) fail($sformatf("fault %s: FAIL bits %b, expected %b", label, status[16:8], failing));
+    if (to_done && status[MB_PASS]) fail($sformatf("fault %s: PASS with a failure", label));
+    check_reg(A_MBIST_FAIL);
+    x_watch = 0;
+    clear_faults();
+  endtask
+
+  task automatic test_mbist_faults();
+    bit [31:0] status;
+    bit error;
+    traffic_defaults();
+    power_on();
+    wait_cycles(40);
+    if (!x_present) begin
+      fail("no fault injector bound into the testbench, so no fault can be applied");
+      return;
+    end
+
+    // Test every macro clean before the lock, with the sequence checked at the macros
+    assert_core_reset(0);
+    wait_cycles(8);
+    release_core_reset(-1);
+    x_watch_mask = 9'h1FF;
+    x_watch = 1;
+    mbist_run(9'h1FF, "clean, all macros");
+    x_watch = 0;
+
+    // Stuck-at cells: a 0 shows in the first read of 1, a 1 in the first read of 0
+    set_fault(0, F_STUCK, 3, 37, 0, 13);
+    fault_case("bunch macro 3 row 37 bit 13 stuck at 0", 9'h008, fail_word(3, 37, 2, 0), 9'h008, 2 * 512 + 37, 0);
+    set_fault(0, F_STUCK, 8, 1000, 1, 6);
+    fault_case("history macro 8 row 1000 bit 6 stuck at 1", 9'h100, fail_word(8, 1000, 1, 0), 9'h100, 1024 + 1000, 0);
+
+    // Transition faults. The falling one starts from 0, so it first holds a 1 that
+    // element 2 writes back to 0, and element 3 reads it going down.
+    set_fault(0, F_NO_RISE, 6, 511, 0, 31);
+    fault_case("bunch macro 6 row 511 bit 31 cannot rise", 9'h040, fail_word(6, 511, 2, 0), 9'h040, 2 * 512 + 511, 0);
+    set_fault(0, F_NO_FALL, 7, 0, 0, 0);
+    fault_case("history macro 7 row 0 bit 0 cannot fall", 9'h080, fail_word(7, 0, 3, 0), 9'h080, 3 * 1024 + 1023, 0);
+
+    // Address decoder faults: a write to one row also writes another, or a read of one
+    // row returns another
+    set_fault(0, F_ALIAS_WRITE, 0, 5, 300, 0);
+    fault_case("bunch macro 0 writes of row 5 also reach row 300", 9'h001, fail_word(0, 300, 1, 0), 9'h001, 512 + 300, 0);
+    set_fault(0, F_ALIAS_WRITE, 8, 777, 12, 0);
+    fault_case("history macro 8 writes of row 777 also reach row 12", 9'h100, fail_word(8, 12, 3, 0), 9'h100, 3 * 1024 + 1011, 0);
+    set_fault(0, F_ALIAS_READ, 2, 100, 450, 0);
+    fault_case("bunch macro 2 reads of row 100 return row 450", 9'h004, fail_word(2, 100, 3, 0), 9'h004, 3 * 512 + 411, 0);
+
+    // Inversion coupling: a rising bit of one row inverts the same bit of another
+    set_fault(0, F_COUPLING, 5, 20, 21, 0);
+    fault_case("bunch macro 5 row 20 bit 0 rising inverts row 21", 9'h020, fail_word(5, 21, 1, 0), 9'h020, 512 + 21, 0);
+    set_fault(0, F_COUPLING, 7, 600, 599, 4);
+    fault_case("history macro 7 row 600 bit 4 rising inverts row 599", 9'h080, fail_word(7, 599, 2, 0), 9'h080, 2 * 1024 + 599, 0);
+
+    // Bits 8 and 9 of one row shorted, which only the alternating background shows
+    set_fault(0, F_BRIDGE, 1, 250, 0, 8);
+    fault_case("bunch macro 1 row 250 bits 8 and 9 shorted", 9'h07F, fail_word(1, 250, 1, 1), 9'h002, 6 * 512 + 512 + 250, 1);
+
+    // First failure: the lower macro in one step, and the earlier step over the lower macro
+    set_fault(0, F_STUCK, 4, 9, 1, 0);
+    set_fault(1, F_STUCK, 2, 9, 1, 31);
+    set_fault(2, F_STUCK, 5, 2, 1, 7);
+    fault_case("bunch macros 2 and 4 row 9 stuck at 1, macro 5 outside the mask", 9'h014, fail_word(2, 9, 1, 0), 9'h014, 512 + 9, 1);
+    set_fault(0, F_STUCK, 0, 4, 1, 17);
+    set_fault(1, F_STUCK, 7, 3, 1, 2);
+    fault_case("bunch macro 0 row 4 and history macro 7 row 3 stuck at 1", 9'h181, fail_word(7, 3, 1, 0), 9'h081, 1024 + 3, 0);
+
+    // Port 1 of the history macros: bit 7 of macro 7 always 0, and bit 2 of macro 8
+    // inverted on row 513
+    set_fault(0, F_PORT1_STUCK, 7, 0, 0, 7);
+    set_fault(1, F_PORT1_FLIP, 8, 513, 0, 2);
+    fault_case("port 1 of history macros 7 and 8", 9'h180, fail_word(7, 1, 6, 1), 9'h180, 12 * 1024 + 1, 1);
+
+    $display("[%0t] fault run: %0d tests checked at the macro pins", $time, x_watch_tests);
+    if (x_watch_tests < 4) fail($sformatf("the macro pins were checked in %0d tests, expected 4", x_watch_tests));
+    mbist_report_cycles();
+  endtask
