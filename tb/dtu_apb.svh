@@ -49,7 +49,7 @@
   localparam int MB_PASS = 2;
   localparam int MB_READY = 3;
   localparam bit [31:0] MB_START = 32'h8000_0000;
-  localparam int MB_FULL_CYCLES = 28672;
+  localparam int MB_FULL_CYCLES = 30720;
   localparam int MB_BUNCH_CYCLES = 13312;
   localparam int MB_LATENCY = 16;
 
@@ -672,9 +672,8 @@
           if (value == expected) ok = 1;
         end
 
-        // The pointer is not known while a sweep that a test delayed runs
-        if (kind == K_RING_POINTER && m_sweep_slack > 4 && m_locked && !m_mb_ring_held &&
-            m_xsweep < RING + m_sweep_slack) begin
+        // The pointer is not known while a sweep that a test held runs
+        if (kind == K_RING_POINTER && m_sweep_slack > 4 && m_locked && m_xsweep < RING + m_sweep_slack) begin
           ok = 1;
           skipped_reads++;
         end

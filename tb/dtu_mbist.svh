@@ -13,6 +13,7 @@
   localparam int F_BRIDGE = 7;
   localparam int F_PORT1_FLIP = 8;
   localparam int F_PORT1_STUCK = 9;
+  localparam int F_PORT1_ALIAS = 10;
 
   bit          x_present;
   int          x_generation;
@@ -327,6 +328,8 @@
     bit [31:0] status;
     bit [31:0] data;
     bit error;
+    bit [31:0] pointer;
+    bit [31:0] held;
     longint lock_cross;
     longint done_cross;
     longint swept_cross;
@@ -415,17 +418,41 @@
     read_reg(A_MBIST_FAIL, data);
     if (data != 0) fail($sformatf("MBIST_FAIL %h after a core reset in a test", data));
 
-    // Lock, let the ring sweep again, and clear the bunch counts before reading them
+    // Lock, and test the bunch macros in the ring sweep, which the test holds
+    $display("[%0t] self-test in the ring sweep", $time);
     start_crossings();
-    wait_crossings(40);
+    wait_crossings(300);
     check_reg(A_STATUS);
-    check_reg(A_RING_POINTER);
+    read_reg(A_RING_POINTER, pointer);
+    mbist_start(9'h07F, 0, "in the ring sweep", error);
+    read_reg(A_RING_POINTER, held);
+    wait_crossings(400);
+    read_status(status);
+    read_reg(A_RING_POINTER, data);
+    $display("[%0t] RING_POINTER %0d before START, %0d and %0d in the test", $time, pointer, held, data);
+    if (data != held || held < pointer || held > pointer + 16)
+      fail($sformatf("RING_POINTER %0d before START, %0d and %0d in the test: the sweep went on", pointer, held, data));
+    if (status[ST_RING_SWEPT]) fail($sformatf("status %h in a test that holds the sweep", status));
+    mbist_wait_done("in the ring sweep", status);
+    done_cross = m_cross;
+    status = 0;
+    while (!status[ST_RING_SWEPT]) begin
+      wait_crossings(8);
+      read_status(status);
+    end
+    swept_cross = m_cross;
+    $display("[%0t] RING_SWEPT %0d crossings after the test, with %0d records written before it", $time,
+             swept_cross - done_cross, held);
+    if (swept_cross - done_cross < RING - held - 40 || swept_cross - done_cross > RING - held + 60)
+      fail($sformatf("ring swept %0d crossings after the test, expected about %0d", swept_cross - done_cross, RING - held));
     wait_rules_idle();
+    wait_crossings(20);
     check_reg(A_STATUS);
     check_reg(A_RING_POINTER);
     for (int k = 0; k < 8; k++) check_reg(a_history(rand_below(RING)));
-    clear_bunch_counts();
     for (int k = 0; k < 16; k++) check_reg(a_bunch_count(rand_below(BUNCHES)));
+    clear_bunch_counts();
+    for (int k = 0; k < 8; k++) check_reg(a_bunch_count(rand_below(BUNCHES)));
     check_reg(A_MBIST_STATUS);
 
     // Start a test before the lock, refused first with RUN set
@@ -561,9 +588,12 @@
   endtask
 
   // Run a test with the faults set, expecting a first failure at a given step
-  // (counted from START, two cycles a step) and the FAIL bits of the macros
+  // (counted from START, two cycles a step) and the FAIL bits of the macros. A fault
+  // held back to a later step is applied only from then on.
   task automatic fault_case(input string label, input bit [8:0] mask, input bit [31:0] word,
-                            input bit [8:0] failing, input int step, input bit to_done);
+                            input bit [8:0] failing, input int step, input bit to_done,
+                            input int from_step = 0);
+    int held_class [FAULT_SLOTS];
     bit [31:0] status;
     bit [31:0] data;
     bit error;
@@ -574,6 +604,10 @@
     assert_core_reset(0);
     wait_cycles(8);
     release_core_reset(-1);
+    for (int k = 0; k < FAULT_SLOTS; k++) begin
+      held_class[k] = x_class[k];
+      if (from_step > 0) x_class[k] = F_NONE;
+    end
     x_generation++;
     x_watch_mask = mask;
     x_watch = to_done;
@@ -582,6 +616,12 @@
     m_mb_predict_faulty = failing;
     mbist_start(mask, 0, label, error);
     if (error) return;
+    if (from_step > 0) begin
+      wait_cycles(int'(m_mb_start_hi + 2 * from_step - cycle));
+      for (int k = 0; k < FAULT_SLOTS; k++) x_class[k] = held_class[k];
+      x_generation++;
+      $display("[%0t] fault: %s applied from step %0d", $time, label, from_step);
+    end
 
     // Read MBIST_FAIL back to back around the failing step
     due = m_mb_start_lo + 2 * longint'(step);
@@ -668,9 +708,11 @@
     set_fault(0, F_COUPLING, 7, 600, 599, 4);
     fault_case("history macro 7 row 600 bit 4 rising inverts row 599", 9'h080, fail_word(7, 599, 2, 0), 9'h080, 2 * 1024 + 599, 0);
 
-    // Bits 8 and 9 of one row shorted, which only the alternating background shows
-    set_fault(0, F_BRIDGE, 1, 250, 0, 8);
-    fault_case("bunch macro 1 row 250 bits 8 and 9 shorted", 9'h07F, fail_word(1, 250, 1, 1), 9'h002, 6 * 512 + 512 + 250, 1);
+    // A cell that fails only once the checkerboard is written, which expects ones in
+    // row 251 (address bits 2 and 0 differ)
+    set_fault(0, F_STUCK, 1, 251, 0, 8);
+    fault_case("bunch macro 1 row 251 bit 8 stuck at 0 from the checkerboard on", 9'h07F, fail_word(1, 251, 1, 1), 9'h002,
+               7 * 512 + 251, 1, 6 * 512 + 200);
 
     // First failure: the lower macro in one step, and the earlier step over the lower macro
     set_fault(0, F_STUCK, 4, 9, 1, 0);
@@ -681,11 +723,17 @@
     set_fault(1, F_STUCK, 7, 3, 1, 2);
     fault_case("bunch macro 0 row 4 and history macro 7 row 3 stuck at 1", 9'h181, fail_word(7, 3, 1, 0), 9'h081, 1024 + 3, 0);
 
-    // Port 1 of the history macros: bit 7 of macro 7 always 0, and bit 2 of macro 8
-    // inverted on row 513
+    // Port 1 of the history macros: bit 7 of macro 7 always 0, which row 1 shows first
+    // as the checkerboard's ones, and bit 2 of macro 8 inverted on row 513
     set_fault(0, F_PORT1_STUCK, 7, 0, 0, 7);
     set_fault(1, F_PORT1_FLIP, 8, 513, 0, 2);
-    fault_case("port 1 of history macros 7 and 8", 9'h180, fail_word(7, 1, 6, 1), 9'h180, 12 * 1024 + 1, 1);
+    fault_case("port 1 of history macros 7 and 8", 9'h180, fail_word(7, 1, 6, 1), 9'h180, 12 * 1024 + 1, 0);
+
+    // Port 1 takes row 2 to row 4, which hold the same checkerboard data, so only the
+    // downward element finds it, after row 4 has been written back to 0
+    set_fault(0, F_PORT1_ALIAS, 8, 2, 4, 0);
+    fault_case("history macro 8 port 1 reads of row 2 return row 4", 9'h100, fail_word(8, 2, 7, 1), 9'h100,
+               13 * 1024 + 1021, 1);
 
     $display("[%0t] fault run: %0d tests checked at the macro pins", $time, x_watch_tests);
     if (x_watch_tests < 4) fail($sformatf("the macro pins were checked in %0d tests, expected 4", x_watch_tests));

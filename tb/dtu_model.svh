@@ -326,15 +326,17 @@
   // READY without the test itself, as 0, 1 or 2 where either is allowed
   function automatic int ready_condition(input bit [31:0] status, input bit [31:0] free);
     int ready;
+    int swept;
     int idle;
     ready = m_run_unsure ? 2 : (m_run ? 0 : 1);
     ready = tri_and(ready, m_running ? 0 : 1);
     ready = tri_and(ready, emulators_empty() ? 1 : 0);
     ready = tri_and(ready, m_sweep_pending ? 2 : 1);
-    if (!status[1]) idle = 1;
-    else if (free[4]) idle = 2;
-    else idle = status[4] ? 1 : 0;
-    return tri_and(ready, idle);
+    swept = free[3] ? 2 : int'(status[3]);
+    idle = free[4] ? 2 : int'(status[4]);
+    if (swept == 0 || idle == 1) return ready;
+    if (swept == 1 && idle == 0) return 0;
+    return tri_and(ready, 2);
   endfunction
 
   task automatic schedule_error(input string text);

@@ -23,6 +23,7 @@ module mbist_faults;
   localparam int F_BRIDGE = 7;
   localparam int F_PORT1_FLIP = 8;
   localparam int F_PORT1_STUCK = 9;
+  localparam int F_PORT1_ALIAS = 10;
 
   typedef struct {
     bit          port;
@@ -167,10 +168,15 @@ module mbist_faults;
 
   // Sequence of the test at the macro pins
 
+  // Solid data, or the checkerboard of the physical array: ones where address bits 3
+  // and 0 differ in a history macro, or bits 2 and 0 in a bunch macro
   function automatic logic [31:0] background(input int macro, input int pass, input int row, input bit one);
     logic [31:0] word;
+    bit [9:0] address;
+    address = row;
     if (pass == 0) word = 32'h0;
-    else word = (row % 2 == 0) ? 32'h5555_5555 : 32'hAAAA_AAAA;
+    else if (macro >= 7) word = (address[3] ^ address[0]) ? 32'hFFFF_FFFF : 32'h0;
+    else word = (address[2] ^ address[0]) ? 32'hFFFF_FFFF : 32'h0;
     if (one) word = ~word;
     if (macro >= 7) word = {24'b0, word[7:0]};
     return word;
@@ -194,7 +200,7 @@ module mbist_faults;
     int rows;
     int final_step;
     rows = (mask[8:7] != 0) ? 1024 : 512;
-    final_step = 12 * rows + ((mask[8:7] != 0) ? rows : 0);
+    final_step = 12 * rows + ((mask[8:7] != 0) ? 2 * rows : 0);
     for (int m = 0; m < 9; m++) begin
       int macro_rows;
       int later;
@@ -221,9 +227,17 @@ module mbist_faults;
           end
         end
       end
-      if (m >= 7)
-        for (int row = 0; row < rows; row++)
+      // Read port 1 and write port 0 upward, then downward, on the checkerboard
+      if (m >= 7) begin
+        for (int row = 0; row < rows; row++) begin
           add_operation(m, 1, 0, row, 32'b0, 2 * longint'(12 * rows + row) + later);
+          add_operation(m, 0, 1, row, background(m, 1, row, 1), 2 * longint'(12 * rows + row) + 1 + later);
+        end
+        for (int k = 0; k < rows; k++) begin
+          add_operation(m, 1, 0, rows - 1 - k, 32'b0, 2 * longint'(13 * rows + k) + later);
+          add_operation(m, 0, 1, rows - 1 - k, background(m, 1, rows - 1 - k, 0), 2 * longint'(13 * rows + k) + 1 + later);
+        end
+      end
       for (int row = 0; row < macro_rows && row < rows; row++)
         add_operation(m, 0, 1, row, 32'b0, 2 * longint'(final_step + row) + 1 + later);
     end
@@ -308,13 +322,20 @@ module mbist_faults;
 
   task automatic port1_edge(input int macro, input logic select_n, input int row);
     logic [31:0] word;
+    logic [31:0] other;
     #0.5;
     if (select_n !== 1'b0) return;
     watch_operation(macro, 1, 0, row, 32'b0);
+    other = 32'bx;
+    for (int k = 0; k < SLOTS; k++)
+      if (phasmid_dtu_tb.x_class[k] == F_PORT1_ALIAS && phasmid_dtu_tb.x_macro[k] == macro && row == phasmid_dtu_tb.x_row[k])
+        other = get_word(macro, phasmid_dtu_tb.x_other[k]);
     #3.0;
     for (int k = 0; k < SLOTS; k++) begin
       if (phasmid_dtu_tb.x_macro[k] != macro) continue;
       word = get_read_data(macro, 1);
+      if (phasmid_dtu_tb.x_class[k] == F_PORT1_ALIAS && row == phasmid_dtu_tb.x_row[k])
+        set_read_data(macro, 1, other);
       if (phasmid_dtu_tb.x_class[k] == F_PORT1_STUCK) begin
         word[phasmid_dtu_tb.x_bit[k]] = phasmid_dtu_tb.x_other[k] != 0;
         set_read_data(macro, 1, word);
