@@ -73,9 +73,12 @@
   longint      replay_compared;
 
   task automatic fail(input string text);
+    int limit;
+    limit = 10;
+    void'($value$plusargs("max_errors=%d", limit));
     errors++;
     $display("[%0t] ERROR %s", $time, text);
-    if (errors >= 10) begin
+    if (errors >= limit) begin
       $display("[%0t] too many errors, stopping", $time);
       $display("BENCH FAIL");
       $finish;

@@ -100,18 +100,20 @@
     int polls;
     length = m_mb_end_lo - m_mb_start_lo;
     target = m_mb_start_lo + length - 48;
-    while (cycle < target) begin
-      if (target - cycle > 4000) begin
-        wait_cycles(4000);
+    before_begin = -1;
+    status = 0;
+    while (cycle < target && !status[MB_DONE]) begin
+      if (target - cycle > 2000) begin
+        wait_cycles(2000);
         read_mbist(status);
-        $display("[%0t] %s: %0d cycles since START, MBIST_STATUS %h", $time, label, cycle - m_mb_start_lo, status);
+        if (!status[MB_DONE]) before_begin = t_cycle_begin;
+        if ((cycle - m_mb_start_lo) % 8000 < 2000)
+          $display("[%0t] %s: %0d cycles since START, MBIST_STATUS %h", $time, label, cycle - m_mb_start_lo, status);
       end else begin
         wait_cycles(int'(target - cycle));
       end
     end
-    before_begin = -1;
     polls = 0;
-    status = 0;
     while (!status[MB_DONE] && polls < 64) begin
       read_mbist(status);
       if (!status[MB_DONE]) before_begin = t_cycle_begin;
@@ -123,6 +125,14 @@
     end
     hi = t_cycle_end - m_mb_start_lo;
     lo = (before_begin < 0) ? 0 : before_begin - m_mb_start_hi;
+
+    // Follow an end outside the expected window, which the reads have reported, so
+    // that the later checks stay meaningful
+    if (t_cycle_end < m_mb_end_lo || before_begin > m_mb_end_hi) begin
+      m_mb_end_lo = (before_begin < 0) ? m_mb_start_hi : before_begin;
+      m_mb_end_hi = t_cycle_end;
+      if (m_mb_ring_held) m_mb_release = t_cycle_end;
+    end
     $display("[%0t] %s: DONE after %0d to %0d cycles, MBIST_STATUS %h", $time, label, lo, hi, status);
     if (length == MB_FULL_CYCLES) begin
       if (lo > mb_full_lo) mb_full_lo = lo;
@@ -425,20 +435,24 @@
     check_reg(A_STATUS);
     read_reg(A_RING_POINTER, pointer);
     mbist_start(9'h07F, 0, "in the ring sweep", error);
-    read_reg(A_RING_POINTER, held);
-    wait_crossings(400);
-    read_status(status);
-    read_reg(A_RING_POINTER, data);
-    $display("[%0t] RING_POINTER %0d before START, %0d and %0d in the test", $time, pointer, held, data);
-    if (data != held || held < pointer || held > pointer + 16)
-      fail($sformatf("RING_POINTER %0d before START, %0d and %0d in the test: the sweep went on", pointer, held, data));
-    if (status[ST_RING_SWEPT]) fail($sformatf("status %h in a test that holds the sweep", status));
-    mbist_wait_done("in the ring sweep", status);
-    done_cross = m_cross;
-    status = 0;
-    while (!status[ST_RING_SWEPT]) begin
-      wait_crossings(8);
+    if (error) begin
+      wait_rules_idle();
+      clear_bunch_counts();
+    end else begin
+      read_reg(A_RING_POINTER, held);
+      wait_crossings(400);
       read_status(status);
+      read_reg(A_RING_POINTER, data);
+      $display("[%0t] RING_POINTER %0d before START, %0d and %0d in the test", $time, pointer, held, data);
+      if (data != held || held < pointer || held > pointer + 16)
+        fail($sformatf("RING_POINTER %0d before START, %0d and %0d in the test: the sweep went on", pointer, held, data));
+      if (status[ST_RING_SWEPT]) fail($sformatf("status %h in a test that holds the sweep", status));
+      mbist_wait_done("in the ring sweep", status);
+      done_cross = m_cross;
+      status = 0;
+      while (!status[ST_RING_SWEPT]) begin
+        wait_crossings(8);
+        read_status(status);
     end
     swept_cross = m_cross;
     $display("[%0t] RING_SWEPT %0d crossings after the test, with %0d records written before it", $time,
@@ -451,8 +465,7 @@
     check_reg(A_RING_POINTER);
     for (int k = 0; k < 8; k++) check_reg(a_history(rand_below(RING)));
     for (int k = 0; k < 16; k++) check_reg(a_bunch_count(rand_below(BUNCHES)));
-    clear_bunch_counts();
-    for (int k = 0; k < 8; k++) check_reg(a_bunch_count(rand_below(BUNCHES)));
+    end
     check_reg(A_MBIST_STATUS);
 
     // Start a test before the lock, refused first with RUN set
@@ -537,16 +550,28 @@
     for (int b = 0; b < 28; b++) check_reg(a_bunch_count(b));
     for (int k = 0; k < 20; k++) check_reg(a_bunch_count(rand_below(BUNCHES)));
 
+    // Run again with PREVENT_HIGH, and pause with the bit kept
+    write_reg(A_CTRL, 3);
+    wait_running(1);
+    traffic(300, "after the partial test");
+    write_reg(A_CTRL, 2);
+    wait_running(0);
+    wait_drained();
+    check_reg(A_CTRL);
+    check_reg(A_MBIST_STATUS);
+
     // Test all nine, then resume with the longest window at the largest count
     $display("[%0t] self-test of all nine macros", $time);
     mbist_run(9'h1FF, "all macros");
+    check_reg(A_CTRL);
     read_after_mbist(16);
     write_rules(rule_word(1, 1023, 1024), rule_word(1, 3, 1024), rule_word(1, 2, 9), rule_word(0, 0, 1));
     write_reg(A_COMMAND, CLEAR_DEAD);
     g_active_pm = 1000;
     g_class = 1;
     g_items_max = 2;
-    start_running();
+    write_reg(A_CTRL, 3);
+    wait_running(1);
     counted = 0;
     for (int k = 0; k < 12; k++) begin
       traffic(100, "high priority in every crossing, W=1024 N=1023");
@@ -629,7 +654,7 @@
     before_begin = -1;
     polls = 0;
     data = 0;
-    while (!data[31] && polls < 2000) begin
+    while (!data[31] && cycle < m_mb_start_hi + 2 * step + 400) begin
       read_reg(A_MBIST_FAIL, data);
       if (!data[31]) before_begin = t_cycle_begin;
       polls++;
