@@ -76,9 +76,13 @@
     return (mask[8:7] != 0) ? MB_FULL_CYCLES : MB_BUNCH_CYCLES;
   endfunction
 
-  // Write START and check the outcome: 0 taken, 1 refused, 2 either
+  // Write START and check the outcome: 0 taken, 1 refused, 2 either. A random wait
+  // before it moves START against the core clock, so that the bounds of START to DONE
+  // from several tests narrow down.
   task automatic mbist_start(input bit [8:0] mask, input int outcome, input string label, output bit error);
     bit [31:0] rdata;
+    repeat (rand_below(4)) @(negedge apb_pclk);
+    #(rand_below(40) * 1.0);
     reg_access(1, A_MBIST_CTRL, MB_START | 32'(mask), 4'hF, rdata, error);
     $display("[%0t] START mask %h %s: %s", $time, mask, label, error ? "refused" : "taken");
     if (outcome == 0 && error) fail($sformatf("START mask %h %s refused", mask, label));
@@ -89,8 +93,8 @@
     read_reg(A_MBIST_STATUS, status);
   endtask
 
-  // Read MBIST_STATUS back to back from shortly before the earliest end until DONE,
-  // and bound START to DONE from the cycles of START and of the last two reads
+  // Read MBIST_STATUS back to back from some 2,000 cycles before the earliest end until
+  // DONE, and bound START to DONE from the cycles of START and of the last two reads
   task automatic mbist_wait_done(input string label, output bit [31:0] status);
     longint length;
     longint target;
@@ -99,7 +103,7 @@
     longint hi;
     int polls;
     length = m_mb_end_lo - m_mb_start_lo;
-    target = m_mb_start_lo + length - 48;
+    target = m_mb_start_lo + length - 2100;
     before_begin = -1;
     status = 0;
     while (cycle < target && !status[MB_DONE]) begin
@@ -114,7 +118,8 @@
       end
     end
     polls = 0;
-    while (!status[MB_DONE] && polls < 64) begin
+    #(rand_below(40) * 1.0);
+    while (!status[MB_DONE] && polls < 400) begin
       read_mbist(status);
       if (!status[MB_DONE]) before_begin = t_cycle_begin;
       polls++;
@@ -318,6 +323,35 @@
     check_reg(A_MBIST_STATUS);
   endtask
 
+  // Write START with the APB reset asserted a given time after PSEL. A test that it
+  // started must be the whole bunch mask, which its length shows.
+  task automatic start_across_apb_reset(input real offset_ns);
+    bit [31:0] status;
+    bit [31:0] previous;
+    bit completed;
+    bit error;
+    bit hit;
+    longint first;
+    longint xb;
+    longint xe;
+    realtime begin_time;
+    read_mbist(previous);
+    first = cycle;
+    write_across_apb_reset(A_MBIST_CTRL, MB_START | 32'h07F, offset_ns, 2, completed, error, hit);
+    apb_transfer(0, A_MBIST_STATUS, 32'h0, 4'h0, status, error, xb, xe, begin_time);
+    $display("[%0t] START with an APB reset %0.1f ns after PSEL: %s, MBIST_STATUS %h", $time, offset_ns,
+             completed ? "completed" : (hit ? "abandoned" : "not reached"), status);
+    if (error || (status != previous && status != 32'h1))
+      fail($sformatf("MBIST_STATUS %h after a START cut by an APB reset, expected %h or 00000001", status, previous));
+    if (status[MB_BUSY]) begin
+      t_cycle_begin = first;
+      t_cycle_end = cycle;
+      mbist_model_start(9'h07F);
+      mbist_wait_done("after a START cut by an APB reset", status);
+      check_reg(A_MBIST_FAIL);
+    end
+  endtask
+
   // Release the core reset with a given first access in the first APB cycle after it
   task automatic release_with_access(input bit start, output bit error);
     bit [31:0] data;
@@ -399,6 +433,10 @@
     if (!status[MB_BUSY]) fail("test stopped by the APB reset");
     mbist_wait_done("after an APB reset", status);
     check_reg(A_MBIST_FAIL);
+
+    // Reset the APB side in a START, which takes effect in full or not at all
+    start_across_apb_reset(45.0);
+    start_across_apb_reset(110.0);
 
     // Reset the APB side when ready, and START in the first cycle after
     apb_reset_pulse(4);
@@ -696,14 +734,15 @@
       return;
     end
 
-    // Test every macro clean before the lock, with the sequence checked at the macros
-    assert_core_reset(0);
-    wait_cycles(8);
-    release_core_reset(-1);
+    // Test every macro clean in a locked and paused block, with the sequence checked
+    // at the macros, where the ring and the bunch counters' reads of bunch 0 must stay off
+    wait_rules_idle();
     x_watch_mask = 9'h1FF;
     x_watch = 1;
-    mbist_run(9'h1FF, "clean, all macros");
+    mbist_run(9'h1FF, "clean, all macros, paused");
     x_watch = 0;
+    check_reg(A_RING_POINTER);
+    check_reg(A_STATUS);
 
     // Stuck-at cells: a 0 shows in the first read of 1, a 1 in the first read of 0
     set_fault(0, F_STUCK, 3, 37, 0, 13);

@@ -253,14 +253,14 @@ module mbist_faults;
     longint now;
     if (!watching) return;
     now = phasmid_dtu_tb.cycle;
+
+    // Let functional accesses pass before the test's first operation and after its last
+    if (watch_mask[macro] && seen[macro] >= expected[macro].size()) return;
+    if (!base_set && !(watch_mask[macro] && port == expected[macro][0].port && write == expected[macro][0].write &&
+                       row == expected[macro][0].row)) return;
     if (!watch_mask[macro]) begin
       watch_error($sformatf("macro %0d outside the mask %s row %0d on port %0d at cycle %0d",
                             macro, write ? "written" : "read", row, port, now));
-      return;
-    end
-    if (seen[macro] >= expected[macro].size()) begin
-      watch_error($sformatf("macro %0d: operation %0d beyond the sequence, %s row %0d", macro, seen[macro],
-                            write ? "write" : "read", row));
       return;
     end
     operation = expected[macro][seen[macro]];
