@@ -720,6 +720,7 @@
     if (to_done && status[MB_PASS]) fail($sformatf("fault %s: PASS with a failure", label));
     check_reg(A_MBIST_FAIL);
     x_watch = 0;
+    #1;
     clear_faults();
   endtask
 
@@ -741,6 +742,7 @@
     x_watch = 1;
     mbist_run(9'h1FF, "clean, all macros, paused");
     x_watch = 0;
+    #1;
     check_reg(A_RING_POINTER);
     check_reg(A_STATUS);
 

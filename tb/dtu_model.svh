@@ -491,6 +491,9 @@
       m_hist_oldkind[m_ptr] = m_hist_kind[m_ptr];
       m_hist[m_ptr] = record;
       m_hist_kind[m_ptr] = sweeping ? 1 : 2;
+
+      // A sweep that a test held may resume a few crossings from the model's
+      if (sweeping && m_sweep_slack > 4) m_hist_kind[m_ptr] = 0;
       m_hist_x[m_ptr] = m_cross;
       m_ptr = (m_ptr + 1) % RING;
       m_records++;
