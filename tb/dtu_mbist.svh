@@ -785,6 +785,14 @@
     set_fault(1, F_STUCK, 2, 9, 1, 31);
     set_fault(2, F_STUCK, 5, 2, 1, 7);
     fault_case("bunch macros 2 and 4 row 9 stuck at 1, macro 5 outside the mask", 9'h014, fail_word(2, 9, 1, 0), 9'h014, 512 + 9, 1);
+
+    // Test the same macros clean with no core reset between, so START alone must clear
+    // FAIL, MBIST_FAIL and the collars' fail bits
+    x_watch_mask = 9'h014;
+    x_watch = 1;
+    mbist_run(9'h014, "clean after a failing test");
+    x_watch = 0;
+    #1;
     set_fault(0, F_STUCK, 0, 4, 1, 17);
     set_fault(1, F_STUCK, 7, 3, 1, 2);
     fault_case("bunch macro 0 row 4 and history macro 7 row 3 stuck at 1", 9'h181, fail_word(7, 3, 1, 0), 9'h081, 1024 + 3, 0);
@@ -802,6 +810,6 @@
                13 * 1024 + 1021, 1);
 
     $display("[%0t] fault run: %0d tests checked at the macro pins", $time, x_watch_tests);
-    if (x_watch_tests < 4) fail($sformatf("the macro pins were checked in %0d tests, expected 4", x_watch_tests));
+    if (x_watch_tests < 5) fail($sformatf("the macro pins were checked in %0d tests, expected 5", x_watch_tests));
     mbist_report_cycles();
   endtask
