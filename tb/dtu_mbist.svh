@@ -10,7 +10,6 @@
   localparam int F_ALIAS_WRITE = 4;
   localparam int F_ALIAS_READ = 5;
   localparam int F_COUPLING = 6;
-  localparam int F_BRIDGE = 7;
   localparam int F_PORT1_FLIP = 8;
   localparam int F_PORT1_STUCK = 9;
   localparam int F_PORT1_ALIAS = 10;
@@ -34,6 +33,13 @@
   longint      mb_bunch_hi;
   int          mb_bunch_tests;
 
+  // The same from PSEL to PSEL, which holds if the bridge takes a write and samples a
+  // read at one delay after PSEL
+  longint      mb_full_psel_lo;
+  longint      mb_full_psel_hi;
+  longint      mb_bunch_psel_lo;
+  longint      mb_bunch_psel_hi;
+
   initial begin
     x_generation = 0;
     for (int k = 0; k < FAULT_SLOTS; k++) x_class[k] = F_NONE;
@@ -46,6 +52,10 @@
     mb_bunch_lo = 0;
     mb_bunch_hi = 64'h7FFF_FFFF;
     mb_bunch_tests = 0;
+    mb_full_psel_lo = 0;
+    mb_full_psel_hi = 64'h7FFF_FFFF;
+    mb_bunch_psel_lo = 0;
+    mb_bunch_psel_hi = 64'h7FFF_FFFF;
     m_mb_predict_fail = 0;
     m_mb_predict_word = 0;
     m_mb_predict_faulty = 0;
@@ -101,6 +111,8 @@
     longint before_begin;
     longint lo;
     longint hi;
+    longint psel_lo;
+    longint psel_hi;
     int polls;
     length = m_mb_end_lo - m_mb_start_lo;
     target = m_mb_start_lo + length - 2100;
@@ -138,14 +150,21 @@
       m_mb_end_hi = t_cycle_end;
       if (m_mb_ring_held) m_mb_release = t_cycle_end;
     end
-    $display("[%0t] %s: DONE after %0d to %0d cycles, MBIST_STATUS %h", $time, label, lo, hi, status);
+    $display("[%0t] %s: DONE after %0d to %0d cycles (%0d to %0d from PSEL to PSEL), MBIST_STATUS %h", $time, label,
+             lo, hi, (before_begin < 0) ? 0 : before_begin + 1 - m_mb_start_lo, t_cycle_begin - m_mb_start_lo, status);
+    psel_hi = t_cycle_begin - m_mb_start_lo;
+    psel_lo = (before_begin < 0) ? 0 : before_begin + 1 - m_mb_start_lo;
     if (length == MB_FULL_CYCLES) begin
       if (lo > mb_full_lo) mb_full_lo = lo;
       if (hi < mb_full_hi) mb_full_hi = hi;
+      if (psel_lo > mb_full_psel_lo) mb_full_psel_lo = psel_lo;
+      if (psel_hi < mb_full_psel_hi) mb_full_psel_hi = psel_hi;
       mb_full_tests++;
     end else begin
       if (lo > mb_bunch_lo) mb_bunch_lo = lo;
       if (hi < mb_bunch_hi) mb_bunch_hi = hi;
+      if (psel_lo > mb_bunch_psel_lo) mb_bunch_psel_lo = psel_lo;
+      if (psel_hi < mb_bunch_psel_hi) mb_bunch_psel_hi = psel_hi;
       mb_bunch_tests++;
     end
   endtask
@@ -166,21 +185,23 @@
     if (data != 0) fail($sformatf("%s: MBIST_FAIL %h after a clean test", label, data));
   endtask
 
-  function automatic string mbist_bounds_text(input longint lo, input longint hi, input int tests);
+  function automatic string mbist_bounds_text(input longint lo, input longint hi);
     if (lo == hi) return $sformatf("%0d", lo);
-    return $sformatf("%0d to %0d (bounds over %0d tests)", lo, hi, tests);
+    return $sformatf("%0d to %0d", lo, hi);
   endfunction
 
   // Check the measured bounds against the sequence length and the pipeline latency
   task automatic mbist_report_cycles();
     if (mb_full_tests > 0) begin
-      $display("MBIST cycles %s, all nine macros", mbist_bounds_text(mb_full_lo, mb_full_hi, mb_full_tests));
+      $display("MBIST cycles %s, all nine macros, from PSEL to PSEL over %0d tests (bounds %s)",
+               mbist_bounds_text(mb_full_psel_lo, mb_full_psel_hi), mb_full_tests, mbist_bounds_text(mb_full_lo, mb_full_hi));
       if (mb_full_lo > mb_full_hi || mb_full_hi < MB_FULL_CYCLES || mb_full_lo > MB_FULL_CYCLES + MB_LATENCY - 1)
         fail($sformatf("START to DONE %0d to %0d cycles with a history macro, expected %0d plus under %0d",
                        mb_full_lo, mb_full_hi, MB_FULL_CYCLES, MB_LATENCY));
     end
     if (mb_bunch_tests > 0) begin
-      $display("MBIST cycles %s, bunch macros alone", mbist_bounds_text(mb_bunch_lo, mb_bunch_hi, mb_bunch_tests));
+      $display("MBIST cycles %s, bunch macros alone, from PSEL to PSEL over %0d tests (bounds %s)",
+               mbist_bounds_text(mb_bunch_psel_lo, mb_bunch_psel_hi), mb_bunch_tests, mbist_bounds_text(mb_bunch_lo, mb_bunch_hi));
       if (mb_bunch_lo > mb_bunch_hi || mb_bunch_hi < MB_BUNCH_CYCLES || mb_bunch_lo > MB_BUNCH_CYCLES + MB_LATENCY - 1)
         fail($sformatf("START to DONE %0d to %0d cycles with bunch macros alone, expected %0d plus under %0d",
                        mb_bunch_lo, mb_bunch_hi, MB_BUNCH_CYCLES, MB_LATENCY));

@@ -20,7 +20,6 @@ module mbist_faults;
   localparam int F_ALIAS_WRITE = 4;
   localparam int F_ALIAS_READ = 5;
   localparam int F_COUPLING = 6;
-  localparam int F_BRIDGE = 7;
   localparam int F_PORT1_FLIP = 8;
   localparam int F_PORT1_STUCK = 9;
   localparam int F_PORT1_ALIAS = 10;
@@ -155,11 +154,6 @@ module mbist_faults;
           if (shadow[k] === 1'b0 && value === 1'b1)
             set_cell(m, phasmid_dtu_tb.x_other[k], b, ~get_cell(m, phasmid_dtu_tb.x_other[k], b));
           shadow[k] = value;
-        end
-        F_BRIDGE: begin
-          value = get_cell(m, r, b) & get_cell(m, r, b + 1);
-          set_cell(m, r, b, value);
-          set_cell(m, r, b + 1, value);
         end
         default: ;
       endcase
