@@ -15,11 +15,14 @@ EMULATOR_SLOTS = 48
 HOLDOFF_RESET = 262080
 
 # Block identifier of each revision. The frozen block and its change order share
-# one; the metal revision adds CTRL.PREVENT_HIGH.
+# one, the metal revision adds CTRL.PREVENT_HIGH, and the base of release 1.3 has
+# PREVENT_HIGH and the memory self-test.
 BLOCK_IDS = {
     "frozen": 0x50445401,
     "metal": 0x50445402,
+    "base": 0x50445403,
 }
+REVISION_DEFAULT = "base"
 
 # CTRL bits
 CTRL_RUN = 1 << 0
@@ -41,6 +44,9 @@ ADDRESS_INFO = 0x0014
 ADDRESS_BUNCH_NOW = 0x0018
 ADDRESS_EVENT_NOW = 0x001C
 ADDRESS_RING_POINTER = 0x0020
+ADDRESS_MBIST_CTRL = 0x0024
+ADDRESS_MBIST_STATUS = 0x0028
+ADDRESS_MBIST_FAIL = 0x002C
 ADDRESS_RULE_CFG = 0x0040
 ADDRESS_RULE_COUNT = 0x0050
 ADDRESS_BUSY_MASK_LO = 0x0060
@@ -70,6 +76,52 @@ COMMAND_CLEAR_DEAD = 1 << 0
 COMMAND_CLEAR_BUNCH = 1 << 1
 COMMAND_CLEAR_HIGH_WATER = 1 << 2
 COMMAND_CLEAR_PHASE_ERROR = 1 << 3
+
+# MBIST_CTRL fields
+MBIST_START = 1 << 31
+MBIST_MASK_ALL = 0x1FF
+
+# MBIST_STATUS bits
+MBIST_BUSY = 1 << 0
+MBIST_DONE = 1 << 1
+MBIST_PASS = 1 << 2
+MBIST_READY = 1 << 3
+MBIST_FAIL_SHIFT = 8
+
+# MBIST_FAIL fields
+MBIST_FAIL_ELEMENT_SHIFT = 12
+MBIST_FAIL_BACKGROUND_SHIFT = 15
+MBIST_FAIL_MACRO_SHIFT = 16
+MBIST_FAIL_VALID = 1 << 31
+
+# Macros as numbered in MBIST_CTRL.MASK: bunch b is row b div 7 of macro b mod 7,
+# macro 7 holds record bits 7:0 and macro 8 record bits 15:8
+BUNCH_MACROS = 7
+HISTORY_MACROS = (7, 8)
+MACROS = 9
+BUNCH_MACRO_ROWS = 512
+BUNCH_MACRO_BITS = 32
+HISTORY_MACRO_BITS = 8
+
+# March C- elements as (code, direction, read polarity, write polarity)
+MARCH_ELEMENTS = (
+    (0, 1, None, 0),
+    (1, 1, 0, 1),
+    (2, 1, 1, 0),
+    (3, -1, 0, 1),
+    (4, -1, 1, 0),
+    (5, 1, 0, None),
+)
+ELEMENT_PORT1 = 6
+ELEMENT_FINAL = 7
+BACKGROUND_SOLID = 0
+BACKGROUND_ALTERNATING = 1
+
+# Test length in steps of two core cycles, so one step per crossing. The broadcast
+# and compare pipeline adds under 16 cycles, taken here as 4 crossings.
+MBIST_STEPS_HISTORY = 14336
+MBIST_STEPS_BUNCH = 6656
+MBIST_LATENCY = 4
 
 COUNTER_MASK = 0xFFFFFFFF
 BUNCH_COUNT_MASK = 0xFFFF
@@ -166,14 +218,111 @@ class Rule:
         return int(self.enabled and self.count >= self.limit)
 
 
+@dataclass(frozen=True)
+class MemoryFault:
+    """One fault of a macro, seen only by the self-test's accesses.
+
+    stuck: cell (row, bit) holds value.
+    transition: cell (row, bit) cannot change to value.
+    coupling: a change of cell (other_row, other_bit) inverts cell (row, bit).
+    decoder: port 0 address row reaches row other_row instead of its own.
+    port1: port 1 reads bit of row as value.
+    """
+    kind: str
+    macro: int
+    row: int
+    bit: int = 0
+    value: int = 0
+    other_row: int = 0
+    other_bit: int = 0
+
+
+FAULT_KINDS = ("stuck", "transition", "coupling", "decoder", "port1")
+
+
+def background_word(bits, background, polarity, row):
+    ones = (1 << bits) - 1
+    word = 0
+    if background == BACKGROUND_ALTERNATING:
+        word = ones // 3 if row % 2 == 0 else ones // 3 * 2
+    return word ^ ones if polarity else word
+
+
+def march_steps(rows, history):
+    # Yield (element, background, row, read polarity, write polarity, port) of each step
+    for background in (BACKGROUND_SOLID, BACKGROUND_ALTERNATING):
+        for element, direction, read, write in MARCH_ELEMENTS:
+            order = range(rows) if direction > 0 else range(rows - 1, -1, -1)
+            for row in order:
+                yield element, background, row, read, write, 0
+    if history:
+        for row in range(rows):
+            yield ELEMENT_PORT1, BACKGROUND_ALTERNATING, row, 0, None, 1
+    for row in range(rows):
+        yield ELEMENT_FINAL, BACKGROUND_SOLID, row, None, 0, 0
+
+
+class MacroUnderTest:
+
+    def __init__(self, number, words, faults):
+        self.number = number
+        self.bits = HISTORY_MACRO_BITS if number in HISTORY_MACROS else BUNCH_MACRO_BITS
+        self.rows = len(words)
+        self.words = list(words)
+        self.faults = [fault for fault in faults if fault.macro == number]
+        self.decoder = {fault.row: fault.other_row for fault in self.faults if fault.kind == "decoder"}
+        for row in range(self.rows):
+            self._settle(row)
+
+    def _settle(self, row):
+        for fault in self.faults:
+            if fault.kind == "stuck" and fault.row == row:
+                self.words[row] = (self.words[row] & ~(1 << fault.bit)) | (fault.value << fault.bit)
+
+    def read(self, address, port=0):
+        if port == 1:
+            word = self.words[address]
+            for fault in self.faults:
+                if fault.kind == "port1" and fault.row == address:
+                    word = (word & ~(1 << fault.bit)) | (fault.value << fault.bit)
+            return word
+        return self.words[self.decoder.get(address, address)]
+
+    def write(self, address, data):
+        row = self.decoder.get(address, address)
+        old = self.words[row]
+        new = data
+        for fault in self.faults:
+            if fault.kind == "transition" and fault.row == row:
+                if old >> fault.bit & 1 != fault.value and new >> fault.bit & 1 == fault.value:
+                    new ^= 1 << fault.bit
+        self.words[row] = new
+        self._settle(row)
+
+        # couple each changed aggressor bit into its victim
+        changed = old ^ self.words[row]
+        for fault in self.faults:
+            if fault.kind == "coupling" and fault.other_row == row and changed >> fault.other_bit & 1:
+                self.words[fault.row] ^= 1 << fault.bit
+                self._settle(fault.row)
+
+
 class PhasmidDtuModel:
 
-    def __init__(self, emulators=40, revision="frozen"):
+    def __init__(self, emulators=40, revision=REVISION_DEFAULT, mbist_latency=MBIST_LATENCY,
+                 memory_faults=()):
         if not 1 <= emulators <= EMULATOR_SLOTS:
             raise ValueError(f"EMULATORS must be 1 to {EMULATOR_SLOTS}, not {emulators}")
         if revision not in BLOCK_IDS:
             raise ValueError(f"revision must be one of {', '.join(BLOCK_IDS)}, not {revision}")
+        for fault in memory_faults:
+            if fault.kind not in FAULT_KINDS or not 0 <= fault.macro < MACROS:
+                raise ValueError(f"unknown memory fault {fault}")
         self.revision = revision
+        self.prevent_high_built = revision != "frozen"
+        self.self_test_built = revision == "base"
+        self.mbist_latency = mbist_latency
+        self.memory_faults = tuple(memory_faults)
         self.emulator_count = emulators
         self.emulators = [Emulator() for _ in range(emulators)]
         self.rules = [Rule() for _ in range(RULES)]
@@ -184,6 +333,7 @@ class PhasmidDtuModel:
         self.bunch_accepts = [0] * BUNCHES
 
         self.in_reset = False
+        self.mbist_macros = []
         self._reset_core()
 
     # Core reset
@@ -222,6 +372,15 @@ class PhasmidDtuModel:
         self.records_since_reset = 0
         self.accept_free_records = 0
 
+        # A core reset stops the self-test, and the macros keep what it wrote.
+        self._mbist_unload()
+        self.mbist_busy = False
+        self.mbist_done = False
+        self.mbist_fail_macros = 0
+        self.mbist_first_fail = None
+        self.mbist_steps = None
+        self.mbist_remaining = 0
+
     # Assert or release core_rst_n, which holds the block in its reset state
     def core_reset(self, asserted=True):
         self.in_reset = asserted
@@ -231,6 +390,11 @@ class PhasmidDtuModel:
     def pulse_core_reset(self):
         self.core_reset(True)
         self.core_reset(False)
+
+    # Pulse apb_presetn alone. Transfers are whole in the model, so the bridge
+    # holds nothing to lose and the core, self-test included, carries on.
+    def apb_reset(self):
+        pass
 
     # Flag a break in the item_first pattern without relocking
     def phase_slip(self):
@@ -253,6 +417,36 @@ class PhasmidDtuModel:
     @property
     def rules_idle(self):
         return self.ring_stopped and all(rule.count == 0 for rule in self.rules)
+
+    @property
+    def mbist_ready(self):
+        return (not self.ctrl_run
+                and not self.running
+                and all(emulator.occupancy == 0 for emulator in self.emulators)
+                and (self.rules_idle or not self.locked)
+                and not self.mbist_busy)
+
+    def mbist_status(self):
+        word = self.mbist_fail_macros << MBIST_FAIL_SHIFT
+        if self.mbist_busy:
+            word |= MBIST_BUSY
+        if self.mbist_done:
+            word |= MBIST_DONE
+            if not self.mbist_fail_macros:
+                word |= MBIST_PASS
+        if self.mbist_ready:
+            word |= MBIST_READY
+        return word
+
+    def mbist_fail(self):
+        if self.mbist_first_fail is None:
+            return 0
+        row, element, background, macro = self.mbist_first_fail
+        return (row
+                | (element << MBIST_FAIL_ELEMENT_SHIFT)
+                | (background << MBIST_FAIL_BACKGROUND_SHIFT)
+                | (macro << MBIST_FAIL_MACRO_SHIFT)
+                | MBIST_FAIL_VALID)
 
     def _run_conditions(self):
         return bool(self.ctrl_run and self.holdoff == 0 and self.ring_swept and self.locked)
@@ -289,6 +483,11 @@ class PhasmidDtuModel:
     def step(self, beat0=0, beat1=0, busy=0, strobe_orbit=0, strobe_ecr=0):
         if self.in_reset:
             return Crossing()
+
+        # one self-test step per crossing
+        testing = self.mbist_busy
+        if testing:
+            self._mbist_step()
 
         # lock on the first crossing
         first_crossing = not self.locked
@@ -365,7 +564,7 @@ class PhasmidDtuModel:
 
         # history ring
         record = None
-        if decided or self.accept_free_records < RING_RECORDS:
+        if not testing and (decided or self.accept_free_records < RING_RECORDS):
             record = (accept
                       | (causes << 1)
                       | (accept << 8)
@@ -434,6 +633,73 @@ class PhasmidDtuModel:
         else:
             self.accept_free_records = min(self.accept_free_records + 1, RING_RECORDS)
 
+    # Memory self-test
+
+    def _mbist_start(self, mask):
+        history = any(mask >> macro & 1 for macro in HISTORY_MACROS)
+        rows = RING_RECORDS if history else BUNCH_MACRO_ROWS
+        self.mbist_macros = [MacroUnderTest(macro, self._macro_words(macro), self.memory_faults)
+                             for macro in range(MACROS) if mask >> macro & 1]
+        self.mbist_steps = march_steps(rows, history)
+        steps = MBIST_STEPS_HISTORY if history else MBIST_STEPS_BUNCH
+        self.mbist_remaining = steps + self.mbist_latency
+        self.mbist_busy = True
+        self.mbist_done = False
+        self.mbist_fail_macros = 0
+        self.mbist_first_fail = None
+
+    def _macro_words(self, macro):
+        if macro in HISTORY_MACROS:
+            shift = 8 * HISTORY_MACROS.index(macro)
+            return [record >> shift & 0xFF for record in self.history]
+
+        # rows beyond the last bunch hold nothing that the function reads
+        words = [0] * BUNCH_MACRO_ROWS
+        for bunch in range(macro, BUNCHES, BUNCH_MACROS):
+            words[bunch // BUNCH_MACROS] = self.bunch_live[bunch] | (self.bunch_accepts[bunch] << 16)
+        return words
+
+    def _mbist_unload(self):
+        for macro in self.mbist_macros:
+            if macro.number in HISTORY_MACROS:
+                shift = 8 * HISTORY_MACROS.index(macro.number)
+                for index, word in enumerate(macro.words):
+                    self.history[index] = (self.history[index] & ~(0xFF << shift)) | (word << shift)
+            else:
+                for bunch in range(macro.number, BUNCHES, BUNCH_MACROS):
+                    word = macro.words[bunch // BUNCH_MACROS]
+                    self.bunch_live[bunch] = word & BUNCH_COUNT_MASK
+                    self.bunch_accepts[bunch] = word >> 16
+        self.mbist_macros = []
+
+    def _mbist_step(self):
+        step = next(self.mbist_steps, None)
+        if step is not None:
+            element, background, row, read, write, port = step
+            for macro in self.mbist_macros:
+                if row >= macro.rows or (port == 1 and macro.number not in HISTORY_MACROS):
+                    continue
+                if read is not None:
+                    expected = background_word(macro.bits, background, read, row)
+                    if macro.read(row, port) != expected:
+                        self._mbist_failure(macro.number, row, element, background)
+                if write is not None:
+                    macro.write(row, background_word(macro.bits, background, write, row))
+
+        # Decision: a failing read shows at the end of its step, and only DONE
+        # waits for the pipeline latency.
+        self.mbist_remaining -= 1
+        if self.mbist_remaining == 0:
+            self._mbist_unload()
+            self.mbist_busy = False
+            self.mbist_done = True
+            self.mbist_steps = None
+
+    def _mbist_failure(self, macro, row, element, background):
+        self.mbist_fail_macros |= 1 << macro
+        if self.mbist_first_fail is None:
+            self.mbist_first_fail = (row, element, background, macro)
+
     # APB access
 
     def _emulator_index(self, address):
@@ -468,6 +734,12 @@ class PhasmidDtuModel:
             return self.event_latest
         if address == ADDRESS_RING_POINTER:
             return self.ring_pointer
+        if self.self_test_built and address == ADDRESS_MBIST_CTRL:
+            return 0
+        if self.self_test_built and address == ADDRESS_MBIST_STATUS:
+            return self.mbist_status()
+        if self.self_test_built and address == ADDRESS_MBIST_FAIL:
+            return self.mbist_fail()
         if ADDRESS_RULE_CFG <= address < ADDRESS_RULE_CFG + 4 * RULES:
             return self.rules[(address - ADDRESS_RULE_CFG) >> 2].config_word()
         if ADDRESS_RULE_COUNT <= address < ADDRESS_RULE_COUNT + 4 * RULES:
@@ -497,8 +769,12 @@ class PhasmidDtuModel:
         if ADDRESS_ITEM_PRIORITY <= address < ADDRESS_ITEM_PRIORITY + 64:
             return self.item_priority_words[(address - ADDRESS_ITEM_PRIORITY) >> 2]
         if ADDRESS_HISTORY <= address < ADDRESS_HISTORY + 4 * RING_RECORDS:
+            if self.mbist_busy:
+                return None
             return self.history[(address - ADDRESS_HISTORY) >> 2]
         if ADDRESS_BUNCH_COUNT <= address < ADDRESS_BUNCH_COUNT + 4 * BUNCHES:
+            if self.mbist_busy:
+                return None
             bunch = (address - ADDRESS_BUNCH_COUNT) >> 2
             return self.bunch_live[bunch] | (self.bunch_accepts[bunch] << 16)
         return None
@@ -513,15 +789,27 @@ class PhasmidDtuModel:
         # Decision: bits outside every field are ignored and read back 0. Only
         # fields narrower in range than in bits (D, T, R, W) refuse a value.
         if address == ADDRESS_CTRL:
+            if self.mbist_busy and data & CTRL_RUN:
+                return False
             self.ctrl_run = data & CTRL_RUN
-            if self.revision == "metal":
+            if self.prevent_high_built:
                 self.prevent_high = (data & CTRL_PREVENT_HIGH) >> 1
             return True
         if address == ADDRESS_HOLDOFF:
             self.holdoff = data & 0x3FFFF
             return True
         if address == ADDRESS_COMMAND:
+            if self.mbist_busy and data & COMMAND_CLEAR_BUNCH:
+                return False
             self._command(data)
+            return True
+        if self.self_test_built and address == ADDRESS_MBIST_CTRL:
+            if not data & MBIST_START:
+                return True
+            mask = data & MBIST_MASK_ALL
+            if mask == 0 or not self.mbist_ready:
+                return False
+            self._mbist_start(mask)
             return True
         if ADDRESS_RULE_CFG <= address < ADDRESS_RULE_CFG + 4 * RULES:
             return self._write_rule(self.rules[(address - ADDRESS_RULE_CFG) >> 2], data)

@@ -4,6 +4,8 @@ import random
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from phasmid_dtu_model import (  # noqa: E402
@@ -15,7 +17,10 @@ from phasmid_dtu_model import (  # noqa: E402
     CAUSE_BUSY, CAUSE_FULL, CAUSE_PREVENTIVE, CAUSE_RULE0, COMMAND_CLEAR_BUNCH,
     COMMAND_CLEAR_DEAD, COMMAND_CLEAR_HIGH_WATER, CTRL_PREVENT_HIGH, CTRL_RUN, HOLDOFF_RESET, RING_RECORDS,
     STATUS_EMULATORS_EMPTY, STATUS_HOLDOFF, STATUS_LOCKED, STATUS_RING_SWEPT,
-    STATUS_RULES_IDLE, STATUS_RUNNING, PhasmidDtuModel,
+    STATUS_RULES_IDLE, STATUS_RUNNING, ADDRESS_MBIST_CTRL, ADDRESS_MBIST_STATUS, ADDRESS_MBIST_FAIL,
+    MBIST_BUSY, MBIST_DONE, MBIST_PASS, MBIST_READY, MBIST_START, MBIST_MASK_ALL, MBIST_FAIL_VALID,
+    MBIST_LATENCY, MBIST_STEPS_BUNCH, MBIST_STEPS_HISTORY, BUNCH_MACROS, MemoryFault,
+    PhasmidDtuModel, march_steps,
 )
 
 CASES = Path(__file__).resolve().parent / "cases"
@@ -72,7 +77,7 @@ def start(model):
     assert crossing.decided
 
 
-def running_model(rules=(), emulators=(), revision="frozen"):
+def running_model(rules=(), emulators=(), revision="base"):
     model = PhasmidDtuModel(revision=revision)
     sweep(model)
     for index, (limit, window) in rules:
@@ -97,7 +102,7 @@ def pause_at_next_orbit(model):
 
 def test_reset_values():
     model = PhasmidDtuModel()
-    assert read(model, ADDRESS_ID) == 0x50445401
+    assert read(model, ADDRESS_ID) == 0x50445403
     assert read(model, ADDRESS_CTRL) == 0
     assert read(model, ADDRESS_HOLDOFF) == HOLDOFF_RESET
     assert read(model, ADDRESS_INFO) == 40 | (4 << 8) | (48 << 16)
@@ -119,7 +124,7 @@ def test_apb_errors_have_no_effect():
     idle(model, RING_RECORDS)
 
     # refused reads
-    for address in (0x0002, 0x0024, 0x003C, 0x0070, 0x009C, 0x01C0,
+    for address in (0x0002, 0x0030, 0x003C, 0x0070, 0x009C, 0x01C0,
                     ADDRESS_EMULATOR + 16 * 40, ADDRESS_EMULATOR + 16 * 47 + 12, 0x0880,
                     0x2000, ADDRESS_BUNCH_COUNT + 4 * BUNCHES, 0xFFFC):
         assert model.apb_read(address) == (0, 1), hex(address)
@@ -164,7 +169,7 @@ def test_apb_errors_have_no_effect():
     assert model.apb_read(ADDRESS_ID) == (0, 1)
     assert model.apb_write(ADDRESS_CTRL, 1) == 1
     model.core_reset(False)
-    assert model.apb_read(ADDRESS_ID) == (0x50445401, 0)
+    assert model.apb_read(ADDRESS_ID) == (0x50445403, 0)
     assert read(model, ADDRESS_CTRL) == 0
 
 
@@ -668,12 +673,13 @@ def test_replay_vectors_match_model():
         assert seen == wanted, f"crossing {index}"
 
 
-# Metal revision
+# Revisions and the preventive veto
 
 def test_block_id_of_each_revision():
-    assert read(PhasmidDtuModel(), ADDRESS_ID) == 0x50445401
+    assert read(PhasmidDtuModel(), ADDRESS_ID) == 0x50445403
     assert read(PhasmidDtuModel(revision="frozen"), ADDRESS_ID) == 0x50445401
     assert read(PhasmidDtuModel(revision="metal"), ADDRESS_ID) == 0x50445402
+    assert read(PhasmidDtuModel(revision="base"), ADDRESS_ID) == 0x50445403
     try:
         PhasmidDtuModel(revision="eco")
     except ValueError:
@@ -682,9 +688,10 @@ def test_block_id_of_each_revision():
         raise AssertionError("an unknown revision was taken")
 
 
-def test_prevent_high_bit():
-    # the metal revision stores the bit beside RUN, and a core reset clears it
-    model = PhasmidDtuModel(revision="metal")
+@pytest.mark.parametrize("revision", ["metal", "base"])
+def test_prevent_high_bit(revision):
+    # the metal revision and the base store the bit beside RUN, and a core reset clears it
+    model = PhasmidDtuModel(revision=revision)
     assert read(model, ADDRESS_CTRL) == 0
     write(model, ADDRESS_CTRL, CTRL_PREVENT_HIGH)
     assert read(model, ADDRESS_CTRL) == CTRL_PREVENT_HIGH
@@ -694,15 +701,16 @@ def test_prevent_high_bit():
     assert read(model, ADDRESS_CTRL) == 0
 
     # the frozen block ignores it
-    model = PhasmidDtuModel()
+    model = PhasmidDtuModel(revision="frozen")
     write(model, ADDRESS_CTRL, CTRL_RUN | CTRL_PREVENT_HIGH)
     assert read(model, ADDRESS_CTRL) == CTRL_RUN
 
 
-def test_prevent_high_vetoes_high_priority_at_the_threshold():
+@pytest.mark.parametrize("revision", ["metal", "base"])
+def test_prevent_high_vetoes_high_priority_at_the_threshold(revision):
     # depth 3, readout 4, threshold 2: high-priority items stop at the threshold
     # exactly as low-priority ones do, and the buffer never fills
-    model = running_model(emulators=[(2, 3, 4, 2)], revision="metal")
+    model = running_model(emulators=[(2, 3, 4, 2)], revision=revision)
     write(model, ADDRESS_CTRL, CTRL_RUN | CTRL_PREVENT_HIGH)
     crossings = [model.step(HIGH_ITEM) for _ in range(12)]
     assert [crossing.accept for crossing in crossings] == [1, 1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0]
@@ -725,8 +733,9 @@ def test_prevent_high_vetoes_high_priority_at_the_threshold():
     assert state & 0x7F == 3 and state >> 31
 
 
-def test_prevent_high_gates_the_after_veto_word():
-    model = running_model(emulators=[(0, 4, 6, 1)], revision="metal")
+@pytest.mark.parametrize("revision", ["metal", "base"])
+def test_prevent_high_gates_the_after_veto_word(revision):
+    model = running_model(emulators=[(0, 4, 6, 1)], revision=revision)
     write(model, ADDRESS_CTRL, CTRL_RUN | CTRL_PREVENT_HIGH)
     first = model.step(HIGH_ITEM | LOW_ITEM, HIGH_ITEM_BEAT1)
     second = model.step(HIGH_ITEM | LOW_ITEM, HIGH_ITEM_BEAT1 | LOW_ITEM_BEAT1)
@@ -754,19 +763,21 @@ def random_traffic(models, seed, crossings):
     return results
 
 
-def test_metal_revision_with_the_bit_clear_behaves_as_frozen():
+@pytest.mark.parametrize("revision", ["metal", "base"])
+def test_revision_with_the_bit_clear_behaves_as_frozen(revision):
     configuration = dict(rules=[(0, (3, 7)), (1, (20, 64))],
                          emulators=[(0, 2, 3, 1), (1, 8, 9, 3), (2, 40, 30, 0)])
-    frozen = running_model(**configuration)
-    metal = running_model(**configuration, revision="metal")
-    frozen_crossings, metal_crossings = random_traffic([frozen, metal], 11, 2000)
-    assert frozen_crossings == metal_crossings
+    frozen = running_model(**configuration, revision="frozen")
+    other = running_model(**configuration, revision=revision)
+    frozen_crossings, other_crossings = random_traffic([frozen, other], 11, 2000)
+    assert frozen_crossings == other_crossings
     for address in (ADDRESS_CAUSE_DEAD + 4 * cause for cause in range(7)):
-        assert read(frozen, address) == read(metal, address)
+        assert read(frozen, address) == read(other, address)
 
 
-def test_veto_equation_of_the_metal_revision():
-    model = running_model(rules=[(0, (3, 7))], emulators=[(0, 2, 3, 1), (1, 8, 9, 3)], revision="metal")
+@pytest.mark.parametrize("revision", ["metal", "base"])
+def test_veto_equation_with_prevent_high(revision):
+    model = running_model(rules=[(0, (3, 7))], emulators=[(0, 2, 3, 1), (1, 8, 9, 3)], revision=revision)
     write(model, ADDRESS_CTRL, CTRL_RUN | CTRL_PREVENT_HIGH)
     (crossings,) = random_traffic([model], 12, 2000)
     seen = set()
@@ -783,3 +794,441 @@ def test_veto_equation_of_the_metal_revision():
             assert survivors & crossing.present_high == crossing.present_high
         seen.add((busy, full, preventive))
     assert (0, 0, 1) in seen and (0, 0, 0) in seen
+
+
+# Memory self-test
+
+HISTORY_MASK = (1 << 7) | (1 << 8)
+BUNCH_MASK = (1 << BUNCH_MACROS) - 1
+
+
+def quiet_model(**options):
+    # Sweep the ring after reset, which leaves it stopped and a START ready
+    model = PhasmidDtuModel(**options)
+    idle(model, RING_RECORDS)
+    return model
+
+
+def mbist_status(model):
+    return read(model, ADDRESS_MBIST_STATUS)
+
+
+def run_self_test(model, mask=MBIST_MASK_ALL):
+    # Start a test and step until BUSY falls, returning the crossings it took
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | mask)
+    crossings = 0
+    while mbist_status(model) & MBIST_BUSY:
+        model.step()
+        crossings += 1
+    return crossings
+
+
+def fail_word(row, element, background, macro):
+    return row | (element << 12) | (background << 15) | (macro << 16) | MBIST_FAIL_VALID
+
+
+def filled_model():
+    # Leave nonzero bunch counts and records in both halves of every history row
+    model = running_model()
+    for index in range(BUNCHES + 100):
+        model.step(HIGH_ITEM if index % 3 else LOW_ITEM, busy=int(index % 5 == 0))
+    pause_at_next_orbit(model)
+    for index in range(RING_RECORDS):
+        model.step(LOW_ITEM, busy=int(index % 2 == 0))
+    assert mbist_status(model) & MBIST_READY
+    return model
+
+
+def snapshot(model):
+    return {
+        "history": [read(model, ADDRESS_HISTORY + 4 * index) for index in range(RING_RECORDS)],
+        "bunch": [read(model, ADDRESS_BUNCH_COUNT + 4 * bunch) for bunch in range(BUNCHES)],
+        "pointer": read(model, ADDRESS_RING_POINTER),
+        "status": read(model, ADDRESS_STATUS),
+        "counts": [read(model, ADDRESS_RULE_COUNT + 4 * rule) for rule in range(4)],
+    }
+
+
+def test_older_revisions_have_no_self_test():
+    for revision in ("frozen", "metal"):
+        model = quiet_model(revision=revision)
+        for address in (ADDRESS_MBIST_CTRL, ADDRESS_MBIST_STATUS, ADDRESS_MBIST_FAIL):
+            assert model.apb_read(address) == (0, 1), (revision, hex(address))
+            assert model.apb_write(address, MBIST_START | MBIST_MASK_ALL) == 1, (revision, hex(address))
+
+        # nothing started, so history and bunch reads are still taken
+        assert model.apb_read(ADDRESS_HISTORY)[1] == 0
+        assert model.apb_read(ADDRESS_BUNCH_COUNT)[1] == 0
+
+
+def test_self_test_registers_after_reset():
+    model = PhasmidDtuModel()
+    assert read(model, ADDRESS_MBIST_CTRL) == 0
+    assert mbist_status(model) == MBIST_READY
+    assert read(model, ADDRESS_MBIST_FAIL) == 0
+    for address in (0x0030, 0x0034, 0x0038, 0x003C):
+        assert model.apb_read(address) == (0, 1), hex(address)
+
+    # the status and fail registers are read-only
+    assert model.apb_write(ADDRESS_MBIST_STATUS, 0) == 1
+    assert model.apb_write(ADDRESS_MBIST_FAIL, 0) == 1
+
+    # START = 0 is taken and starts nothing, whatever the mask
+    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_MASK_ALL) == 0
+    assert mbist_status(model) == MBIST_READY
+
+    # START with MASK = 0 is out of range
+    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_START) == 1
+    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_START | 0x7FFFFE00) == 1
+    assert mbist_status(model) == MBIST_READY
+    assert read(model, ADDRESS_MBIST_CTRL) == 0
+
+
+def test_ready_needs_a_quiet_paused_block():
+    # ready before the lock, not while the ring sweeps, ready again once it stops
+    model = PhasmidDtuModel(emulators=4)
+    assert mbist_status(model) & MBIST_READY
+    model.step()
+    assert not mbist_status(model) & MBIST_READY
+    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_START | 1) == 1
+    idle(model, RING_RECORDS - 2)
+    assert not mbist_status(model) & MBIST_READY
+    idle(model, 1)
+    assert read(model, ADDRESS_STATUS) & STATUS_RULES_IDLE
+    assert mbist_status(model) & MBIST_READY
+
+    # RUN alone takes READY away, and a refused START has no effect
+    write(model, ADDRESS_CTRL, CTRL_RUN)
+    assert not mbist_status(model) & MBIST_READY
+    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_START | 1) == 1
+    assert mbist_status(model) == 0
+    write(model, ADDRESS_CTRL, CTRL_PREVENT_HIGH)
+    assert mbist_status(model) == MBIST_READY
+
+    # RUN before the lock also takes it away
+    model = PhasmidDtuModel(emulators=4)
+    write(model, ADDRESS_CTRL, CTRL_RUN)
+    assert mbist_status(model) == 0
+
+    # RUNNING alone, with RUN clear and every emulator empty
+    model = running_model()
+    write(model, ADDRESS_CTRL, 0)
+    model.step()
+    assert read(model, ADDRESS_STATUS) & (STATUS_RUNNING | STATUS_EMULATORS_EMPTY) == \
+        STATUS_RUNNING | STATUS_EMULATORS_EMPTY
+    assert mbist_status(model) == 0
+    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_START | 1) == 1
+
+    # running, then paused with the RUN bit clear but the pause not yet taken
+    model = running_model(emulators=[(0, 4, 50, 0)])
+    assert not mbist_status(model) & MBIST_READY
+    model.step(HIGH_ITEM)
+    write(model, ADDRESS_CTRL, 0)
+    model.step()
+    assert read(model, ADDRESS_STATUS) & STATUS_RUNNING
+    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_START | 1) == 1
+    model.step(strobe_orbit=1)
+    assert not read(model, ADDRESS_STATUS) & STATUS_RUNNING
+
+    # the emulator drains before the ring stops, so READY waits for the ring
+    assert not read(model, ADDRESS_STATUS) & STATUS_EMULATORS_EMPTY
+    idle(model, 50)
+    assert read(model, ADDRESS_STATUS) & STATUS_EMULATORS_EMPTY
+    assert not mbist_status(model) & MBIST_READY
+    idle(model, RING_RECORDS)
+    assert mbist_status(model) & MBIST_READY
+
+    # a long readout keeps an emulator busy after the ring has stopped
+    model = running_model(emulators=[(0, 4, 4095, 0)])
+    model.step(HIGH_ITEM)
+    pause_at_next_orbit(model)
+    idle(model, RING_RECORDS)
+    status = read(model, ADDRESS_STATUS)
+    assert status & STATUS_RULES_IDLE and not status & STATUS_EMULATORS_EMPTY
+    assert mbist_status(model) == 0
+    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_START | 1) == 1
+    while not read(model, ADDRESS_STATUS) & STATUS_EMULATORS_EMPTY:
+        model.step()
+    assert mbist_status(model) == MBIST_READY
+
+
+@pytest.mark.parametrize("mask, steps", [(MBIST_MASK_ALL, MBIST_STEPS_HISTORY),
+                                         (1 << 8, MBIST_STEPS_HISTORY),
+                                         (BUNCH_MASK, MBIST_STEPS_BUNCH),
+                                         (1 << 3, MBIST_STEPS_BUNCH)])
+@pytest.mark.parametrize("latency", [0, MBIST_LATENCY])
+def test_self_test_duration(mask, steps, latency):
+    model = quiet_model(emulators=1, mbist_latency=latency)
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | mask)
+    assert mbist_status(model) == MBIST_BUSY
+    idle(model, steps + latency - 1)
+    assert mbist_status(model) == MBIST_BUSY
+    model.step()
+    assert mbist_status(model) == MBIST_DONE | MBIST_PASS | MBIST_READY
+    assert read(model, ADDRESS_MBIST_FAIL) == 0
+
+
+def test_march_step_counts():
+    assert sum(1 for _ in march_steps(RING_RECORDS, True)) == MBIST_STEPS_HISTORY == 14336
+    assert sum(1 for _ in march_steps(512, False)) == MBIST_STEPS_BUNCH == 6656
+    assert MBIST_LATENCY * 2 < 16
+
+
+def test_mask_bits_above_the_macros_are_ignored():
+    model = quiet_model(emulators=1, mbist_latency=0)
+    assert run_self_test(model, 0x7FFFFE00 | (1 << 2)) == MBIST_STEPS_BUNCH
+
+
+def test_accesses_refused_while_a_test_runs():
+    model = running_model()
+    model.step(HIGH_ITEM, busy=1)
+    pause_at_next_orbit(model)
+    idle(model, RING_RECORDS)
+    dead = read(model, ADDRESS_CAUSE_DEAD + 4 * CAUSE_BUSY)
+    assert dead > 0
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | MBIST_MASK_ALL)
+    idle(model, 10)
+
+    # RUN = 1 is refused with its PREVENT_HIGH, RUN = 0 stores PREVENT_HIGH
+    assert model.apb_write(ADDRESS_CTRL, CTRL_RUN | CTRL_PREVENT_HIGH) == 1
+    assert read(model, ADDRESS_CTRL) == 0
+    assert model.apb_write(ADDRESS_CTRL, CTRL_PREVENT_HIGH) == 0
+    assert read(model, ADDRESS_CTRL) == CTRL_PREVENT_HIGH
+    assert model.apb_write(ADDRESS_CTRL, 0) == 0
+
+    # CLEAR_BUNCH is refused with every other bit of its write
+    assert model.apb_write(ADDRESS_COMMAND, COMMAND_CLEAR_BUNCH | COMMAND_CLEAR_DEAD) == 1
+    assert read(model, ADDRESS_CAUSE_DEAD + 4 * CAUSE_BUSY) == dead
+    assert model.apb_write(ADDRESS_COMMAND, COMMAND_CLEAR_BUNCH) == 1
+    assert model.apb_write(ADDRESS_COMMAND, COMMAND_CLEAR_DEAD) == 0
+    assert read(model, ADDRESS_CAUSE_DEAD + 4 * CAUSE_BUSY) == 0
+
+    # history and bunch reads, and another START
+    for address in (ADDRESS_HISTORY, ADDRESS_HISTORY + 4 * (RING_RECORDS - 1),
+                    ADDRESS_BUNCH_COUNT, ADDRESS_BUNCH_COUNT + 4 * (BUNCHES - 1)):
+        assert model.apb_read(address) == (0, 1), hex(address)
+    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_START | 1) == 1
+    assert model.apb_write(ADDRESS_MBIST_CTRL, 0) == 0
+    assert mbist_status(model) == MBIST_BUSY
+
+    # every other register behaves as usual
+    assert read(model, ADDRESS_ID) == 0x50445403
+    assert read(model, ADDRESS_MBIST_CTRL) == 0
+    write(model, ADDRESS_HOLDOFF, 77)
+    write(model, ADDRESS_ITEM_MASK + 8, 0x0000FFFF)
+    write(model, ADDRESS_EMULATOR + 4, 99)
+    write(model, ADDRESS_RULE_CFG + 4, rule_word(3, 9))
+    write(model, ADDRESS_BUSY_MASK_LO, 0xF)
+    assert read(model, ADDRESS_HOLDOFF) == 77
+    assert read(model, ADDRESS_ITEM_MASK + 8) == 0x0000FFFF
+    assert read(model, ADDRESS_EMULATOR + 4) == 99
+    assert read(model, ADDRESS_RULE_CFG + 4) == rule_word(3, 9)
+    assert model.apb_read(ADDRESS_BUNCH_COUNT + 4 * BUNCHES) == (0, 1)
+
+    # all of it is taken again once the test ends
+    while mbist_status(model) & MBIST_BUSY:
+        model.step()
+    assert model.apb_read(ADDRESS_HISTORY) == (0, 0)
+    assert model.apb_read(ADDRESS_BUNCH_COUNT) == (0, 0)
+    assert model.apb_write(ADDRESS_COMMAND, COMMAND_CLEAR_BUNCH) == 0
+    assert model.apb_write(ADDRESS_CTRL, CTRL_RUN | CTRL_PREVENT_HIGH) == 0
+    assert read(model, ADDRESS_CTRL) == CTRL_RUN | CTRL_PREVENT_HIGH
+
+
+def test_a_completed_test_clears_the_tested_macros_only():
+    model = filled_model()
+    before = snapshot(model)
+    assert any(record & 0xFF for record in before["history"])
+    assert all(record >> 8 for record in before["history"])
+    assert sum(1 for count in before["bunch"] if count) > BUNCHES // 2
+
+    # macro 7 and bunch macros 1 and 5
+    mask = (1 << 7) | (1 << 1) | (1 << 5)
+    run_self_test(model, mask)
+    assert mbist_status(model) == MBIST_DONE | MBIST_PASS | MBIST_READY
+    after = snapshot(model)
+    for index in range(RING_RECORDS):
+        assert after["history"][index] == before["history"][index] & 0xFF00, index
+    for bunch in range(BUNCHES):
+        wanted = 0 if bunch % BUNCH_MACROS in (1, 5) else before["bunch"][bunch]
+        assert after["bunch"][bunch] == wanted, bunch
+    for name in ("pointer", "status", "counts"):
+        assert after[name] == before[name], name
+
+    # macro 8 clears the other half, and every macro then reads 0
+    run_self_test(model, 1 << 8)
+    assert snapshot(model)["history"] == [0] * RING_RECORDS
+    run_self_test(model)
+    after = snapshot(model)
+    assert after["bunch"] == [0] * BUNCHES
+    assert after["pointer"] == before["pointer"] and after["status"] == before["status"]
+
+
+def test_the_ring_records_nothing_during_a_test():
+    # started before the lock, the ring sweep waits for the end of the test
+    model = PhasmidDtuModel(emulators=1, mbist_latency=2)
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | (1 << 7))
+    for _ in range(MBIST_STEPS_HISTORY + 1):
+        crossing = model.step(LOW_ITEM, busy=1)
+        assert crossing.record is None
+    assert read(model, ADDRESS_STATUS) & STATUS_LOCKED
+    assert read(model, ADDRESS_RING_POINTER) == 0
+    assert not read(model, ADDRESS_STATUS) & STATUS_RING_SWEPT
+    assert mbist_status(model) & MBIST_BUSY
+
+    # the last crossing of the test still records nothing
+    assert model.step().record is None
+    assert mbist_status(model) == MBIST_DONE | MBIST_PASS
+    assert model.step().record is not None
+    assert read(model, ADDRESS_RING_POINTER) == 1
+    idle(model, RING_RECORDS - 2)
+    assert not read(model, ADDRESS_STATUS) & STATUS_RING_SWEPT
+    idle(model, 1)
+    assert read(model, ADDRESS_STATUS) & STATUS_RING_SWEPT
+    assert mbist_status(model) & MBIST_READY
+
+
+def test_no_bunch_access_during_a_test():
+    # bunch macros outside the mask keep their counts through the test
+    model = filled_model()
+    before = snapshot(model)
+    run_self_test(model, HISTORY_MASK)
+    assert snapshot(model)["bunch"] == before["bunch"]
+
+
+def test_core_reset_stops_a_test():
+    model = filled_model()
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | (1 << 7) | (1 << 4))
+
+    # after element 1 every tested row holds "1"
+    idle(model, 2 * RING_RECORDS)
+    model.core_reset(True)
+    assert model.apb_read(ADDRESS_MBIST_STATUS) == (0, 1)
+    model.core_reset(False)
+    assert mbist_status(model) == MBIST_READY
+    assert read(model, ADDRESS_MBIST_FAIL) == 0
+    assert read(model, ADDRESS_HISTORY + 4 * 17) & 0xFF == 0xFF
+    assert read(model, ADDRESS_BUNCH_COUNT + 4 * 4) == 0xFFFFFFFF
+    assert read(model, ADDRESS_BUNCH_COUNT + 4 * (4 + 7 * 508)) == 0xFFFFFFFF
+
+    # the ring is swept after the lock, and a START is taken at once
+    model.step()
+    assert read(model, ADDRESS_RING_POINTER) == 1
+    idle(model, RING_RECORDS - 1)
+    assert read(model, ADDRESS_STATUS) & STATUS_RING_SWEPT
+    assert read(model, ADDRESS_HISTORY + 4 * 17) & 0xFF == 0
+
+    model.pulse_core_reset()
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | 1)
+    assert mbist_status(model) == MBIST_BUSY
+
+
+def test_core_reset_clears_a_result():
+    model = quiet_model(emulators=1, memory_faults=[MemoryFault("stuck", 2, 7, 3, 1)])
+    run_self_test(model, 1 << 2)
+    assert mbist_status(model) == MBIST_DONE | MBIST_READY | (1 << (8 + 2))
+    assert read(model, ADDRESS_MBIST_FAIL) & MBIST_FAIL_VALID
+    model.pulse_core_reset()
+    assert mbist_status(model) == MBIST_READY
+    assert read(model, ADDRESS_MBIST_FAIL) == 0
+
+
+def test_apb_reset_alone_leaves_the_test_running():
+    model = quiet_model(emulators=1, mbist_latency=3)
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | MBIST_MASK_ALL)
+    idle(model, 5000)
+    model.apb_reset()
+    assert mbist_status(model) == MBIST_BUSY
+    idle(model, MBIST_STEPS_HISTORY + 3 - 5001)
+    model.apb_reset()
+    assert mbist_status(model) == MBIST_BUSY
+    model.step()
+    model.apb_reset()
+    assert mbist_status(model) == MBIST_DONE | MBIST_PASS | MBIST_READY
+
+
+# Faults as (fault, mask, MBIST_FAIL as (row, element, background, macro))
+FAULT_CASES = [
+    (MemoryFault("stuck", 3, 100, 5, 1), 1 << 3, (100, 1, 0, 3)),
+    (MemoryFault("stuck", 3, 100, 5, 0), 1 << 3, (100, 2, 0, 3)),
+    (MemoryFault("stuck", 0, 511, 31, 1), MBIST_MASK_ALL, (511, 1, 0, 0)),
+    (MemoryFault("stuck", 8, 1023, 7, 0), MBIST_MASK_ALL, (1023, 2, 0, 8)),
+    (MemoryFault("transition", 7, 40, 2, 1), HISTORY_MASK, (40, 2, 0, 7)),
+    (MemoryFault("transition", 7, 40, 2, 0), HISTORY_MASK, (40, 3, 0, 7)),
+    (MemoryFault("coupling", 7, 20, 0, other_row=10, other_bit=0), 1 << 7, (20, 1, 0, 7)),
+    (MemoryFault("coupling", 6, 10, 4, other_row=20, other_bit=9), 1 << 6, (10, 2, 0, 6)),
+    (MemoryFault("decoder", 8, 5, other_row=6), 1 << 8, (6, 1, 0, 8)),
+    (MemoryFault("port1", 8, 33, 2, 1), HISTORY_MASK, (33, 6, 1, 8)),
+    (MemoryFault("port1", 7, 32, 0, 0), MBIST_MASK_ALL, (32, 6, 1, 7)),
+]
+
+
+@pytest.mark.parametrize("fault, mask, first", FAULT_CASES)
+def test_fault_gives_its_first_failure(fault, mask, first):
+    model = quiet_model(emulators=1)
+    run_self_test(model, mask)
+    assert mbist_status(model) & (MBIST_DONE | MBIST_PASS) == MBIST_DONE | MBIST_PASS
+
+    model = quiet_model(emulators=1, memory_faults=[fault])
+    run_self_test(model, mask)
+    assert mbist_status(model) == MBIST_DONE | MBIST_READY | (1 << (8 + fault.macro))
+    assert read(model, ADDRESS_MBIST_FAIL) == fail_word(*first)
+
+
+def test_faults_a_test_cannot_see():
+    faults = [MemoryFault("port1", 2, 8, 1, 1), MemoryFault("stuck", 4, 8, 1, 1)]
+    model = quiet_model(emulators=1, memory_faults=faults)
+    run_self_test(model, MBIST_MASK_ALL & ~(1 << 4))
+    assert mbist_status(model) == MBIST_DONE | MBIST_PASS | MBIST_READY
+    assert read(model, ADDRESS_MBIST_FAIL) == 0
+
+
+def test_first_failure_order_and_every_fail_bit():
+    # one step: the lowest macro; different steps: the earliest, whatever the macro
+    faults = [MemoryFault("stuck", 8, 3, 0, 1), MemoryFault("stuck", 2, 3, 0, 1),
+              MemoryFault("stuck", 5, 400, 9, 0)]
+    model = quiet_model(emulators=1, memory_faults=faults)
+    run_self_test(model)
+    assert mbist_status(model) >> 8 == (1 << 8) | (1 << 2) | (1 << 5)
+    assert read(model, ADDRESS_MBIST_FAIL) == fail_word(3, 1, 0, 2)
+
+    faults = [MemoryFault("stuck", 8, 2, 0, 1), MemoryFault("stuck", 1, 400, 0, 1)]
+    model = quiet_model(emulators=1, memory_faults=faults)
+    run_self_test(model)
+    assert read(model, ADDRESS_MBIST_FAIL) == fail_word(2, 1, 0, 8)
+
+    # in a falling element a bunch row below 512 comes after every higher history row
+    faults = [MemoryFault("transition", 0, 500, 0, 0), MemoryFault("transition", 7, 700, 0, 0)]
+    model = quiet_model(emulators=1, memory_faults=faults)
+    run_self_test(model)
+    assert read(model, ADDRESS_MBIST_FAIL) == fail_word(700, 3, 0, 7)
+
+
+def test_failures_show_while_the_test_runs():
+    model = quiet_model(emulators=1, memory_faults=[MemoryFault("stuck", 3, 100, 5, 1)])
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | MBIST_MASK_ALL)
+    idle(model, RING_RECORDS + 100)
+    assert mbist_status(model) == MBIST_BUSY
+    assert read(model, ADDRESS_MBIST_FAIL) == 0
+    model.step()
+    assert mbist_status(model) == MBIST_BUSY | (1 << (8 + 3))
+    assert read(model, ADDRESS_MBIST_FAIL) == fail_word(100, 1, 0, 3)
+
+    # a new START clears the result
+    while mbist_status(model) & MBIST_BUSY:
+        model.step()
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | (1 << 7))
+    assert mbist_status(model) == MBIST_BUSY
+    assert read(model, ADDRESS_MBIST_FAIL) == 0
+    while mbist_status(model) & MBIST_BUSY:
+        model.step()
+    assert mbist_status(model) == MBIST_DONE | MBIST_PASS | MBIST_READY
+
+
+def test_end_state_with_a_stuck_cell():
+    faults = [MemoryFault("stuck", 3, 100, 5, 1), MemoryFault("stuck", 8, 9, 4, 1)]
+    model = quiet_model(emulators=1, memory_faults=faults)
+    run_self_test(model)
+    assert read(model, ADDRESS_BUNCH_COUNT + 4 * (3 + 7 * 100)) == 1 << 5
+    assert read(model, ADDRESS_HISTORY + 4 * 9) == 1 << 12
+    assert read(model, ADDRESS_BUNCH_COUNT + 4 * (3 + 7 * 99)) == 0
