@@ -103,6 +103,10 @@ BUNCH_MACRO_ROWS = 512
 BUNCH_MACRO_BITS = 32
 HISTORY_MACRO_BITS = 8
 
+# Words side by side on one word line, from the kit's netlists: 8x1024 and 32x512
+HISTORY_WORDS_PER_LINE = 8
+BUNCH_WORDS_PER_LINE = 4
+
 # March C- elements as (code, direction, read polarity, write polarity)
 MARCH_ELEMENTS = (
     (0, 1, None, 0),
@@ -112,14 +116,18 @@ MARCH_ELEMENTS = (
     (4, -1, 1, 0),
     (5, 1, 0, None),
 )
-ELEMENT_PORT1 = 6
-ELEMENT_FINAL = 7
+
+# Port 1 elements of the history macros, checkerboard only
+PORT1_ELEMENTS = (
+    (6, 1, 0, 1),
+    (7, -1, 1, 0),
+)
 BACKGROUND_SOLID = 0
-BACKGROUND_ALTERNATING = 1
+BACKGROUND_CHECKERBOARD = 1
 
 # Test length in steps of two core cycles, so one step per crossing. The broadcast
 # and compare pipeline adds under 16 cycles, taken here as 4 crossings.
-MBIST_STEPS_HISTORY = 14336
+MBIST_STEPS_HISTORY = 15360
 MBIST_STEPS_BUNCH = 6656
 MBIST_LATENCY = 4
 
@@ -224,9 +232,15 @@ class MemoryFault:
 
     stuck: cell (row, bit) holds value.
     transition: cell (row, bit) cannot change to value.
-    coupling: a change of cell (other_row, other_bit) inverts cell (row, bit).
+    coupling: a change of cell (other_row, other_bit) to value inverts cell (row, bit).
     decoder: port 0 address row reaches row other_row instead of its own.
+    decoder_extra: a port 0 write to address row also writes row other_row.
+    short: the port 0 word lines of rows row and other_row are shorted, so an
+        access to either selects the word at the same place on both lines. A write
+        reaches both, and a read gives the AND of the two.
     port1: port 1 reads bit of row as value.
+    port1_output: port 1 reads bit of every row as value.
+    port1_decoder: port 1 address row reads row other_row instead of its own.
     """
     kind: str
     macro: int
@@ -237,29 +251,42 @@ class MemoryFault:
     other_bit: int = 0
 
 
-FAULT_KINDS = ("stuck", "transition", "coupling", "decoder", "port1")
+FAULT_KINDS = ("stuck", "transition", "coupling", "decoder", "decoder_extra", "short",
+               "port1", "port1_output", "port1_decoder")
+
+
+def words_per_line(bits):
+    return HISTORY_WORDS_PER_LINE if bits == HISTORY_MACRO_BITS else BUNCH_WORDS_PER_LINE
 
 
 def background_word(bits, background, polarity, row):
+    # Lay the checkerboard on the array: address bit 3 (8x1024) or bit 2 (32x512)
+    # is the word line's parity and bit 0 the column's.
     ones = (1 << bits) - 1
     word = 0
-    if background == BACKGROUND_ALTERNATING:
-        word = ones // 3 if row % 2 == 0 else ones // 3 * 2
+    if background == BACKGROUND_CHECKERBOARD:
+        line_parity = row // words_per_line(bits) & 1
+        if line_parity != row & 1:
+            word = ones
     return word ^ ones if polarity else word
 
 
 def march_steps(rows, history):
-    # Yield (element, background, row, read polarity, write polarity, port) of each step
-    for background in (BACKGROUND_SOLID, BACKGROUND_ALTERNATING):
+    # Yield (element, background, row, read polarity, write polarity, read port) of each step
+    for background in (BACKGROUND_SOLID, BACKGROUND_CHECKERBOARD):
         for element, direction, read, write in MARCH_ELEMENTS:
             order = range(rows) if direction > 0 else range(rows - 1, -1, -1)
             for row in order:
                 yield element, background, row, read, write, 0
     if history:
-        for row in range(rows):
-            yield ELEMENT_PORT1, BACKGROUND_ALTERNATING, row, 0, None, 1
+        for element, direction, read, write in PORT1_ELEMENTS:
+            order = range(rows) if direction > 0 else range(rows - 1, -1, -1)
+            for row in order:
+                yield element, BACKGROUND_CHECKERBOARD, row, read, write, 1
+
+    # the final write has no element code, since it never reads
     for row in range(rows):
-        yield ELEMENT_FINAL, BACKGROUND_SOLID, row, None, 0, 0
+        yield None, BACKGROUND_SOLID, row, None, 0, 0
 
 
 class MacroUnderTest:
@@ -271,6 +298,8 @@ class MacroUnderTest:
         self.words = list(words)
         self.faults = [fault for fault in faults if fault.macro == number]
         self.decoder = {fault.row: fault.other_row for fault in self.faults if fault.kind == "decoder"}
+        self.port1_decoder = {fault.row: fault.other_row for fault in self.faults
+                              if fault.kind == "port1_decoder"}
         for row in range(self.rows):
             self._settle(row)
 
@@ -279,17 +308,41 @@ class MacroUnderTest:
             if fault.kind == "stuck" and fault.row == row:
                 self.words[row] = (self.words[row] & ~(1 << fault.bit)) | (fault.value << fault.bit)
 
+    def _selected_rows(self, address):
+        # Find the rows that port 0 address selects
+        row = self.decoder.get(address, address)
+        rows = [row]
+        per_line = words_per_line(self.bits)
+        for fault in self.faults:
+            if fault.kind != "short":
+                continue
+            lines = (fault.row // per_line, fault.other_row // per_line)
+            if row // per_line in lines:
+                other_line = lines[1] if row // per_line == lines[0] else lines[0]
+                rows.append(other_line * per_line + row % per_line)
+        return rows
+
     def read(self, address, port=0):
         if port == 1:
-            word = self.words[address]
+            row = self.port1_decoder.get(address, address)
+            word = self.words[row]
             for fault in self.faults:
-                if fault.kind == "port1" and fault.row == address:
+                if (fault.kind == "port1" and fault.row == row) or fault.kind == "port1_output":
                     word = (word & ~(1 << fault.bit)) | (fault.value << fault.bit)
             return word
-        return self.words[self.decoder.get(address, address)]
+        word = (1 << self.bits) - 1
+        for row in self._selected_rows(address):
+            word &= self.words[row]
+        return word
 
     def write(self, address, data):
-        row = self.decoder.get(address, address)
+        rows = self._selected_rows(address)
+        rows += [fault.other_row for fault in self.faults
+                 if fault.kind == "decoder_extra" and fault.row == address]
+        for row in rows:
+            self._write_row(row, data)
+
+    def _write_row(self, row, data):
         old = self.words[row]
         new = data
         for fault in self.faults:
@@ -299,10 +352,12 @@ class MacroUnderTest:
         self.words[row] = new
         self._settle(row)
 
-        # couple each changed aggressor bit into its victim
+        # couple each aggressor bit that changes to the fault's value into its victim
         changed = old ^ self.words[row]
         for fault in self.faults:
-            if fault.kind == "coupling" and fault.other_row == row and changed >> fault.other_bit & 1:
+            if (fault.kind == "coupling" and fault.other_row == row
+                    and changed >> fault.other_bit & 1
+                    and self.words[row] >> fault.other_bit & 1 == fault.value):
                 self.words[fault.row] ^= 1 << fault.bit
                 self._settle(fault.row)
 
@@ -423,7 +478,7 @@ class PhasmidDtuModel:
         return (not self.ctrl_run
                 and not self.running
                 and all(emulator.occupancy == 0 for emulator in self.emulators)
-                and (self.rules_idle or not self.locked)
+                and (self.rules_idle or not self.ring_swept)
                 and not self.mbist_busy)
 
     def mbist_status(self):

@@ -20,7 +20,8 @@ from phasmid_dtu_model import (  # noqa: E402
     STATUS_RULES_IDLE, STATUS_RUNNING, ADDRESS_MBIST_CTRL, ADDRESS_MBIST_STATUS, ADDRESS_MBIST_FAIL,
     MBIST_BUSY, MBIST_DONE, MBIST_PASS, MBIST_READY, MBIST_START, MBIST_MASK_ALL, MBIST_FAIL_VALID,
     MBIST_LATENCY, MBIST_STEPS_BUNCH, MBIST_STEPS_HISTORY, BUNCH_MACROS, MemoryFault,
-    PhasmidDtuModel, march_steps,
+    PhasmidDtuModel, march_steps, MacroUnderTest, background_word, BACKGROUND_CHECKERBOARD,
+    BUNCH_MACRO_BITS, BUNCH_MACRO_ROWS, HISTORY_MACRO_BITS,
 )
 
 CASES = Path(__file__).resolve().parent / "cases"
@@ -885,17 +886,19 @@ def test_self_test_registers_after_reset():
 
 
 def test_ready_needs_a_quiet_paused_block():
-    # ready before the lock, not while the ring sweeps, ready again once it stops
+    # ready before the lock, through the sweep after it, and once the ring stops
     model = PhasmidDtuModel(emulators=4)
-    assert mbist_status(model) & MBIST_READY
+    assert mbist_status(model) == MBIST_READY
     model.step()
-    assert not mbist_status(model) & MBIST_READY
-    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_START | 1) == 1
+    assert read(model, ADDRESS_STATUS) & (STATUS_RING_SWEPT | STATUS_RULES_IDLE) == 0
+    assert mbist_status(model) == MBIST_READY
     idle(model, RING_RECORDS - 2)
-    assert not mbist_status(model) & MBIST_READY
+    assert not read(model, ADDRESS_STATUS) & STATUS_RING_SWEPT
+    assert mbist_status(model) == MBIST_READY
     idle(model, 1)
-    assert read(model, ADDRESS_STATUS) & STATUS_RULES_IDLE
-    assert mbist_status(model) & MBIST_READY
+    assert read(model, ADDRESS_STATUS) & (STATUS_RING_SWEPT | STATUS_RULES_IDLE) == \
+        STATUS_RING_SWEPT | STATUS_RULES_IDLE
+    assert mbist_status(model) == MBIST_READY
 
     # RUN alone takes READY away, and a refused START has no effect
     write(model, ADDRESS_CTRL, CTRL_RUN)
@@ -969,8 +972,9 @@ def test_self_test_duration(mask, steps, latency):
 
 
 def test_march_step_counts():
-    assert sum(1 for _ in march_steps(RING_RECORDS, True)) == MBIST_STEPS_HISTORY == 14336
+    assert sum(1 for _ in march_steps(RING_RECORDS, True)) == MBIST_STEPS_HISTORY == 15360
     assert sum(1 for _ in march_steps(512, False)) == MBIST_STEPS_BUNCH == 6656
+    assert 2 * MBIST_STEPS_HISTORY == 30720
     assert MBIST_LATENCY * 2 < 16
 
 
@@ -1078,14 +1082,91 @@ def test_the_ring_records_nothing_during_a_test():
 
     # the last crossing of the test still records nothing
     assert model.step().record is None
-    assert mbist_status(model) == MBIST_DONE | MBIST_PASS
+    assert mbist_status(model) == MBIST_DONE | MBIST_PASS | MBIST_READY
     assert model.step().record is not None
     assert read(model, ADDRESS_RING_POINTER) == 1
     idle(model, RING_RECORDS - 2)
     assert not read(model, ADDRESS_STATUS) & STATUS_RING_SWEPT
+    assert mbist_status(model) & MBIST_READY
     idle(model, 1)
     assert read(model, ADDRESS_STATUS) & STATUS_RING_SWEPT
     assert mbist_status(model) & MBIST_READY
+
+
+def test_a_test_holds_the_sweep_where_it_stopped():
+    # start a test in the sweep after a core reset, with items and busy lines arriving
+    model = filled_model()
+    model.pulse_core_reset()
+    for _ in range(300):
+        model.step(LOW_ITEM | HIGH_ITEM, busy=1)
+    assert read(model, ADDRESS_RING_POINTER) == 300
+    assert read(model, ADDRESS_STATUS) & (STATUS_RING_SWEPT | STATUS_RULES_IDLE) == 0
+    assert mbist_status(model) == MBIST_READY
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | (1 << 8) | (1 << 2))
+    assert mbist_status(model) == MBIST_BUSY
+
+    # neither the pointer nor the run of records without an accept moves
+    for _ in range(MBIST_STEPS_HISTORY + MBIST_LATENCY):
+        assert model.step(LOW_ITEM | HIGH_ITEM, busy=1).record is None
+    assert mbist_status(model) == MBIST_DONE | MBIST_PASS | MBIST_READY
+    assert read(model, ADDRESS_RING_POINTER) == 300
+    assert model.records_since_reset == model.accept_free_records == 300
+
+    # the sweep goes on from record 300 and ends 724 records later
+    assert model.step(LOW_ITEM | HIGH_ITEM, busy=1).record is not None
+    assert read(model, ADDRESS_RING_POINTER) == 301
+    idle(model, RING_RECORDS - 302)
+    assert read(model, ADDRESS_STATUS) & STATUS_RING_SWEPT == 0
+    assert read(model, ADDRESS_RING_POINTER) == 1023
+    assert read(model, ADDRESS_HISTORY + 4 * 1023) >> 8 == 0
+    model.step()
+    assert read(model, ADDRESS_HISTORY + 4 * 1023) >> 8 != 0
+    assert read(model, ADDRESS_STATUS) & (STATUS_RING_SWEPT | STATUS_RULES_IDLE) == \
+        STATUS_RING_SWEPT | STATUS_RULES_IDLE
+    assert read(model, ADDRESS_RING_POINTER) == 0
+    assert all(read(model, ADDRESS_HISTORY + 4 * index) & 1 == 0 for index in range(RING_RECORDS))
+    assert mbist_status(model) == MBIST_DONE | MBIST_PASS | MBIST_READY
+
+
+def test_ready_term_of_the_ring():
+    # a swept ring that holds an accept keeps READY at 0 until it stops
+    model = running_model()
+    model.step(HIGH_ITEM)
+    pause_at_next_orbit(model)
+    status = read(model, ADDRESS_STATUS)
+    assert status & STATUS_RING_SWEPT and not status & STATUS_RULES_IDLE
+    assert mbist_status(model) == 0
+    assert model.apb_write(ADDRESS_MBIST_CTRL, MBIST_START | 1) == 1
+
+    # the pause crossing is the first record without an accept
+    idle(model, RING_RECORDS - 2)
+    assert mbist_status(model) == 0
+    idle(model, 1)
+    assert mbist_status(model) == MBIST_READY
+
+
+def test_status_after_a_core_reset_reads_ready():
+    # a core reset while running, while testing, and while the ring sweeps
+    model = running_model(rules=[(0, (5, 100))], emulators=[(0, 4, 100, 0)])
+    for _ in range(50):
+        model.step(HIGH_ITEM, busy=1)
+    assert mbist_status(model) == 0
+    model.pulse_core_reset()
+    assert mbist_status(model) == MBIST_READY == 0x00000008
+    assert read(model, ADDRESS_MBIST_FAIL) == 0
+    for _ in range(RING_RECORDS):
+        model.step(HIGH_ITEM | LOW_ITEM, busy=1)
+        assert mbist_status(model) == MBIST_READY
+
+    model = quiet_model(emulators=1, memory_faults=[MemoryFault("stuck", 7, 3, 0, 1)])
+    write(model, ADDRESS_MBIST_CTRL, MBIST_START | MBIST_MASK_ALL)
+    idle(model, 2 * RING_RECORDS)
+    assert mbist_status(model) == MBIST_BUSY | (1 << (8 + 7))
+    model.pulse_core_reset()
+    assert mbist_status(model) == 0x00000008
+    model.step()
+    idle(model, 100)
+    assert mbist_status(model) == 0x00000008
 
 
 def test_no_bunch_access_during_a_test():
@@ -1155,11 +1236,18 @@ FAULT_CASES = [
     (MemoryFault("stuck", 8, 1023, 7, 0), MBIST_MASK_ALL, (1023, 2, 0, 8)),
     (MemoryFault("transition", 7, 40, 2, 1), HISTORY_MASK, (40, 2, 0, 7)),
     (MemoryFault("transition", 7, 40, 2, 0), HISTORY_MASK, (40, 3, 0, 7)),
-    (MemoryFault("coupling", 7, 20, 0, other_row=10, other_bit=0), 1 << 7, (20, 1, 0, 7)),
-    (MemoryFault("coupling", 6, 10, 4, other_row=20, other_bit=9), 1 << 6, (10, 2, 0, 6)),
+    (MemoryFault("coupling", 7, 20, 0, 1, other_row=10, other_bit=0), 1 << 7, (20, 1, 0, 7)),
+    (MemoryFault("coupling", 6, 10, 4, 1, other_row=20, other_bit=9), 1 << 6, (10, 2, 0, 6)),
+    (MemoryFault("coupling", 6, 10, 4, 0, other_row=20, other_bit=9), 1 << 6, (10, 3, 0, 6)),
     (MemoryFault("decoder", 8, 5, other_row=6), 1 << 8, (6, 1, 0, 8)),
-    (MemoryFault("port1", 8, 33, 2, 1), HISTORY_MASK, (33, 6, 1, 8)),
-    (MemoryFault("port1", 7, 32, 0, 0), MBIST_MASK_ALL, (32, 6, 1, 7)),
+    (MemoryFault("decoder_extra", 5, 37, other_row=293), MBIST_MASK_ALL, (293, 1, 0, 5)),
+
+    # the checkerboard reads "0" as ones at row 33 and as zeros at row 32
+    (MemoryFault("port1", 8, 33, 2, 1), HISTORY_MASK, (33, 7, 1, 8)),
+    (MemoryFault("port1", 8, 33, 2, 0), HISTORY_MASK, (33, 6, 1, 8)),
+    (MemoryFault("port1", 7, 32, 0, 0), MBIST_MASK_ALL, (32, 7, 1, 7)),
+    (MemoryFault("port1_output", 8, 0, 6, 0), MBIST_MASK_ALL, (1, 6, 1, 8)),
+    (MemoryFault("port1_output", 7, 0, 6, 1), MBIST_MASK_ALL, (0, 6, 1, 7)),
 ]
 
 
@@ -1232,3 +1320,121 @@ def test_end_state_with_a_stuck_cell():
     assert read(model, ADDRESS_BUNCH_COUNT + 4 * (3 + 7 * 100)) == 1 << 5
     assert read(model, ADDRESS_HISTORY + 4 * 9) == 1 << 12
     assert read(model, ADDRESS_BUNCH_COUNT + 4 * (3 + 7 * 99)) == 0
+
+
+# Faults of the testbench's fault runs, with a full mask, as (fault, MBIST_FAIL, MBIST_STATUS)
+FULL_MASK_CASES = [
+    (MemoryFault("stuck", 3, 100, 5, 1), 0x80031064, 0x0000080A),
+    (MemoryFault("stuck", 8, 513, 2, 0), 0x80082201, 0x0001000A),
+    (MemoryFault("transition", 8, 513, 2, 1), 0x80082201, 0x0001000A),
+    (MemoryFault("decoder_extra", 5, 37, other_row=293), 0x80051125, 0x0000200A),
+    (MemoryFault("coupling", 7, 200, 3, 1, other_row=700, other_bit=3), 0x800720C8, 0x0000800A),
+    (MemoryFault("port1_output", 8, 0, 6, 0), 0x8008E001, 0x0001000A),
+    (MemoryFault("port1_decoder", 7, 6, other_row=2), 0x8007E006, 0x0000800A),
+    (MemoryFault("short", 7, 8, other_row=16), 0x80071010, 0x0000800A),
+]
+
+
+@pytest.mark.parametrize("fault, fail, status", FULL_MASK_CASES)
+def test_full_mask_fault_runs(fault, fail, status):
+    model = quiet_model(emulators=1, memory_faults=[fault])
+    assert run_self_test(model) == MBIST_STEPS_HISTORY + MBIST_LATENCY == 15364
+    assert read(model, ADDRESS_MBIST_FAIL) == fail
+    assert mbist_status(model) == status
+
+
+def cell_value(bits, background, polarity, address, bit):
+    return background_word(bits, background, polarity, address) >> bit & 1
+
+
+@pytest.mark.parametrize("bits, rows, words", [(HISTORY_MACRO_BITS, RING_RECORDS, 8),
+                                               (BUNCH_MACRO_BITS, BUNCH_MACRO_ROWS, 4)])
+def test_checkerboard_of_the_array(bits, rows, words):
+    # place bit i of address a at word line a div words, column i * words + a mod words
+    columns = bits * words
+    lines = rows // words
+    for polarity in (0, 1):
+        array = [[None] * columns for _ in range(lines)]
+        for address in range(rows):
+            for bit in range(bits):
+                array[address // words][bit * words + address % words] = \
+                    cell_value(bits, BACKGROUND_CHECKERBOARD, polarity, address, bit)
+        for line in range(lines):
+            for column in range(columns):
+                value = array[line][column]
+                if line + 1 < lines:
+                    assert array[line + 1][column] != value, (polarity, line, column)
+                if column + 1 < columns:
+                    assert array[line][column + 1] != value, (polarity, line, column)
+
+    # "0" is a word of ones where the word line's address bit and bit 0 differ
+    line_bit = 3 if words == 8 else 2
+    ones = (1 << bits) - 1
+    for address in range(rows):
+        zero = ones if (address >> line_bit & 1) != (address & 1) else 0
+        assert background_word(bits, BACKGROUND_CHECKERBOARD, 0, address) == zero, address
+        assert background_word(bits, BACKGROUND_CHECKERBOARD, 1, address) == zero ^ ones, address
+
+
+def checkerboard_first_failure(fault, rows):
+    # Run only the checkerboard's port 0 March C- on one macro and give its first failure
+    macro = MacroUnderTest(fault.macro, [0] * rows, [fault])
+    for element, background, row, read_polarity, write_polarity, port in march_steps(rows, False):
+        if background != BACKGROUND_CHECKERBOARD or element is None:
+            continue
+        if read_polarity is not None:
+            if macro.read(row) != background_word(macro.bits, background, read_polarity, row):
+                return row, element
+        if write_polarity is not None:
+            macro.write(row, background_word(macro.bits, background, write_polarity, row))
+    return None
+
+
+@pytest.mark.parametrize("fault, rows, first", [
+    (MemoryFault("short", 7, 8, other_row=16), RING_RECORDS, (16, 1, 0, 7)),
+    (MemoryFault("short", 8, 1000, other_row=1015), RING_RECORDS, (1008, 1, 0, 8)),
+    (MemoryFault("short", 1, 4, other_row=8), BUNCH_MACRO_ROWS, (8, 1, 0, 1)),
+    (MemoryFault("short", 4, 509, other_row=506), BUNCH_MACRO_ROWS, (508, 1, 0, 4)),
+])
+def test_word_line_short(fault, rows, first):
+    # Solid data finds the short once element 1 has written the lower line, and the
+    # checkerboard at its first read, since the two lines cannot hold opposite data.
+    model = quiet_model(emulators=1, memory_faults=[fault])
+    run_self_test(model)
+    assert read(model, ADDRESS_MBIST_FAIL) == fail_word(*first)
+    assert mbist_status(model) == MBIST_DONE | MBIST_READY | (1 << (8 + fault.macro))
+
+    words = 8 if rows == RING_RECORDS else 4
+    lower_line = min(fault.row, fault.other_row) // words
+    assert checkerboard_first_failure(fault, rows) == (lower_line * words, 1)
+
+
+@pytest.mark.parametrize("fault, first", [
+    (MemoryFault("port1_decoder", 7, 6, other_row=2), (6, 6, 1, 7)),
+    (MemoryFault("port1_decoder", 7, 2, other_row=6), (2, 7, 1, 7)),
+    (MemoryFault("port1_decoder", 8, 1022, other_row=1016), (1022, 6, 1, 8)),
+    (MemoryFault("port1_decoder", 8, 1016, other_row=1022), (1016, 7, 1, 8)),
+])
+def test_port1_alias_between_rows_of_equal_data(fault, first):
+    # one read of port 1 per row cannot tell these rows apart
+    for polarity in (0, 1):
+        assert background_word(HISTORY_MACRO_BITS, BACKGROUND_CHECKERBOARD, polarity, fault.row) == \
+            background_word(HISTORY_MACRO_BITS, BACKGROUND_CHECKERBOARD, polarity, fault.other_row)
+
+    model = quiet_model(emulators=1, memory_faults=[fault])
+    run_self_test(model, 1 << fault.macro)
+    assert read(model, ADDRESS_MBIST_FAIL) == fail_word(*first)
+    assert mbist_status(model) == MBIST_DONE | MBIST_READY | (1 << (8 + fault.macro))
+
+
+def test_port1_elements_write_through_port_0():
+    # element 6 leaves "1" of the checkerboard in every row, element 7 "0"
+    steps = list(march_steps(RING_RECORDS, True))
+    port1 = [step for step in steps if step[5] == 1]
+    assert [step[0] for step in port1] == [6] * RING_RECORDS + [7] * RING_RECORDS
+    assert [step[2] for step in port1] == list(range(RING_RECORDS)) + list(range(RING_RECORDS - 1, -1, -1))
+    assert {step[1] for step in port1} == {BACKGROUND_CHECKERBOARD}
+    assert {(step[0], step[3], step[4]) for step in port1} == {(6, 0, 1), (7, 1, 0)}
+    assert steps[-RING_RECORDS:] == [(None, 0, row, None, 0, 0) for row in range(RING_RECORDS)]
+    assert steps[12 * RING_RECORDS:14 * RING_RECORDS] == port1
+    assert [step for step in march_steps(BUNCH_MACRO_ROWS, False) if step[5] == 1] == []
