@@ -545,7 +545,11 @@ design already handled a case, the table says so, and the test was added all the
      - medium
      - The checkerboard is laid on the physical array from the kit's netlists: a whole
        word of ones where address bits 3 and 0 (bits 2 and 0) differ, zeros elsewhere.
-     - the self-test run with a short between neighbouring word lines injected
+     - the reference model's checkerboard tests: every cell differs from its four
+       neighbours, and a short between neighbouring word lines fails in the
+       checkerboard pass at its first read of the lower row. In a whole test the solid
+       pass already reports such a short, so the checkerboard adds the neighbour
+       pattern, not the detection of that short
    * - 57
      - One read of port 1 misses a port-1 decoder fault between two rows with equal
        data, which would give a rule the wrong leaving bit.
@@ -591,8 +595,9 @@ design already handled a case, the table says so, and the test was added all the
      - low
      - Already handled: a paused block makes no bunch write-back, and a record write or
        leaving read in flight reaches its macro through the functional input before the
-       test's first operation, three edges later, which then overwrites the row. The
-       ring pointer does not move from the edge that takes ``START``.
+       test's first operation, three edges later, which then overwrites the row. A
+       record already due at the edge that takes ``START`` is written and counted, and
+       the ring then takes no further step until the test ends.
      - ``START`` at each cycle around the paused bunch-0 read and around the lock
    * - 63
      - The architecture has the test use its macros' functional edges, while the
