@@ -133,7 +133,7 @@ $(STAMPS)/picture-$(PICTURE_HASH): | $(call stamp,07_place)
 	touch $@
 
 # CI: synthesis and layout through placement, then the flow's own checks
-ci: model-tests bench bench-dead test-ring-phase ci-flow check-floorplan equiv early metal-bench
+ci: model-tests bench bench-dead test-ring-phase ci-flow check-floorplan equiv early
 
 # Reference model tests
 model-tests:
@@ -337,31 +337,32 @@ define handoff_check
 	  --lib $(foreach corner,slow typical fast,$(1)/$(DESIGN_TOP)_$(corner).lib) 2>&1 | tee $(2)/logs/handoff_ports.log
 endef
 
-# Sign-off from a clean checkout of the committed project: the frozen block,
-# its change order and the metal revision, each with the project's own checks on
-# its routed design; all run, and any failure fails it
+# Sign-off from a clean checkout of the committed project: the frozen block and
+# its change order, each with the project's own checks on its routed design; all
+# run, and any failure fails it
 # After a change that moves the recorded figures, give SIGNOFF_RECORD=--record
-# and commit the checkout's runs/signoff.csv. The hand-off views of all three are
+# and commit the checkout's runs/signoff.csv. The hand-off views of both are
 # built in the same checkout, under build/checkout/build/.
 SIGNOFF_CHECKOUT := build/checkout
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
-SIGNOFF_LEVELS := full: eco:_eco metal:_metal
-# The sign-offs run two at a time, and one after the other when they record, since
-# each writes runs/signoff.csv. Three side by side outgrew the machine's 47 GB even
-# on five cores each: the routing check of one was killed for memory.
+SIGNOFF_LEVELS := full: eco:_eco
+# The two sign-offs run side by side on seven cores each, and one after the other
+# when they record, since each writes runs/signoff.csv. SIGNOFF_PARALLEL caps how
+# many run at once: three side by side on five cores each outgrew the machine's
+# 47 GB, and the routing check of one was killed for memory.
 SIGNOFF_JOBS := 7
 SIGNOFF_PARALLEL := 2
 signoff:
 	rm -rf $(SIGNOFF_CHECKOUT)
 	git clone --quiet . $(SIGNOFF_CHECKOUT)
 	git -C $(SIGNOFF_CHECKOUT) log -1 --format='sign-off checkout at %H'
-	$(MAKE) -C $(SIGNOFF_CHECKOUT) final eco-final metal metal-final
+	$(MAKE) -C $(SIGNOFF_CHECKOUT) final eco-final
 	status=0; \
-	( for stage in final eco metal; do \
+	( for stage in final eco; do \
 	    $(MAKE) -C $(SIGNOFF_CHECKOUT) project-checks CHECK_STAGE=$$stage || exit 1; \
 	  done; \
-	  $(MAKE) -C $(SIGNOFF_CHECKOUT) handoff eco-handoff metal-handoff ) > $(CURDIR)/build/signoff_checks.log 2>&1 & checks=$$!; \
+	  $(MAKE) -C $(SIGNOFF_CHECKOUT) handoff eco-handoff ) > $(CURDIR)/build/signoff_checks.log 2>&1 & checks=$$!; \
 	pids=(); \
 	for level in $(SIGNOFF_LEVELS); do \
 	  out=$${level%%:*}; suffix=$${level#*:}; \
@@ -405,17 +406,15 @@ compare-release-1-0: handoff eco-handoff $(RELEASE_1_0_CHECKOUT)/build/handoff_e
 	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_0_CHECKOUT)/build/handoff_eco build/handoff_eco
 .PHONY: compare-release-1-0
 
-# Drop-in comparison with release 1.1: the frozen block against its frozen
-# block, and the change order and the metal revision against its change order
+# Drop-in comparison with release 1.1: both view sets against its views
 RELEASE_1_1 := 34c0d88
 RELEASE_1_1_CHECKOUT := build/release_1_1
 $(eval $(call release_views,$(RELEASE_1_1_CHECKOUT),$(RELEASE_1_1)))
 
-compare-release-1-1: handoff eco-handoff metal-handoff $(RELEASE_1_1_CHECKOUT)/build/handoff_eco/$(DESIGN_TOP).lef
+compare-release-1-1: handoff eco-handoff $(RELEASE_1_1_CHECKOUT)/build/handoff_eco/$(DESIGN_TOP).lef
 	@echo "== drop-in comparison with release 1.1 ($(RELEASE_1_1))"
 	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_1_CHECKOUT)/build/handoff build/handoff
 	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_1_CHECKOUT)/build/handoff_eco build/handoff_eco
-	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_1_CHECKOUT)/build/handoff_eco build/handoff_metal
 .PHONY: compare-release-1-1
 
 # Sign-off groups of the working layout, while iterating
@@ -462,18 +461,11 @@ CHECK_DEF := $(ECO_DIR)/final.def
 CHECK_DB := $(ECO_DIR)/12_eco.odb
 CHECK_PARASITICS := --spef $(ECO_DIR)/12_eco_typical.spef
 CHECK_SLOW_PARASITICS := --spef $(ECO_DIR)/12_eco_slow.spef
-else ifeq ($(CHECK_STAGE),metal)
-CHECK_NETLIST := build/metal/final.v
-CHECK_DEF := build/metal/final.def
-CHECK_DB := build/metal/13_metal.odb
-CHECK_PARASITICS := --spef build/metal/13_metal_typical.spef
-CHECK_SLOW_PARASITICS := --spef build/metal/13_metal_slow.spef
-CHECK_DESIGN := build/metal/src/design.json
 else
-$(error CHECK_STAGE must be placed, cts, final, eco or metal)
+$(error CHECK_STAGE must be placed, cts, final or eco)
 endif
 PROJECT_CHECKS := gated-flops idle-power scan-shift xprop outline sram-read
-ifneq ($(filter eco metal,$(CHECK_STAGE)),)
+ifeq ($(CHECK_STAGE),eco)
 PROJECT_CHECKS += banned-cells
 endif
 
@@ -661,147 +653,6 @@ $(ECO_STAMPS)/handoff-$(ECO_HANDOFF_HASH): | $(ECO_STAMPS)/gds-$(ECO_GDS_HASH)
 eco-signoff: eco-final
 	$(SIGNOFF) run signoff/$(DESIGN_TOP)_eco.toml --out build/signoff_eco
 
-
-# Metal revision
-# A functional change taken in metal alone on the change order's layout: the
-# patched RTL is synthesized, the changed logic is mapped onto spare cells by the
-# table in eco/, and only the changed nets are routed again. Nothing above reads
-# what is made here.
-METAL_DIR := build/metal
-METAL_STAMPS := $(METAL_DIR)/stamps
-METAL_HANDOFF_DIR := build/handoff_metal
-export METAL_SPARES := eco/metal_spares.csv
-export METAL_REWIRES := eco/metal_rewires.csv
-
-.PHONY: metal metal-gds metal-final metal-handoff
-
-METAL_LAYOUT_HASH := $(call chain,$(ECO_HASH),flow/metal.tcl flow/extract.tcl $(METAL_SPARES) $(METAL_REWIRES) $(ROUTE_COMMON))
-metal: metal-synth $(METAL_STAMPS)/metal-$(METAL_LAYOUT_HASH)
-$(METAL_STAMPS)/metal-$(METAL_LAYOUT_HASH): | $(ECO_STAMPS)/eco-$(ECO_HASH)
-	@echo "== metal revision on the change order's layout"
-	mkdir -p $(METAL_STAMPS) $(METAL_DIR)/logs $(METAL_DIR)/reports
-	rm -f $(METAL_STAMPS)/metal-*
-	FLOW_DIR=$(METAL_DIR) FLOW_IN=$(ECO_DIR)/12_eco.odb FLOW_OUT=$(METAL_DIR)/13_metal \
-	  $(LAYOUT_PNR) flow/metal.tcl 2>&1 | tee $(METAL_DIR)/logs/13_metal.log
-	touch $@
-
-# GDS of the metal revision
-METAL_GDS_HASH := $(call chain,$(METAL_LAYOUT_HASH),flow/gds.py)
-metal-gds: $(METAL_STAMPS)/gds-$(METAL_GDS_HASH)
-$(METAL_STAMPS)/gds-$(METAL_GDS_HASH): | $(METAL_STAMPS)/metal-$(METAL_LAYOUT_HASH)
-	@echo "== gds of the metal revision"
-	rm -f $(METAL_STAMPS)/gds-*
-	cp $(METAL_DIR)/13_metal.def $(METAL_DIR)/final.def
-	cp $(METAL_DIR)/13_metal.v $(METAL_DIR)/final.v
-	$(PYTHON) flow/gds.py --def $(METAL_DIR)/final.def --tech $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(ANTENNA_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
-	  --top $(DESIGN_TOP) --out $(METAL_DIR)/final.gds 2>&1 | tee $(METAL_DIR)/logs/gds.log
-	touch $@
-
-# Routed timing of the metal revision by mode and corner
-METAL_FINAL_HASH := $(call chain,$(METAL_LAYOUT_HASH),flow/timing.tcl flow/clock_report.tcl $(SHIFT_SDC))
-metal-final: metal-gds $(METAL_STAMPS)/final-$(METAL_FINAL_HASH)
-$(METAL_STAMPS)/final-$(METAL_FINAL_HASH): | $(METAL_STAMPS)/metal-$(METAL_LAYOUT_HASH)
-	@echo "== routed timing and clock tree of the metal revision"
-	rm -f $(METAL_STAMPS)/final-*
-	for entry in $(CORNER_LIBS); do \
-	  corner=$${entry%%:*}; \
-	  for mode in func shift; do \
-	    [ $$corner = typical ] && continue; \
-	    FLOW_DIR=$(METAL_DIR) MODE=$$mode CORNER=$$corner CORNER_LIB=$${entry#*:} FLOW_IN=$(METAL_DIR)/13_metal.odb \
-	      SPEF=$(METAL_DIR)/13_metal_$$corner.spef \
-	      $(LAYOUT_PNR) flow/timing.tcl 2>&1 | tee $(METAL_DIR)/logs/timing_$${mode}_$$corner.log; \
-	  done; \
-	  FLOW_DIR=$(METAL_DIR) CORNER=$$corner CORNER_LIB=$${entry#*:} FLOW_IN=$(METAL_DIR)/13_metal.odb \
-	    SPEF=$(METAL_DIR)/13_metal_$$corner.spef REPORT=$(METAL_DIR)/reports/clock_$$corner.txt \
-	    $(LAYOUT_PNR) flow/clock_report.tcl 2>&1 | tee $(METAL_DIR)/logs/clock_$$corner.log; \
-	done
-	touch $@
-
-# Hand-off views of the metal revision
-METAL_HANDOFF_HASH := $(call chain,$(METAL_GDS_HASH),flow/views.tcl flow/abstract.tcl flow/handoff_check.tcl scripts/handoff_ports.py $(SHIFT_SDC))
-metal-handoff: $(METAL_STAMPS)/handoff-$(METAL_HANDOFF_HASH)
-$(METAL_STAMPS)/handoff-$(METAL_HANDOFF_HASH): | $(METAL_STAMPS)/gds-$(METAL_GDS_HASH)
-	@echo "== hand-off views of the metal revision"
-	rm -rf $(METAL_HANDOFF_DIR)
-	mkdir -p $(METAL_HANDOFF_DIR)
-	cp $(METAL_DIR)/final.gds $(METAL_HANDOFF_DIR)/$(DESIGN_TOP).gds
-	cp $(METAL_DIR)/final.v $(METAL_HANDOFF_DIR)/$(DESIGN_TOP).v
-	for entry in $(CORNER_LIBS); do \
-	  corner=$${entry%%:*}; \
-	  cp $(METAL_DIR)/13_metal_$$corner.spef $(METAL_HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; \
-	  HANDOFF_DIR=$(METAL_HANDOFF_DIR) CORNER=$$corner CORNER_LIB=$${entry#*:} FLOW_IN=$(METAL_DIR)/13_metal.odb \
-	    SPEF=$(METAL_DIR)/13_metal_$$corner.spef \
-	    $(LAYOUT_PNR) flow/views.tcl 2>&1 | tee $(METAL_DIR)/logs/views_$$corner.log; \
-	done
-	for mode in func shift; do \
-	  HANDOFF_DIR=$(METAL_HANDOFF_DIR) MODE=$$mode FLOW_IN=$(METAL_DIR)/13_metal.odb SPEF=$(METAL_DIR)/13_metal_slow.spef \
-	    $(LAYOUT_PNR) flow/abstract.tcl 2>&1 | tee $(METAL_DIR)/logs/abstract_$$mode.log; \
-	done
-	ls -l $(METAL_HANDOFF_DIR)
-	$(call handoff_check,$(METAL_HANDOFF_DIR),$(METAL_DIR))
-	touch $@
-
-
-# Metal revision: patched sources, synthesis and testbench
-# The revision's RTL and testbench are rtl/ and tb/ with eco/metal_revision.patch
-# applied to a copy. Sign-off reads every path in a design file from the project's
-# root, so the copy's design.json names its sources under build/metal/src. The
-# testbench opens tests/cases from the root as well, and the patch leaves it alone.
-METAL_SRC := $(METAL_DIR)/src
-METAL_PATCH := eco/metal_revision.patch
-METAL_SRC_HASH := $(call chain,metal,$(METAL_PATCH) design.json $(wildcard rtl/*.sv tb/*))
-
-.PHONY: metal-src metal-synth metal-bench metal-rtl-fails
-
-metal-src: $(METAL_STAMPS)/src-$(METAL_SRC_HASH)
-$(METAL_STAMPS)/src-$(METAL_SRC_HASH):
-	@echo "== metal revision sources: $(METAL_PATCH) on a copy of rtl/, tb/ and design.json"
-	rm -rf $(METAL_SRC) $(METAL_STAMPS)/src-*
-	mkdir -p $(METAL_SRC) $(METAL_STAMPS)
-	cp -r rtl tb design.json $(METAL_SRC)/
-	patch -d $(METAL_SRC) -p1 --forward --no-backup-if-mismatch < $(METAL_PATCH)
-	sed -i -e 's#"\(rtl\|tb\)/#"$(METAL_SRC)/\1/#' -e 's#"tb"#"$(METAL_SRC)/tb"#' $(METAL_SRC)/design.json
-	$(PYTHON) -m json.tool $(METAL_SRC)/design.json > /dev/null
-	grep -q '"$(METAL_SRC)/rtl/' $(METAL_SRC)/design.json
-	touch $@
-
-# Synthesis of the patched RTL with the frozen block's script, then its cells and
-# the fan-in cones of the changed registers against the frozen netlist
-METAL_SYNTH_DIR := $(METAL_DIR)/synth
-METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
-METAL_SYNTH_HASH := $(call chain,$(SYNTH_HASH) $(METAL_SRC_HASH),scripts/metal_cone.py scripts/netlist.py)
-metal-synth: $(METAL_STAMPS)/synth-$(METAL_SYNTH_HASH)
-$(METAL_STAMPS)/synth-$(METAL_SYNTH_HASH): | $(METAL_STAMPS)/src-$(METAL_SRC_HASH) $(SYNTH_DIR)/stamps/$(SYNTH_HASH)
-	@echo "== synthesis of the metal revision, and its cones against the frozen netlist"
-	rm -f $(METAL_STAMPS)/synth-*
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)"
-	$(PYTHON) scripts/metal_cone.py $(NETLIST) $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v \
-	  --lef $(CELL_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB) --out $(METAL_DIR)/cone.txt
-	touch $@
-
-# Design checks and testbench of the patched copy
-metal-bench: $(METAL_STAMPS)/src-$(METAL_SRC_HASH) $(ECO_KIT_DIR)/$(ECO_KIT_HASH).stamp
-	@echo "== sign-off of the metal revision's design and testbench"
-	@echo "(the kit update's extraction rules are made first, since its configuration names them)"
-	$(SIGNOFF) run signoff/$(DESIGN_TOP)_metal.toml --only lock,design,bench --out build/signoff_metal_bench
-
-# Each test that the patch adds, run on the frozen RTL, where it must fail
-METAL_NEW_TESTS := prevent
-metal-rtl-fails: $(METAL_STAMPS)/src-$(METAL_SRC_HASH)
-	@echo "== new tests of the metal revision on the frozen RTL, each expected to fail"
-	mkdir -p $(METAL_DIR)/rtl_fails
-	for test in $(METAL_NEW_TESTS); do \
-	  log=$(METAL_DIR)/rtl_fails/$$test.log; \
-	  $(SIMULATE) --top $(DESIGN_TOP)_tb --include $(METAL_SRC)/tb --threads 4 --work $(METAL_DIR)/rtl_fails/$$test \
-	    $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v $(SRAMS:%=$(SRAM_DIR)/verilog/%.v) \
-	    $(RTL_FILES) $(METAL_SRC)/tb/$(DESIGN_TOP)_tb.sv +test=$$test +period_ns=12.475 2>&1 \
-	    | grep -v " Reading \| Writing " > $$log || true; \
-	  grep "ERROR\|BENCH" $$log; \
-	  grep -q "test $$test," $$log; \
-	  grep -qx "BENCH FAIL" $$log; \
-	  echo "$$test: $$(grep -c ERROR $$log) errors on the frozen RTL"; \
-	done
 
 
 # Extraction correlation

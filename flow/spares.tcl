@@ -10,6 +10,29 @@ set dbu [$block getDbUnitsPerMicron]
 set tile [expr {round($::env(SPARE_TILE_UM) * $dbu)}]
 set core [$block getCoreArea]
 
+# Return the point nearest the centroid of a list of points, in Manhattan
+# distance, the first of equals in list order
+proc nearest_to_centre {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set centre_x [expr {$sum_x / [llength $points]}]
+    set centre_y [expr {$sum_y / [llength $points]}]
+    set best {}
+    set best_distance -1
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # Collect the registers by tile
 set registers {}
 foreach inst [$block getInsts] {
@@ -29,24 +52,7 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
     if {[llength $members] < $::env(SPARE_MIN_REGISTERS)} {
         continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach point $members {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-    }
-    set centre_x [expr {$sum_x / [llength $members]}]
-    set centre_y [expr {$sum_y / [llength $members]}]
-    set best {}
-    set best_distance -1
-    foreach point $members {
-        set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $point
-            set best_distance $distance
-        }
-    }
-    lappend sites $best
+    lappend sites [nearest_to_centre $members]
 }
 
 # Add a group amid the cells of each unit that holds the configuration registers
@@ -61,25 +67,8 @@ foreach unit $::env(SPARE_UNITS) {
     if {![llength $members]} {
         error "spares: no cell in $unit"
     }
-    set sum_x 0
-    set sum_y 0
-    foreach point $members {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-    }
-    set centre_x [expr {$sum_x / [llength $members]}]
-    set centre_y [expr {$sum_y / [llength $members]}]
-    set best {}
-    set best_distance -1
-    foreach point $members {
-        set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $point
-            set best_distance $distance
-        }
-    }
     puts "spares: a group amid the [llength $members] cells of $unit"
-    lappend sites $best
+    lappend sites [nearest_to_centre $members]
 }
 
 # Create each group with its inputs tied and its outputs open
