@@ -383,7 +383,7 @@ signoff:
 # The same with sign-off's release bars, under which nothing may be open
 release:
 	$(MAKE) signoff SIGNOFF_RELEASE=--release
-	$(MAKE) -C $(SIGNOFF_CHECKOUT) compare-release-1-1
+	$(MAKE) -C $(SIGNOFF_CHECKOUT) compare-release-1-2
 .PHONY: release
 
 # Hand-off views of an earlier release, built from its commit
@@ -416,6 +416,18 @@ compare-release-1-1: handoff eco-handoff $(RELEASE_1_1_CHECKOUT)/build/handoff_e
 	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_1_CHECKOUT)/build/handoff build/handoff
 	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_1_CHECKOUT)/build/handoff_eco build/handoff_eco
 .PHONY: compare-release-1-1
+
+# Drop-in comparison with release 1.2: both view sets against its frozen block
+# and change order
+RELEASE_1_2 := 868c0a0
+RELEASE_1_2_CHECKOUT := build/release_1_2
+$(eval $(call release_views,$(RELEASE_1_2_CHECKOUT),$(RELEASE_1_2)))
+
+compare-release-1-2: handoff eco-handoff $(RELEASE_1_2_CHECKOUT)/build/handoff_eco/$(DESIGN_TOP).lef
+	@echo "== drop-in comparison with release 1.2 ($(RELEASE_1_2))"
+	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_2_CHECKOUT)/build/handoff build/handoff
+	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_2_CHECKOUT)/build/handoff_eco build/handoff_eco
+.PHONY: compare-release-1-2
 
 # Sign-off groups of the working layout, while iterating
 signoff-timing: final
