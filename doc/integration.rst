@@ -33,10 +33,10 @@ is built and extracted with.
      - ``make eco-handoff``, in build/handoff_eco/
      - the updated kit, whose met1 to met3 capacitance is 12% higher and which bans
        the a2111, o2111, mux4 and dlygate4sd1 cells
-   * - metal revision
-     - ``make metal-handoff``, in build/handoff_metal/
+   * - release 1.2 metal revision
+     - ``make metal-handoff`` at release 1.2's commit, in build/handoff_metal/
      - the updated kit, on a chip that takes ``CTRL.PREVENT_HIGH`` (see below); its
-       base layers are the change order's
+       base layers are release 1.2's change order's
 
 The change order is an ECO of the frozen layout, and the metal revision an ECO of the
 change order in metal alone. Outline, pins, metal layers, supply pins and port budgets
