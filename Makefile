@@ -47,7 +47,7 @@ SYNTH_HASH := $(call chain,$(VIEWS_HASH) $(EMULATORS) $(SLOW_LIB) $(SYNTH) $(THR
 
 STAGES := 01_floorplan 02_macros 03_pins 04_taps 05_pdn 06_scan 07_place
 03_pins_FILES := $(FROZEN_PINS)
-07_place_FILES := flow/spares.tcl
+07_place_FILES := flow/mbist_stages.tcl flow/spares.tcl
 STAGE_COMMON := flow/load.tcl flow/config.mk $(FUNC_SDC)
 previous_hash := $(SYNTH_HASH)
 $(foreach stage,$(STAGES),\
@@ -108,8 +108,9 @@ pdn: $(call stamp,05_pdn)
 scan: $(call stamp,06_scan)
 place: $(call stamp,07_place) report
 
-# Placed timing at the slow corner in both modes
-REPORT_HASH := $(call chain,$(07_place_HASH),flow/report.tcl flow/congestion.tcl $(SHIFT_SDC))
+# Placed timing at the slow corner in both modes, congestion, and the
+# self-test collars' distance from their macros
+REPORT_HASH := $(call chain,$(07_place_HASH),flow/report.tcl flow/congestion.tcl flow/collars.tcl $(SHIFT_SDC))
 report: $(STAMPS)/report-$(REPORT_HASH)
 $(STAMPS)/report-$(REPORT_HASH): | $(call stamp,07_place)
 	@echo "== placed timing and congestion"
@@ -119,6 +120,7 @@ $(STAMPS)/report-$(REPORT_HASH): | $(call stamp,07_place)
 	    $(PNR) flow/report.tcl 2>&1 | tee $(FLOW_DIR)/logs/report_$$mode.log; \
 	done
 	FLOW_IN=$(FLOW_DIR)/07_place.odb $(PNR) flow/congestion.tcl 2>&1 | tee $(FLOW_DIR)/logs/congestion.log
+	FLOW_IN=$(FLOW_DIR)/07_place.odb $(PNR) flow/collars.tcl 2>&1 | tee $(FLOW_DIR)/logs/collars.log
 	touch $@
 
 # Layout picture, drawn from the DEF by the open viewer

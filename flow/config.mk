@@ -23,6 +23,8 @@ export SCAN_CHAINS = 16
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Farthest that a self-test collar register may stand from its macro's edge
+export COLLAR_REACH_UM = 100
 
 # Spare cells for metal-only fixes: one group in each 300 um tile that holds
 # registers, and one amid the cells of each unit named, each with the mix below

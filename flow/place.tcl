@@ -5,6 +5,9 @@ source flow/load.tcl
 # Keep tie cells off their neighbours, which breaks a well rule beside some cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Hold the self-test's broadcast stages beside their macro groups
+source flow/mbist_stages.tcl
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Repair slew, load and fanout on the placed wires
@@ -30,6 +33,12 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 check_placement
+
+# Release the stage registers where they stand
+# Later legalization can then make room for one that repair resizes.
+foreach inst $stage_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # Record the routing layers that the database carries
 set block [ord::get_db_block]
