@@ -11,6 +11,7 @@ set driver_height [$driver_master getHeight]
 # gate that clocks an SRAM alone
 # A tied pin has no edge to sharpen, so it keeps its tie cell.
 set pins {}
+set sources {}
 set gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
             continue
         }
         lappend pins $iterm
+        dict incr sources [regsub {^sky130_fd_sc_hd__} [[[$driver getInst] getMaster] getName] ""]
     }
     foreach iterm [$inst getITerms] {
         if {![regexp {^clk[01]$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -69,7 +71,7 @@ foreach iterm $pins {
         -buffer_name "sram_driver_$name" -net_name "sram_pin_$name"]
     lappend drivers $driver
 }
-puts "placed [llength $drivers] SRAM pin drivers"
+puts "placed [llength $drivers] SRAM pin drivers, behind: [lsort -stride 2 -index 1 -integer -decreasing $sources]"
 
 # Move each SRAM clock gate against the clock pin that it drives
 foreach pair $gates {

@@ -11,6 +11,7 @@ import statistics
 import subprocess
 import sys
 import time
+from collections import Counter
 
 import gate_sim
 
@@ -39,6 +40,7 @@ TOOL_LINES = {
     "path": re.compile(r"^MARGIN path (\S+) ([01]) (\S+) (rise|fall) (\S+) (\S+) (\S+) (\S+) (\S+)$"),
     "done": re.compile(r"^MARGIN done$"),
 }
+REPORT_ENDPOINT = re.compile(r"^Endpoint: (\S+)")
 REPORT_CLOCK = re.compile(rf"^\s*{NUMBER}\s+{NUMBER}\s+clock (\S+) \((rise|fall) edge\)$")
 REPORT_PIN = re.compile(rf"^\s*{NUMBER}\s+{NUMBER}\s+([v^])\s+(\S+) \((\S+)\)$")
 REPORT_UNCERTAINTY = re.compile(rf"^\s*{NUMBER}\s+{NUMBER}\s+(?:inter-clock|clock) uncertainty$")
@@ -267,13 +269,16 @@ def run_tool(args, sdc):
 
 
 def read_path_reports(path, macro, port):
-    """Return {(data pin, edge): (source clock and edge, target clock and edge, arc delay, uncertainty, slack)}."""
+    """Return {(data pin, edge, endpoint register): (source clock and edge, target clock and edge, arc delay,
+    uncertainty, slack)}."""
     reports = []
     for line in open(path).read().splitlines():
         if line.startswith("Startpoint:"):
-            reports.append({"clocks": [], "pins": [], "uncertainty": 0.0, "slack": None})
+            reports.append({"clocks": [], "pins": [], "uncertainty": 0.0, "slack": None, "endpoint": None})
         elif not reports:
             continue
+        elif match := REPORT_ENDPOINT.match(line):
+            reports[-1]["endpoint"] = match.group(1)
         elif match := REPORT_CLOCK.match(line):
             reports[-1]["clocks"].append((match.group(3), match.group(4)))
         elif match := REPORT_PIN.match(line):
@@ -286,14 +291,14 @@ def read_path_reports(path, macro, port):
     clock_pin = f"{macro}/clk{port}"
     for report in reports:
         names = [name for name, _, _ in report["pins"]]
-        if len(report["clocks"]) != 2 or report["slack"] is None or clock_pin not in names:
-            raise MarginError(f"{path}: a path report without both clocks, a slack or {clock_pin}")
+        if len(report["clocks"]) != 2 or report["slack"] is None or clock_pin not in names or not report["endpoint"]:
+            raise MarginError(f"{path}: a path report without both clocks, a slack, an endpoint or {clock_pin}")
         place = names.index(clock_pin)
         if place + 1 >= len(names) or not names[place + 1].startswith(f"{macro}/dout{port}["):
             raise MarginError(f"{path}: {clock_pin} is not followed by a read data pin")
         data_pin, arc, edge = report["pins"][place + 1]
-        found[(data_pin, "rise" if edge == "^" else "fall")] = (*report["clocks"], arc, report["uncertainty"],
-                                                                report["slack"])
+        found[(data_pin, "rise" if edge == "^" else "fall", report["endpoint"])] = (
+            *report["clocks"], arc, report["uncertainty"], report["slack"])
     return found
 
 
@@ -390,16 +395,20 @@ def check(args, started):
         if not loaded:
             print(f"  {name} dout{port} drives no load, so it has no read path to check")
 
-    # Work out each pin's margin and keep the least of each port
+    # Work out the margin of each pin's path to each capture register and keep the
+    # least of each port
     rows = []
+    captures = {}
     for (name, port), entries in sorted(paths.items()):
         reports = read_path_reports(entries[0][5], name, port)
         typicals = read_dcalc(entries[0][6])
         least = None
         for pin, edge, endpoint, slack_s, uncertainty_s, _, _ in entries:
-            if (pin, edge) not in reports:
-                raise MarginError(f"{entries[0][5]}: no path report from {pin} {edge}")
-            source, target, arc, reported_uncertainty, reported_slack = reports[(pin, edge)]
+            register = endpoint.rsplit("/", 1)[0]
+            captures.setdefault((name, port), set()).add(register)
+            if (pin, edge, register) not in reports:
+                raise MarginError(f"{entries[0][5]}: no path report from {pin} {edge} to {register}")
+            source, target, arc, reported_uncertainty, reported_slack = reports[(pin, edge, register)]
             slack = float(slack_s) * 1e9
             uncertainty = float(uncertainty_s) * 1e9
             if abs(uncertainty - reported_uncertainty) > 0.0002 or abs(slack - reported_slack) > 0.0002:
@@ -431,7 +440,7 @@ def check(args, started):
           f"{period:.3f} = {duty_floor:.3f} ns")
     print(f"extra macro delay at the slow corner: {ratio:.3f} x typical arc - timed arc")
     print(f"each row is the read data pin and edge with the least margin of its port, out of "
-          f"{sum(row[11] for row in rows)} paths timed")
+          f"{sum(row[11] for row in rows)} paths timed to {sum(map(len, captures.values()))} capture registers")
     print()
     header = (f"{'macro':<32} {'pin':<11} {'paths':>5} {'slack':>7} {'uncert':>7} {'arc':>7} {'typical':>7} "
               f"{'extra':>7} {'duty':>7} {'required':>8} {'margin':>7}  result")
@@ -447,6 +456,22 @@ def check(args, started):
     print("endpoints:")
     for name, pin, *_, endpoint, _ in rows:
         print(f"  {name}/{pin} -> {endpoint}")
+
+    # List each port's capture registers by the instance that holds them
+    # The bunch macros' capture registers stand in their SRAM wrappers, and each
+    # history macro's collar captures both of its ports there, so a used port
+    # without a register inside its wrapper has lost one of them.
+    print()
+    print("capture registers of each port, by the instance that holds them:")
+    for (name, port), registers in sorted(captures.items()):
+        holders = Counter(register.rsplit(".", 1)[0] if "." in register else "(top)" for register in registers)
+        print(f"  {name.removesuffix('.u_macro')} dout{port}: {len(registers)}, "
+              + ", ".join(f"{count} in {holder}" for holder, count in sorted(holders.items())))
+    for name, master in macros:
+        wrapper = name.rsplit(".", 1)[0]
+        for port in READ_PORTS.get(master, (0, ()))[1]:
+            if not any(register.startswith(wrapper + ".") for register in captures.get((name, port), ())):
+                problems.append(f"{name} dout{port} has no capture register inside {wrapper}")
     short = [row for row in rows if row[7] > 0]
     if short:
         print(f"{len(short)} ports have less than {duty_floor:.3f} ns of uncertainty, and the shortfall "

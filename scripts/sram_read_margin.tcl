@@ -54,26 +54,28 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
             set pin_name [get_full_name $pin]
             report_dcalc -from [get_pins $name/clk$port] -to $pin -max -digits 6 >> $stem.dcalc.txt
             foreach edge {rise fall} {
-                # Find the worst setup path from this pin and edge
-                set ends [find_timing_paths -path_delay max -${edge}_through $pin -group_path_count 1 \
-                              -endpoint_path_count 1 -sort_by_slack]
+                # Find the worst setup path from this pin and edge to each register it reaches
+                # The function's and the self-test collar's capture registers can both
+                # read a pin, and every one of them is timed.
+                set ends [find_timing_paths -path_delay max -${edge}_through $pin -group_path_count 1000 \
+                              -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
                 if {[llength $ends] == 0} {
                     puts "MARGIN nopath $name $port $pin_name $edge"
                     continue
                 }
-                set end [lindex $ends 0]
+                foreach end $ends {
+                    # Take the uncertainty out of the required time
+                    # No command returns a path's uncertainty. The required time is the capture
+                    # clock's arrival less the uncertainty and setup time, plus the pessimism removed.
+                    set uncertainty [expr {[$end target_clk_arrival] + [$end check_crpr] - [$end margin]
+                                           - [$end required]}]
 
-                # Take the uncertainty out of the required time
-                # No command returns a path's uncertainty. The required time is the capture
-                # clock's arrival less the uncertainty and setup time, plus the pessimism removed.
-                set uncertainty [expr {[$end target_clk_arrival] + [$end check_crpr] - [$end margin]
-                                       - [$end required]}]
-
-                # Add the path to the port's reports
-                report_checks -path_delay max -${edge}_through $pin -to [$end pin] \
-                    -format full_clock_expanded -digits 4 >> $stem.path.txt
-                puts "MARGIN path $name $port $pin_name $edge [get_full_name [$end pin]] [$end slack] $uncertainty\
-                      $stem.path.txt $stem.dcalc.txt"
+                    # Add the path to the port's reports
+                    report_checks -path_delay max -${edge}_through $pin -to [$end pin] \
+                        -format full_clock_expanded -digits 4 >> $stem.path.txt
+                    puts "MARGIN path $name $port $pin_name $edge [get_full_name [$end pin]] [$end slack] $uncertainty\
+                          $stem.path.txt $stem.dcalc.txt"
+                }
             }
         }
     }
