@@ -1,8 +1,8 @@
 # Self-test broadcast stages
 
-# Each stage serves one group of SRAMs. Its registers are placed on the
-# middle-band side of the middle of the group's port-0 pin edges, and held
-# there FIRM through global and detailed placement.
+# Each stage serves one group of SRAMs. Its registers are placed beside the
+# mean of the centres of the group's port-0 pin edges, on the side that those
+# pins face, and held there FIRM through global and detailed placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {int(round($::env(MACRO_HALO) * $dbu))}]
@@ -176,10 +176,9 @@ foreach {stage wrappers} $groups {
     }
     set registers [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
 
-    # Find the group's port-0 edges and their middle
+    # Find the group's port-0 edges and the mean of their centres
     set facing {}
-    set left {}
-    set right {}
+    set centres {}
     set edges {}
     foreach wrapper $wrappers {
         set macro [macro_of $wrapper]
@@ -189,11 +188,10 @@ foreach {stage wrappers} $groups {
         }
         set facing $side
         set box [$macro getBBox]
-        lappend left [$box xMin]
-        lappend right [$box xMax]
+        lappend centres [$box xCenter]
         lappend edges [expr {$side eq "north" ? [$box yMax] : [$box yMin]}]
     }
-    set centre_x [expr {([tcl::mathfunc::min {*}$left] + [tcl::mathfunc::max {*}$right]) / 2}]
+    set centre_x [expr {[tcl::mathop::+ {*}$centres] / [llength $centres]}]
     if {$facing eq "north"} {
         set edge_y [expr {[tcl::mathfunc::max {*}$edges] + $halo}]
     } else {
@@ -209,7 +207,7 @@ foreach {stage wrappers} $groups {
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
     }
-    puts [format "mbist stages: %s, %d registers at (%s, %s) to (%s, %s) um, %s of the port-0 edges' middle (%s, %s)" \
+    puts [format "mbist stages: %s, %d registers at (%s, %s) to (%s, %s) um, %s of the port-0 edges' mean centre (%s, %s)" \
         $stage [llength $placed] \
         [microns [tcl::mathfunc::min {*}$xs]] [microns [tcl::mathfunc::min {*}$ys]] \
         [microns [tcl::mathfunc::max {*}$xs]] [microns [tcl::mathfunc::max {*}$ys]] \
