@@ -23,6 +23,8 @@ export SCAN_CHAINS = 16
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Depth of the band around each SRAM that holds its wrapper's cells
+export WRAPPER_BAND_UM = 40
 # Farthest that a self-test collar register may stand from its macro's edge
 export COLLAR_REACH_UM = 100
 

@@ -5,10 +5,22 @@ source flow/load.tcl
 # Keep tie cells off their neighbours, which breaks a well rule beside some cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Hold the self-test's broadcast stages beside their macro groups
+# Hold the self-test's broadcast stages beside their macro groups, and each
+# SRAM wrapper's cells around its macro
 source flow/mbist_stages.tcl
+source flow/wrapper_regions.tcl
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Take the wrapper regions down
+foreach pair $wrapper_regions {
+    lassign $pair region group
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # Repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
