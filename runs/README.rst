@@ -445,6 +445,26 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - 49.5 %
+   * - mbist-1
+     - release 1.3 RTL with the memory self-test, stages placed by query, spare
+       reach stop passed by hand, four layout threads (record: mbist_placement)
+     - global route
+     - 2.111
+     - 0
+     - 0.110
+     - 0
+     - not run
+     - not kept
+   * - mbist-2
+     - mbist-1 with each SRAM wrapper's cells held around its macro in global
+       placement (record: mbist_placement)
+     - global route
+     - 1.540
+     - 0
+     - 0.113
+     - 0
+     - not run
+     - 50 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)
