@@ -148,8 +148,8 @@ In scan shift, ``scan_en`` and ``scan_mode`` are 1 and the tester clocks both cl
 ports at 20 MHz. There are 16 chains: chains 0 to 14 in the core clock domain, about
 600 flops each, and chain 15 in the APB domain, 97 flops. ``scan_in[k]`` feeds chain
 *k* and ``scan_out[k]`` ends it. ``scan_mode`` bypasses the reset synchronizers and
-holds every SRAM chip select inactive, so the SRAMs are not tested through scan (see
-Production test of the SRAMs).
+holds every SRAM chip select inactive, so the SRAMs are not tested through scan; the
+block's memory self-test tests them (see Memory self-test).
 
 Port budgets on the abstract
 ----------------------------
@@ -225,29 +225,52 @@ If the top's clock tree instead reaches the block's clock pins earlier by the me
 arrival, so that the block's registers are clocked with the top's own, the budgets
 apply unchanged against the top's clock. Do not move them as well in that case.
 
-Production test of the SRAMs
-----------------------------
+Memory self-test
+----------------
 
-The block contains no memory self-test, and scan holds every SRAM chip select
-inactive, so neither scan nor a built-in test reaches the nine macros. Over APB in
-the functional mode you can exercise only the following:
+The block tests its nine SRAMs itself. The chip's test program starts the test over
+APB, with the block in the functional mode and both clocks running, and reads the
+result back; no pin, mode or pattern file of the tester is needed. The registers and
+their rules are in the interface document's section Memory self-test, and what the
+test does inside the block in the specification's section of the same name.
 
-* ``COMMAND.CLEAR_BUNCH`` writes 0 to every row of the seven bunch-counter macros,
-  and ``BUNCH_COUNT[b]`` reads each row back,
-* running crossings with chosen busy lines, items and priorities write counts of
-  your choice into the bunch rows (16-bit live and accept counts, one step a
-  crossing), which ``BUNCH_COUNT[b]`` reads back,
-* after a core reset the sweep writes every history record, and each crossing then
-  writes a record whose accept and cause bits follow the traffic, which
-  ``HISTORY[i]`` reads back through port 0,
-* the history macros' port 1 is seen only through the window rules' vetoes.
+The sequence for a production test is:
 
-This leaves untested: arbitrary data patterns (the bunch rows take only zeros and
-counts, so the upper bits of each count field need 32,768 or more crossings to set),
-march sequences for address decoder and coupling faults, the history macros' port 1
-as a read port in its own right, and port 1 of the bunch-counter macros, which is
-tied off. A production test of the SRAMs is an open point for the chip's test plan,
-whether as a memory self-test at the chip or as a functional pattern over APB.
+#. Release both resets. Right after a core reset the block is paused and its ring not
+   yet swept, so ``MBIST_STATUS.READY`` (bit 3) is 1 at once. On a block that has run,
+   write ``CTRL`` = 0 (or 2, to keep ``PREVENT_HIGH``) and read ``MBIST_STATUS`` until
+   ``READY`` is 1: the pause takes effect at the next bunch 0, the emulators drain,
+   and the ring then writes 1,024 records without an accept.
+#. Write ``MBIST_CTRL`` = 0x800001FF to test all nine macros.
+#. Read ``MBIST_STATUS`` until ``DONE`` (bit 1) is 1. The test takes 30,728 core cycles
+   from the edge that takes the write, 0.383 ms at 80.16 MHz (the testbench's run
+   ``+test=mbist``), so a first read after 0.4 ms normally finds it done.
+#. ``PASS`` (bit 2) = 1 is a pass. Otherwise bits 16 to 8 (``FAIL``) name every failing
+   macro, and ``MBIST_FAIL`` the first failing read: ``MACRO`` (bits 19:16, 0 to 6 the
+   bunch macros, 7 and 8 the history macros), ``ROW`` (bits 9:0), ``ELEMENT`` (bits
+   14:12) and ``BACKGROUND`` (bit 15). For example 0x80031064 is macro 3
+   (``u_bunch_ram_3``), row 100, element 1 (⇑ read 0, write 1) on the solid
+   background.
+#. A passing test leaves every row at 0, so the block can run at once: write ``CTRL``
+   = 1 (or 3). The history ring and the bunch counts read as after a sweep and a
+   ``CLEAR_BUNCH``.
+
+A core reset during the test stops it and clears the result; an APB reset does not
+reach it. The test runs at the core clock with the macros' functional edges, so run it
+at the chip's test supply, temperature and clock to screen the macros at speed.
+
+The test covers, on all nine macros, every stuck-at and transition fault of a cell,
+the address decoder faults of port 0, and coupling faults between cells of different
+words, with a solid background and a checkerboard laid on the physical array; and on
+the two history macros, port 1's read path and address decoder, with two March
+elements that read through port 1. It does not cover port 1 of the bunch macros,
+which is tied off, the write mask pins, which are tied to all ones, coupling between
+bits of one word, data retention, or a port-1 read on the same edge as a port-0
+write. Nor does it cover the functional input of the collar muxes in front of the
+macros and the pin drivers behind them: in scan the macros are not observed and their
+chip selects are held inactive, and the self-test drives them through the test input.
+That part is left to the chip's test plan (memory-aware pattern generation, or
+observation logic in a later revision).
 
 Metal fill and density
 ----------------------

@@ -34,6 +34,7 @@ export COLLAR_REACH_UM = 100
 export SPARE_TILE_UM = 300
 export SPARE_MIN_REGISTERS = 20
 export SPARE_REACH_UM = 300
+export SPARE_SKIP = u_mbist* *.u_collar.*
 export SPARE_UNITS = u_register_bus u_decision
 export SPARE_MIX = sdfrtp_1 2 sdfxtp_1 1 mux2_1 1 nand2_1 3 nor2_1 3 nand3_1 1 nor3_1 1 a21oi_1 1 o21ai_1 1 \
   inv_2 3 and2_1 1 or2_1 1 xor2_1 1 buf_4 2 diode_2 2

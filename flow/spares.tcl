@@ -34,9 +34,17 @@ proc nearest_to_centre {points} {
 }
 
 # Collect the registers by tile
+# The self-test's registers are left out. They stand in the macro channels, away
+# from the logic, and a metal fix is planned only for the function.
 set registers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
+    set skipped 0
+    foreach pattern $::env(SPARE_SKIP) {
+        if {[string match $pattern [$inst getName]]} {
+            set skipped 1
+        }
+    }
+    if {!$skipped && [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
         lappend registers [list $x $y]
         set key [expr {($x - [$core xMin]) / $tile}],[expr {($y - [$core yMin]) / $tile}]
