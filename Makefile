@@ -707,3 +707,19 @@ extraction-correlation: final
 	  --corner fast $(FLOW_DIR)/11_finish_fast.spef $(SIGNOFF_SPEF_DIR)/ff_n40C_1v95.spef $(FAST_LIB) \
 	  --corner typical $(FLOW_DIR)/11_finish_typical.spef $(SIGNOFF_SPEF_DIR)/tt_025C_1v80.spef $(TYPICAL_LIB) \
 	  --slew-margin $(ECO_SLEW_MARGIN) --work $(XCORR_DIR)/correlation 2>&1 | tee $(XCORR_DIR)/correlation.txt
+
+# Worst paths of the self-test at each corner, on the frozen block and the change order
+selftest-paths:
+	@echo "== self-test paths"
+	mkdir -p $(FLOW_DIR)/reports $(ECO_DIR)/reports
+	for level in flow:$(FLOW_DIR)/11_finish eco:$(ECO_DIR)/12_eco; do \
+	  stem=$${level#*:}; name=$${level%%:*}; \
+	  for entry in slow:$(SLOW_LIB) fast:$(FAST_LIB); do \
+	    corner=$${entry%%:*}; \
+	    CORNER=$$corner CORNER_LIB=$${entry#*:} FLOW_IN=$$stem.odb SPEF=$${stem}_$$corner.spef \
+	      REPORT=build/selftest_paths_$${name}_$$corner.txt \
+	      $(PNR) scripts/selftest_paths.tcl > build/selftest_paths_$${name}_$$corner.log 2>&1 || exit 1; \
+	    cat build/selftest_paths_$${name}_$$corner.txt; \
+	  done; \
+	done
+.PHONY: selftest-paths
