@@ -6,6 +6,7 @@ module mbist (
   input  logic        scan_en,
   input  logic        start,
   input  logic [8:0]  start_mask,
+  output logic        test_clk,
   output logic        busy,
   output logic        hold,
   output logic        bunch_open,
@@ -71,6 +72,10 @@ module mbist (
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
+
+  // Clock the stages and the history collars behind this gate, so that the
+  // free-running tree ends here and not at the macro rows
+  assign test_clk = unit_clk;
 
   // Hold the function off from the edge that takes START
   assign hold = busy | start;

@@ -105,6 +105,7 @@ module phasmid_dtu #(
 
   // Memory self-test
   logic         mbist_start;
+  logic         mbist_clk;
   logic         mbist_busy;
   logic         mbist_hold;
   logic         mbist_bunch_open;
@@ -228,6 +229,7 @@ module phasmid_dtu #(
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
     .start       (mbist_start),
+    .test_clk    (mbist_clk),
     .start_mask  (cfg_write_data[8:0]),
     .busy        (mbist_busy),
     .hold        (mbist_hold),
@@ -243,7 +245,7 @@ module phasmid_dtu #(
   mbist_stage #(
     .MACROS (4)
   ) u_mbist_stage_south (
-    .clk           (core_clk),
+    .clk           (mbist_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .open          (mbist_busy),
@@ -258,7 +260,7 @@ module phasmid_dtu #(
   mbist_stage #(
     .MACROS (3)
   ) u_mbist_stage_north (
-    .clk           (core_clk),
+    .clk           (mbist_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .open          (mbist_busy),
@@ -273,7 +275,7 @@ module phasmid_dtu #(
   mbist_stage #(
     .MACROS (2)
   ) u_mbist_stage_history (
-    .clk           (core_clk),
+    .clk           (mbist_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .open          (mbist_busy),
@@ -424,6 +426,7 @@ module phasmid_dtu #(
     .cfg_read_data   (unit_read_data[31:0]),
     .cfg_error       (unit_error[0]),
     .test_hold       (mbist_hold),
+    .test_clk        (mbist_clk),
     .test_active     (history_active),
     .test_operation  (history_operation),
     .test_fail       (history_fail)

@@ -13,6 +13,7 @@ module sram_1024x8 (
   input  logic        select1,
   input  logic [9:0]  address1,
   output logic [7:0]  read_data1,
+  input  logic        test_clk,
   input  logic        test_active,
   input  logic [15:0] test_operation,
   output logic        test_fail
@@ -30,7 +31,7 @@ module sram_1024x8 (
   logic [9:0] macro_address1;
 
   mbist_collar_1024x8 u_collar (
-    .clk               (clk),
+    .clk               (test_clk),
     .rst_n             (rst_n),
     .scan_en           (test_enable),
     .test_active       (test_active),

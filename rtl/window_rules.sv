@@ -27,6 +27,7 @@ module window_rules (
   output logic [31:0] cfg_read_data,
   output logic        cfg_error,
   input  logic        test_hold,
+  input  logic        test_clk,
   input  logic [1:0]  test_active,
   input  logic [15:0] test_operation,
   output logic [1:0]  test_fail
@@ -200,6 +201,7 @@ module window_rules (
     .select1        (leaving_read_first),
     .address1       (leaving_address_first),
     .read_data1     (leaving_data_first),
+    .test_clk       (test_clk),
     .test_active    (test_active[0]),
     .test_operation (test_operation),
     .test_fail      (test_fail[0])
@@ -218,6 +220,7 @@ module window_rules (
     .select1        (leaving_read_second),
     .address1       (leaving_address_second),
     .read_data1     (leaving_data_second),
+    .test_clk       (test_clk),
     .test_active    (test_active[1]),
     .test_operation (test_operation),
     .test_fail      (test_fail[1])
