@@ -578,7 +578,10 @@ Collars and the broadcast pipeline
      - one registered copy of the operation and of the returning fail levels for each
        group of macros: ``u_mbist_stage_south`` for bunch macros 0 to 3,
        ``u_mbist_stage_north`` for bunch macros 4 to 6 and ``u_mbist_stage_history``
-       for the two history macros. Behind a gate that opens while a test runs.
+       for the two history macros. Clocked, like the history collars, from the
+       sequencer's gated clock, so that the free-running clock tree ends at the
+       sequencer beside the register bus and not at the macro rows. The bunch collars
+       hang below the bunch counters' unit gate, which opens while a test uses them.
    * - ``mbist_collar_512x32`` (in ``sram_512x32``, seven)
      - registered test select, write enable, address, and the value of the data bits,
        from which the 32-bit word is wired, since both backgrounds write whole words
@@ -614,10 +617,10 @@ the earliest failing read, and among reads that fail in the same cycle, the lowe
 macro number. Since a bunch macro reads a cycle before a history macro in each step,
 that is also the lowest macro of the earliest step.
 
-The collar's mux selects, the test select and the test write enable come from
-registers that a core reset clears and that change only at the start and the end of
-a test. Outside a test the muxes pass the functional inputs and their selects are
-static. In ``scan_mode`` the wrapper holds every chip select inactive after the mux,
+Each collar's mux select comes from a register that a core reset clears and that
+changes only at the start and the end of a test. The test select and write enable
+registers, which a core reset also clears, follow each operation. Outside a test the
+muxes pass the functional inputs and their selects are static. In ``scan_mode`` the wrapper holds every chip select inactive after the mux,
 as before. The macro's port clock gates open on the muxed select, so a macro is
 clocked only on the edges that the test or the function accesses it.
 
