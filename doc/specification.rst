@@ -982,12 +982,21 @@ once the logic is legalized gets one group, placed at the register nearest the
 centroid of the tile's registers, so that it lands among the logic and never on a
 macro. Two more groups go amid the cells of the register bus and of the decision
 unit, at the cell nearest the centroid of each, because register-map and veto fixes
-tap the weak decode and veto cells there. The group's cells then take the free sites
+tap the weak decode and veto cells there. A tile below the threshold whose registers no
+group reaches within 300 um gets a group as well, at the register nearest the
+centroid of those out of reach, the tile with most of them first, until every
+register is reached. The self-test's registers (sequencer, stages and collars) are
+left out of the rule: they stand in the macro channels, and metal fixes are planned
+for the function. The group's cells then take the free sites
 around that point while every other cell is held where it is, so the spares move no
-logic and leave the clock tree as it would be without them. In the frozen database
-this gives 23 groups and 575 cells, 1.7% of the block's cells, and every register
-lies within 274 um (Manhattan) of a group. The placement stage stops if a register
-lies more than 300 um from every group.
+logic and leave the clock tree as it would be without them. In release 1.2's frozen
+database this gave 23 groups and 575 cells, 1.7% of the block's cells, and every
+register lay within 274 um (Manhattan) of a group. Release 1.3 holds each SRAM
+wrapper's cells near its macro during global placement, which gathers the bunch
+macros' capture registers at the macros' pin edges, and there the rule gives 29 groups
+and 725 cells, one of them for a sparse tile beside the history macros, with every
+register within 298 um. The placement stage stops if a register lies more than
+300 um from every group.
 
 .. image:: spares.png
    :width: 600

@@ -79,6 +79,46 @@ foreach unit $::env(SPARE_UNITS) {
     lappend sites [nearest_to_centre $members]
 }
 
+# Return the registers that lie farther than the reach from every site
+proc beyond_reach {registers sites reach} {
+    set far {}
+    foreach point $registers {
+        set inside 0
+        foreach site $sites {
+            if {abs([lindex $point 0] - [lindex $site 0]) + abs([lindex $point 1] - [lindex $site 1]) <= $reach} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend far $point
+        }
+    }
+    return $far
+}
+
+# Give a group to the tile with the most registers out of reach, until none is left
+# A sparse tile at a macro edge can hold registers that no busy tile reaches.
+set reach [expr {$::env(SPARE_REACH_UM) * $dbu}]
+set far [beyond_reach $registers $sites $reach]
+while {[llength $far]} {
+    set far_tiles [dict create]
+    foreach point $far {
+        set key [expr {([lindex $point 0] - [$core xMin]) / $tile}],[expr {([lindex $point 1] - [$core yMin]) / $tile}]
+        dict lappend far_tiles $key $point
+    }
+    set best_key {}
+    foreach key [lsort -dictionary [dict keys $far_tiles]] {
+        if {$best_key eq {} || [llength [dict get $far_tiles $key]] > [llength [dict get $far_tiles $best_key]]} {
+            set best_key $key
+        }
+    }
+    set members [dict get $far_tiles $best_key]
+    puts "spares: a group for [llength $members] registers out of reach in tile $best_key"
+    lappend sites [nearest_to_centre $members]
+    set far [beyond_reach $registers $sites $reach]
+}
+
 # Create each group with its inputs tied and its outputs open
 # A tie cell gives each group a low net for data, clock and scan inputs and a
 # high net for the asynchronous reset and set pins.
