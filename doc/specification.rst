@@ -991,10 +991,9 @@ for the function. The group's cells then take the free sites
 around that point while every other cell is held where it is, so the spares move no
 logic and leave the clock tree as it would be without them. In release 1.2's frozen
 database this gave 23 groups and 575 cells, 1.7% of the block's cells, and every
-register lay within 274 um (Manhattan) of a group. Release 1.3 holds each SRAM
-wrapper's cells near its macro during global placement, which gathers the bunch
-macros' capture registers at the macros' pin edges, and there the rule gives 29 groups
-and 725 cells, one of them for a sparse tile beside the history macros, with every
+register lay within 274 um (Manhattan) of a group. On release 1.3's placement,
+which holds each SRAM wrapper's cells near its macro during global placement, the rule
+gives 29 groups and 725 cells, one of them for a sparse tile beside the history macros, with every
 register within 298 um. The placement stage stops if a register lies more than
 300 um from every group.
 
