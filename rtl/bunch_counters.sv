@@ -24,6 +24,7 @@ module bunch_counters (
   output logic        cfg_error,
   input  logic        test_hold,
   input  logic        test_open,
+  input  logic        test_clk,
   input  logic [6:0]  test_active,
   input  logic [15:0] south_operation,
   input  logic [15:0] north_operation,
@@ -187,6 +188,7 @@ module bunch_counters (
     .write_data      (ram_write_data),
     .read_data       (captured[0]),
     .capture_pending (capture_pending[0]),
+    .test_clk        (test_clk),
     .test_active     (test_active[0]),
     .test_operation  (south_operation),
     .test_fail       (test_fail[0])
@@ -203,6 +205,7 @@ module bunch_counters (
     .write_data      (ram_write_data),
     .read_data       (captured[1]),
     .capture_pending (capture_pending[1]),
+    .test_clk        (test_clk),
     .test_active     (test_active[1]),
     .test_operation  (south_operation),
     .test_fail       (test_fail[1])
@@ -219,6 +222,7 @@ module bunch_counters (
     .write_data      (ram_write_data),
     .read_data       (captured[2]),
     .capture_pending (capture_pending[2]),
+    .test_clk        (test_clk),
     .test_active     (test_active[2]),
     .test_operation  (south_operation),
     .test_fail       (test_fail[2])
@@ -235,6 +239,7 @@ module bunch_counters (
     .write_data      (ram_write_data),
     .read_data       (captured[3]),
     .capture_pending (capture_pending[3]),
+    .test_clk        (test_clk),
     .test_active     (test_active[3]),
     .test_operation  (south_operation),
     .test_fail       (test_fail[3])
@@ -251,6 +256,7 @@ module bunch_counters (
     .write_data      (ram_write_data),
     .read_data       (captured[4]),
     .capture_pending (capture_pending[4]),
+    .test_clk        (test_clk),
     .test_active     (test_active[4]),
     .test_operation  (north_operation),
     .test_fail       (test_fail[4])
@@ -267,6 +273,7 @@ module bunch_counters (
     .write_data      (ram_write_data),
     .read_data       (captured[5]),
     .capture_pending (capture_pending[5]),
+    .test_clk        (test_clk),
     .test_active     (test_active[5]),
     .test_operation  (north_operation),
     .test_fail       (test_fail[5])
@@ -283,6 +290,7 @@ module bunch_counters (
     .write_data      (ram_write_data),
     .read_data       (captured[6]),
     .capture_pending (capture_pending[6]),
+    .test_clk        (test_clk),
     .test_active     (test_active[6]),
     .test_operation  (north_operation),
     .test_fail       (test_fail[6])

@@ -490,6 +490,7 @@ module phasmid_dtu #(
     .cfg_error        (unit_error[5]),
     .test_hold        (mbist_hold),
     .test_open        (mbist_bunch_open),
+    .test_clk         (mbist_clk),
     .test_active      ({north_active, south_active}),
     .south_operation  (south_operation),
     .north_operation  (north_operation),

@@ -11,6 +11,7 @@ module sram_512x32 (
   input  logic [31:0] write_data,
   output logic [31:0] read_data,
   output logic        capture_pending,
+  input  logic        test_clk,
   input  logic        test_active,
   input  logic [15:0] test_operation,
   output logic        test_fail
@@ -27,7 +28,7 @@ module sram_512x32 (
   logic [31:0] captured;
 
   mbist_collar_512x32 u_collar (
-    .clk              (clk),
+    .clk              (test_clk),
     .rst_n            (rst_n),
     .scan_en          (test_enable),
     .test_active      (test_active),
