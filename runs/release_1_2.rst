@@ -41,6 +41,40 @@ The change order's sign-off, run again alone (``signoff run signoff/phasmid_dtu_
 Its DRC found 0 markers, LVS was clean, its mutants caught 27 of 30 and 17 of 20, and
 its record check passed (22 of 22).
 
+The whole run again, with two sign-offs at a time
+-------------------------------------------------
+
+After the release commit, ``make signoff`` was changed to run at most two sign-offs
+at a time, seven cores each, so that the three levels no longer outgrow the machine's
+47 GB. ``make release`` was then run once, from a clean checkout of commit ff3e3bd
+(the release commit with that schedule, and documents and run records after it), with
+nothing done by hand. It ran from 01:54 to 04:52 (178 minutes), while the machine also
+carried other work of up to eight threads beside it: the layout of all three levels
+took 21 minutes, the sign-offs of the frozen block and the change order ran side by
+side from 02:15 to 03:32 (76 and 77 minutes), the metal revision's from 03:32 to
+04:45 (73 minutes), and make built release 1.1's views itself and compared them. make
+ended with status 0:
+
+.. code-block:: text
+
+   sign-off checkout at ff3e3bd084ac8ca0bcd6ae7fd3bc1f81eafe5159
+   SIGNOFF PASS phasmid_dtu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS phasmid_dtu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS phasmid_dtu_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  outline, pins, supply pins and port budgets of build/handoff equal those of build/release_1_1/build/handoff
+   PASS  outline, pins, supply pins and port budgets of build/handoff_eco equal those of build/release_1_1/build/handoff_eco
+   PASS  outline, pins, supply pins and port budgets of build/handoff_metal equal those of build/release_1_1/build/handoff_eco
+
+The project checks passed on all three routed designs, with the figures of the first
+run: paused power 11.17%, 11.21% and 11.24%, SRAM read margin 1.126, 1.108 and
+1.108 ns, 99.4% of core flops gated, 16 chains intact, no unknown control output, and
+no banned cell in the change order or the metal revision. All three hand-off sets read
+back with 0 of 745 objects unmatched. The record check passed on each (22 of 22), and
+the core_clk mean arrivals at ss moved by −0.093, −0.097 and −0.096 ns from release
+1.1's, as before. Every sign-off figure equals the first run's, since the layouts are
+rebuilt exactly at a fixed thread count. Release 1.2 therefore stands on this one
+passing run.
+
 Figures
 -------
 
