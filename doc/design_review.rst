@@ -508,8 +508,9 @@ design already handled a case, the table says so, and the test was added all the
        run: with three sign-offs side by side the kernel killed the change order's
        routing check for memory, and it passed only when run again alone.
      - medium
-     - RELEASE_RERUN_FIX
-     - RELEASE_RERUN_COVER
+     - ``make signoff`` runs at most two sign-offs at a time, seven cores each, and one
+       ``make release`` from a clean checkout of ff3e3bd passed at all three levels.
+     - that run (runs/release_1_2.rst, three SIGNOFF PASS lines, make status 0)
    * - 52
      - Row 38 still read "Open" and "not passed" after the metal revision had passed
        sign-off with the groups amid the register bus and the decision unit.
