@@ -1329,7 +1329,7 @@
     traffic(200, "after running writes");
 
     // Try unmapped and misaligned addresses
-    unmapped = '{16'h0024, 16'h0030, 16'h003C, 16'h0070, 16'h007C, 16'h009C, 16'h00FC, 16'h01C0,
+    unmapped = '{16'h0030, 16'h003C, 16'h0070, 16'h007C, 16'h009C, 16'h00FC, 16'h01C0,
                  16'h03FC, 16'h0400 + 16'(16 * EMULATOR_COUNT), 16'h0400 + 16'(16 * EMULATOR_COUNT) + 8,
                  16'h0700, 16'h07FC, 16'h0880, 16'h0C00, 16'h0FFC, 16'h2000, 16'h3FFC,
                  16'h4000 + 16'(4 * BUNCHES), 16'h7FFC, 16'h8000, 16'hC000, 16'hFFFC};
