@@ -72,7 +72,7 @@
       "+test=apb",
       "+test=resets",
       "+test=timing",
-      "+test=prevent"
+      "+test=prevent,mbist_bench"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,7 +40,7 @@
   longint      mb_bunch_psel_lo;
   longint      mb_bunch_psel_hi;
 
-  initial begin
+  task automatic mbist_bench_init();
     x_generation = 0;
     for (int k = 0; k < FAULT_SLOTS; k++) x_class[k] = F_NONE;
     x_watch = 0;
@@ -59,7 +59,7 @@
     m_mb_predict_fail = 0;
     m_mb_predict_word = 0;
     m_mb_predict_faulty = 0;
-  end
+  endtask
 
   // Release the ring in the model once the test has ended
   always @(negedge core_clk) begin
@@ -833,4 +833,243 @@
     $display("[%0t] fault run: %0d tests checked at the macro pins", $time, x_watch_tests);
     if (x_watch_tests < 5) fail($sformatf("the macro pins were checked in %0d tests, expected 5", x_watch_tests));
     mbist_report_cycles();
+  endtask
+
+  // Self-test in the bench: a clean test of all nine macros, the refused and allowed
+  // accesses, and failures made by core cycles too short for the macros' read data
+
+  // Cycles from the PSEL of an aligned START to the low half after a bunch macro's read
+  // of step 0, as measured by the first failing test
+  longint      mb_read_offset;
+
+  function automatic realtime core_phase(input realtime at);
+    realtime period;
+    realtime since;
+    period = core_high_ns + core_low_ns;
+    since = at - core_rise_time;
+    return since - period * $floor(since / period);
+  endfunction
+
+  // Write START with PSEL between 0.6 and 1.4 ns after a core rising edge. At 12.475 ns
+  // every APB edge of the transfer then falls at least 0.7 ns from a core rising edge,
+  // so the core takes START a fixed number of cycles after PSEL.
+  task automatic mbist_aligned_start(input bit [8:0] mask, input string label, output longint psel_cycle);
+    bit [31:0] rdata;
+    bit error;
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge apb_pclk);
+      waited++;
+    end while (!(core_phase($realtime + 40.0) >= 0.6 && core_phase($realtime + 40.0) <= 1.4) && waited < 200);
+    reg_access(1, A_MBIST_CTRL, MB_START | 32'(mask), 4'hF, rdata, error);
+    psel_cycle = t_cycle_begin;
+    $display("[%0t] START mask %h %s: %s, PSEL in cycle %0d", $time, mask, label, error ? "refused" : "taken", psel_cycle);
+    if (error) fail($sformatf("aligned START mask %h %s refused", mask, label));
+  endtask
+
+  // Cut the low half short in count cycles from a given cycle count
+  task automatic short_cycles(input longint from, input int count);
+    if (from <= cycle) fail($sformatf("short cycles from %0d scheduled in cycle %0d", from, cycle));
+    for (int k = 0; k < count; k++) short_low[from + k] = 1;
+  endtask
+
+  // Read a self-test register without the model, for a result that the test measures
+  task automatic read_unmodelled(input bit [15:0] addr, output bit [31:0] data);
+    bit error;
+    longint xb;
+    longint xe;
+    realtime begin_time;
+    apb_transfer(0, addr, 32'h0, 4'h0, data, error, xb, xe, begin_time);
+    if (error) fail($sformatf("read %h refused during a failing test", addr));
+  endtask
+
+  // Stop a failing test with a core reset, which must clear the result
+  task automatic mbist_reset_end(input string label);
+    bit [31:0] data;
+    request_core_reset(0, 1);
+    wait_cycles(12);
+    release_core_reset(-1);
+    read_mbist(data);
+    if (data != 32'h0000_0008) fail($sformatf("%s: MBIST_STATUS %h after the core reset, expected 00000008", label, data));
+    read_reg(A_MBIST_FAIL, data);
+    if (data != 0) fail($sformatf("%s: MBIST_FAIL %h after the core reset", label, data));
+  endtask
+
+  // Find where a single short cycle lands in the test of all nine macros. In rows 0 to
+  // 511 of element 1 a bunch macro reads in every even cycle of the test and a history
+  // macro in every odd one, so the macro and row of the failure give the cycle exactly.
+  task automatic mbist_measure_offset();
+    bit [31:0] data;
+    bit [31:0] status;
+    longint psel;
+    longint target;
+    int step;
+    int group;
+    $display("[%0t] self-test: placing a short cycle in the test of all nine macros", $time);
+    mbist_aligned_start(9'h1FF, "to place a short cycle", psel);
+
+    // Cut ten cycles short in element 0, which only writes, and see nothing fail
+    short_cycles(psel + 1000, 10);
+    wait_cycles(int'(psel + 1200 - cycle));
+    check_reg(A_MBIST_FAIL);
+    read_mbist(status);
+    if (status != 32'h1) fail($sformatf("MBIST_STATUS %h after short cycles in element 0, expected 00000001", status));
+
+    // Cut one cycle short in element 1, where every read expects 0
+    target = psel + 2 * (1024 + 64);
+    short_cycles(target, 1);
+    wait_cycles(int'(target + 40 - cycle));
+    data = 0;
+    for (int k = 0; k < 20 && !data[31]; k++) read_unmodelled(A_MBIST_FAIL, data);
+    read_unmodelled(A_MBIST_STATUS, status);
+    $display("[%0t] short cycle %0d after PSEL: MBIST_FAIL %h (%s), MBIST_STATUS %h", $time, target - psel,
+             data, fail_text(data), status);
+    group = (data[19:16] >= 7) ? 1 : 0;
+    step = 1024 + int'(data[9:0]);
+    if (!data[31] || data[14:12] != 1 || data[15] || data[9:0] < 32 || data[9:0] > 96 ||
+        !(data[19:16] == 0 || data[19:16] == 7 || data[19:16] == 8) || !status[MB_BUSY] ||
+        status[16:8] != (group ? (status[16:8] & 9'h180) : 9'h07F) || status[16:8] == 0) begin
+      fail($sformatf("short cycle in element 1: MBIST_FAIL %h, MBIST_STATUS %h, expected a bunch macro read with all seven FAIL bits or a history macro read, element 1, rows 32 to 96",
+                     data, status));
+      mb_read_offset = 0;
+    end else begin
+      mb_read_offset = target - psel - 2 * step - group;
+      $display("[%0t] step %0d of the %s macros reads in the cycle %0d after PSEL, so step 0 of the bunch macros in cycle %0d",
+               $time, step, group ? "history" : "bunch", target - psel, mb_read_offset);
+    end
+    mbist_reset_end("short cycle in element 1");
+  endtask
+
+  // Cut cycles short from the read of a chosen step, and check the first failure while
+  // the test still runs
+  task automatic mbist_short_read(input string label, input bit [8:0] mask, input int element, input bit background,
+                                  input int row, input bit [31:0] word, input bit [8:0] failing);
+    bit [31:0] data;
+    bit [31:0] status;
+    longint psel;
+    longint target;
+    int rows;
+    int step;
+    int polls;
+    bit history;
+    rows = (mask[8:7] != 0) ? 1024 : 512;
+    history = mask[6:0] == 0;
+    if (element >= 6) step = (element == 6) ? 12 * rows + row : 13 * rows + rows - 1 - row;
+    else step = (background ? 6 : 0) * rows + element * rows + ((element == 3 || element == 4) ? rows - 1 - row : row);
+    $display("[%0t] self-test: %s, step %0d, expected %s", $time, label, step, fail_text(word));
+    m_mb_predict_fail = failing;
+    m_mb_predict_word = word;
+    m_mb_predict_faulty = failing;
+    mbist_aligned_start(mask, label, psel);
+    target = psel + mb_read_offset + 2 * step + int'(history);
+    short_cycles(target, 6);
+    wait_cycles(int'(target - 40 - cycle));
+    check_reg(A_MBIST_FAIL);
+    wait_cycles(80);
+    data = 0;
+    polls = 0;
+    while (!data[31] && polls < 20) begin
+      read_reg(A_MBIST_FAIL, data);
+      polls++;
+    end
+    status = 0;
+    polls = 0;
+    while (status[16:8] != failing && polls < 20) begin
+      read_mbist(status);
+      polls++;
+    end
+    $display("[%0t] %s: MBIST_FAIL %h (%s), MBIST_STATUS %h", $time, label, data, fail_text(data), status);
+    if (data != word) fail($sformatf("%s: MBIST_FAIL %h (%s), expected %h (%s)", label, data, fail_text(data), word, fail_text(word)));
+    if (status != (32'h1 | {15'd0, failing, 8'd0}))
+      fail($sformatf("%s: MBIST_STATUS %h while running, expected %h", label, status, 32'h1 | {15'd0, failing, 8'd0}));
+    mbist_reset_end(label);
+  endtask
+
+  task automatic test_mbist_bench();
+    bit [31:0] status;
+    bit [31:0] data;
+    bit error;
+    int row;
+    traffic_defaults();
+    power_on();
+    wait_crossings(40);
+    check_reg(A_MBIST_STATUS);
+    check_reg(A_MBIST_FAIL);
+
+    // Refuse START with RUN set, and with an empty mask
+    write_reg(A_CTRL, 1);
+    mbist_start(9'h1FF, 1, "with RUN set", error);
+    write_reg(A_CTRL, 0);
+    mbist_start(9'h000, 1, "with an empty mask", error);
+
+    // Test all nine macros from before the lock
+    $display("[%0t] self-test of all nine macros", $time);
+    request_core_reset(0, 1);
+    wait_cycles(12);
+    release_core_reset(-1);
+    mbist_start(9'h1FF, 0, "all macros", error);
+    read_mbist(status);
+    if (!status[MB_BUSY]) fail($sformatf("MBIST_STATUS %h after START, expected BUSY", status));
+
+    // Refuse each access that a running test refuses, and take the others
+    expect_refused(1, A_CTRL, 32'h1, 4'hF);
+    expect_refused(1, A_COMMAND, CLEAR_BUNCH, 4'hF);
+    expect_refused(0, a_history(rand_below(RING)), 0, 0);
+    expect_refused(0, a_bunch_count(rand_below(BUNCHES)), 0, 0);
+    mbist_start(9'h1FF, 1, "during a test", error);
+    expect_refused(1, A_MBIST_STATUS, 32'h0, 4'hF);
+    expect_refused(1, A_MBIST_FAIL, 32'h0, 4'hF);
+    expect_allowed(1, A_CTRL, 32'h2);
+    check_reg(A_CTRL);
+    expect_allowed(1, A_CTRL, 32'h0);
+    check_reg(A_CTRL);
+    check_reg(A_MBIST_FAIL);
+
+    // Lock near the end, and see the test hold the ring sweep
+    wait_cycles(int'(m_mb_end_lo - 2600 - cycle));
+    start_crossings();
+    wait_crossings(100);
+    check_reg(A_STATUS);
+    read_reg(A_RING_POINTER, data);
+    if (data != 0) fail($sformatf("RING_POINTER %0d after the lock in the test, expected 0", data));
+    mbist_wait_done("all macros", status);
+    read_reg(A_RING_POINTER, data);
+    $display("[%0t] RING_POINTER %0d, %0d cycles after the earliest end of the test", $time, data, cycle - m_mb_end_lo);
+    if (data > (cycle - m_mb_end_lo) / 2 + 2)
+      fail($sformatf("RING_POINTER %0d %0d cycles after the earliest end, the sweep began before the test ended",
+                     data, cycle - m_mb_end_lo));
+    if (status != 32'h0000_000E) fail($sformatf("MBIST_STATUS %h after a clean test, expected 0000000e", status));
+    check_reg(A_MBIST_FAIL);
+
+    // Read 0 in records that the sweep has not reached yet, and in bunch counts
+    for (int k = 0; k < 4; k++) begin
+      row = RING - 1 - 37 * k;
+      read_reg(a_history(row), data);
+      if (data != 0) fail($sformatf("HISTORY[%0d] %h after the test, expected 0", row, data));
+      row = rand_below(BUNCHES);
+      read_reg(a_bunch_count(row), data);
+      if (data != 0) fail($sformatf("BUNCH_COUNT[%0d] %h after the test, expected 0", row, data));
+    end
+    mbist_report_cycles();
+
+    // Make reads fail before the lock, where the items are quiet and the model steps
+    // nothing, so short cycles reach only the macros' read data
+    request_core_reset(0, 1);
+    wait_cycles(12);
+    release_core_reset(-1);
+    mbist_measure_offset();
+
+    // The simulator turns the model's unknown read data into a value drawn once from
+    // the run's seed. A 32-bit value matches a solid word one time in 2^31, so every
+    // read in the short cycles fails. Bunch macros 2 and 4 read row 452 together, and
+    // the lower one is named.
+    mbist_short_read("bunch macros 2 and 4, checkerboard element 3, row 452", 9'h014, 3, 1, 452,
+                     fail_word(2, 452, 3, 1), 9'h014);
+
+    // An 8-bit value matches one time in 256, so the short cycles take row 40, which
+    // expects ones, and row 41, which expects zeros, and both macros fail. Row 40 is
+    // named unless the value of macro 7 is all ones.
+    mbist_short_read("history macros 7 and 8, element 6 on port 1, row 40", 9'h180, 6, 1, 40,
+                     fail_word(7, 40, 6, 1), 9'h180);
   endtask

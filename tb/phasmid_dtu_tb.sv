@@ -91,6 +91,8 @@ module phasmid_dtu_tb;
     .scan_out          (scan_out)
   );
 
+  localparam real SHORT_LOW_NS = 2.0;
+
   real period_ns;
   real core_high_ns;
   real core_low_ns;
@@ -102,7 +104,13 @@ module phasmid_dtu_tb;
   `include "dtu_tests.svh"
   `include "dtu_mbist.svh"
 
+  // Cycles whose low half is cut short, by the cycle count after their falling edge
+  bit          short_low [longint];
+  realtime     core_rise_time;
+
   // Generate the core clock in whole picoseconds and the APB clock at 25 MHz
+  // The low half is split so that the cycle count has moved on before a short one is
+  // chosen. A short low half makes the macros' read data arrive after the capture edge.
   initial begin
     int period_ps;
     period_ns = 12.475;
@@ -114,9 +122,12 @@ module phasmid_dtu_tb;
     #3.1;
     forever begin
       core_clk = 1;
+      core_rise_time = $realtime;
       #(core_high_ns);
       core_clk = 0;
-      #(core_low_ns);
+      #(SHORT_LOW_NS / 2);
+      if (short_low.exists(cycle)) #(SHORT_LOW_NS / 2);
+      else #(core_low_ns - SHORT_LOW_NS / 2);
     end
   end
 
@@ -186,25 +197,16 @@ module phasmid_dtu_tb;
     f_min_spacing = 0;
     f_max_latency = 0;
     f_accepts_seen = 0;
+    short_low.delete();
     traffic_defaults();
     clear_expected();
     live_init();
     model_init();
+    mbist_bench_init();
   endtask
 
-  initial begin
-    string test;
-    int seed;
-    longint limit_ns;
-    bench_init();
-    $timeformat(-9, 1, " ns", 12);
-    test = "workload";
-    seed = 1;
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    $display("phasmid_dtu_tb: test %s, seed %0d, core period %0.3f ns", test, seed, period_ns);
-
+  // Run every test of +test in turn, each from its own power-on
+  task automatic run_test(input string test);
     case (test)
       "workload":  test_workload();
       "replay":    test_replay();
@@ -222,42 +224,88 @@ module phasmid_dtu_tb;
       "mbist":     test_mbist();
       "mbist_rules": test_mbist_rules();
       "mbist_faults": test_mbist_faults();
+      "mbist_bench": test_mbist_bench();
       default:     fail($sformatf("unknown test %s", test));
     endcase
+  endtask
 
-    wait_cycles(8);
-    $display("%s: %0d output cycles, %0d register reads checked (%0d not decidable), %0d APB transfers, %0d crossings, %0d accepts",
-             test, output_checks, checked_reads, skipped_reads, apb_transfers, m_cross, m_accepts);
-    if (errors == 0) $display("BENCH PASS");
+  // Watchdog limits at about twice the simulated time of a passing test
+  function automatic longint test_limit_us(input string test);
+    case (test)
+      "workload":  return 1800;
+      "replay":    return 400;
+      "rules":     return 1600;
+      "emulators": return 1800;
+      "holdoff":   return 500;
+      "pause":     return 1100;
+      "bunch":     return 1500;
+      "history":   return 1100;
+      "apb":       return 700;
+      "resets":    return 1500;
+      "timing":    return 700;
+      "prevent":   return 120;
+      "dead":      return 3400;
+      "mbist":     return 3000;
+      "mbist_rules": return 2400;
+      "mbist_faults": return 4000;
+      "mbist_bench": return 1800;
+      default:     return 100;
+    endcase
+  endfunction
+
+  task automatic test_list(output string tests [$]);
+    string list;
+    int from;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    tests.delete();
+    from = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list.getc(k) == ",") begin
+        if (k > from) tests.push_back(list.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+  endtask
+
+  initial begin
+    string tests [$];
+    int seed;
+    longint failed;
+    bench_init();
+    $timeformat(-9, 1, " ns", 12);
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    test_list(tests);
+    failed = 0;
+    foreach (tests[t]) begin
+      // Start each later test from a power-on, with the model and the bench state new
+      if (t > 0) begin
+        bench_init();
+        wait_cycles(8);
+      end
+      $display("phasmid_dtu_tb: test %s, seed %0d, core period %0.3f ns", tests[t], seed, period_ns);
+      run_test(tests[t]);
+      wait_cycles(8);
+      $display("%s: %0d output cycles, %0d register reads checked (%0d not decidable), %0d APB transfers, %0d crossings, %0d accepts, %0d errors",
+               tests[t], output_checks, checked_reads, skipped_reads, apb_transfers, m_cross, m_accepts, errors);
+      failed += errors;
+    end
+    if (tests.size() == 0) fail("no test named in +test");
+    if (failed == 0 && errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   end
 
-  // Watchdog at about twice the simulated time of a passing run
+  // Watchdog over the sum of the tests' limits
   initial begin
-    string test;
+    string tests [$];
     longint limit_us;
-    test = "workload";
-    void'($value$plusargs("test=%s", test));
-    case (test)
-      "workload":  limit_us = 1800;
-      "replay":    limit_us = 400;
-      "rules":     limit_us = 1600;
-      "emulators": limit_us = 1800;
-      "holdoff":   limit_us = 500;
-      "pause":     limit_us = 1100;
-      "bunch":     limit_us = 1500;
-      "history":   limit_us = 1100;
-      "apb":       limit_us = 700;
-      "resets":    limit_us = 1500;
-      "timing":    limit_us = 700;
-      "prevent":   limit_us = 120;
-      "dead":      limit_us = 3400;
-      "mbist":     limit_us = 3000;
-      "mbist_rules": limit_us = 2400;
-      "mbist_faults": limit_us = 4000;
-      default:     limit_us = 100;
-    endcase
+    test_list(tests);
+    limit_us = 0;
+    foreach (tests[t]) limit_us += test_limit_us(tests[t]);
+    if (tests.size() == 0) limit_us = 100;
     void'($value$plusargs("limit_us=%d", limit_us));
     #(limit_us * 1000.0);
     $display("[%0t] watchdog: simulation limit of %0d us reached", $time, limit_us);
