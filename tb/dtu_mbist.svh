@@ -842,6 +842,10 @@
   // of step 0, as measured by the first failing test
   longint      mb_read_offset;
 
+  // PSEL of the latest aligned START, and a core rising edge before it
+  realtime     mb_start_psel_time;
+  realtime     mb_start_rise_time;
+
   function automatic realtime core_phase(input realtime at);
     realtime period;
     realtime since;
@@ -862,10 +866,48 @@
       @(negedge apb_pclk);
       waited++;
     end while (!(core_phase($realtime + 40.0) >= 0.6 && core_phase($realtime + 40.0) <= 1.4) && waited < 200);
+    mb_start_psel_time = $realtime + 40.0;
+    mb_start_rise_time = core_rise_time;
     reg_access(1, A_MBIST_CTRL, MB_START | 32'(mask), 4'hF, rdata, error);
     psel_cycle = t_cycle_begin;
     $display("[%0t] START mask %h %s: %s, PSEL in cycle %0d", $time, mask, label, error ? "refused" : "taken", psel_cycle);
     if (error) fail($sformatf("aligned START mask %h %s refused", mask, label));
+  endtask
+
+  // Core cycles between the samples of two transfers, from their PSEL times. The bridge
+  // takes PSEL at the next APB rising edge and flips its request toggle one APB cycle
+  // later, 60 ns after PSEL, and the core takes both requests the same number of cycles
+  // after the first rising edge that sees the toggle. Rising edges are counted from one
+  // taken before START, with no short cycle since.
+  function automatic longint sample_distance(input realtime from_psel, input realtime to_psel);
+    longint period_ps;
+    longint rise_ps;
+    period_ps = longint'((core_high_ns + core_low_ns) * 1000.0 + 0.5);
+    rise_ps = longint'(mb_start_rise_time * 1000.0 + 0.5);
+    return (longint'((to_psel + 60.0) * 1000.0 + 0.5) - rise_ps) / period_ps
+         - (longint'((from_psel + 60.0) * 1000.0 + 0.5) - rise_ps) / period_ps;
+  endfunction
+
+  // Read MBIST_STATUS in the first transfer whose sample falls from lo to hi cycles after
+  // the sample of START. An APB edge that flips the toggle within 0.3 ns of a core rising
+  // edge is skipped, because the synchronizer may take it on either edge.
+  task automatic mbist_read_after_start(input longint lo, input longint hi, output bit [31:0] status,
+                                        output longint distance);
+    realtime psel_time;
+    distance = 0;
+    forever begin
+      @(negedge apb_pclk);
+      psel_time = $realtime + 40.0;
+      distance = sample_distance(mb_start_psel_time, psel_time);
+      if (distance > hi) begin
+        fail($sformatf("no APB edge for a sample %0d to %0d cycles after START, %0d already", lo, hi, distance));
+        status = 0;
+        return;
+      end
+      if (distance >= lo && core_phase(psel_time + 60.0) > 0.3 && core_phase(psel_time + 60.0) < core_high_ns + core_low_ns - 0.3)
+        break;
+    end
+    read_mbist(status);
   endtask
 
   // Cut the low half short in count cycles from a given cycle count
@@ -991,6 +1033,8 @@
     bit [31:0] data;
     bit error;
     int row;
+    longint psel;
+    longint distance;
     traffic_defaults();
     power_on();
     wait_crossings(40);
@@ -1008,7 +1052,7 @@
     request_core_reset(0, 1);
     wait_cycles(12);
     release_core_reset(-1);
-    mbist_start(9'h1FF, 0, "all macros", error);
+    mbist_aligned_start(9'h1FF, "all macros", psel);
     read_mbist(status);
     if (!status[MB_BUSY]) fail($sformatf("MBIST_STATUS %h after START, expected BUSY", status));
 
@@ -1033,13 +1077,20 @@
     check_reg(A_STATUS);
     read_reg(A_RING_POINTER, data);
     if (data != 0) fail($sformatf("RING_POINTER %0d after the lock in the test, expected 0", data));
-    mbist_wait_done("all macros", status);
+
+    // Sample BUSY before 30,720 cycles from START's sample, and DONE after 30,735
+    mbist_read_after_start(30708, 30716, status, distance);
+    $display("[%0t] MBIST_STATUS %h sampled %0d cycles after START", $time, status, distance);
+    if (status != 32'h1) fail($sformatf("MBIST_STATUS %h sampled %0d cycles after START, expected 00000001", status, distance));
+    mbist_read_after_start(30736, 30740, status, distance);
+    $display("[%0t] MBIST_STATUS %h sampled %0d cycles after START", $time, status, distance);
     read_reg(A_RING_POINTER, data);
     $display("[%0t] RING_POINTER %0d, %0d cycles after the earliest end of the test", $time, data, cycle - m_mb_end_lo);
     if (data > (cycle - m_mb_end_lo) / 2 + 2)
       fail($sformatf("RING_POINTER %0d %0d cycles after the earliest end, the sweep began before the test ended",
                      data, cycle - m_mb_end_lo));
-    if (status != 32'h0000_000E) fail($sformatf("MBIST_STATUS %h after a clean test, expected 0000000e", status));
+    if (status != 32'h0000_000E)
+      fail($sformatf("MBIST_STATUS %h sampled %0d cycles after START, expected 0000000e", status, distance));
     check_reg(A_MBIST_FAIL);
 
     // Read 0 in records that the sweep has not reached yet, and in bunch counts
@@ -1051,7 +1102,6 @@
       read_reg(a_bunch_count(row), data);
       if (data != 0) fail($sformatf("BUNCH_COUNT[%0d] %h after the test, expected 0", row, data));
     end
-    mbist_report_cycles();
 
     // Make reads fail before the lock, where the items are quiet and the model steps
     // nothing, so short cycles reach only the macros' read data
