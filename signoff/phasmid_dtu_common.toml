@@ -1,5 +1,7 @@
 # Phasmid-DTU sign-off settings that the frozen block and its change order share
-patience = 3
+# The mutation check's prover needs more than its base time on this design: at 3 it
+# left the never-reset fail bit of a collar undecided, at 10 it proves it equivalent
+patience = 10
 
 [[mode]]
 name = "func"
