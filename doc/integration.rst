@@ -5,13 +5,14 @@ Phasmid-DTU is delivered as a hard block for the top level of the central trigge
 ASIC. This note tells you what the hand-off views contain and what the top level must
 provide. The behaviour at the ports is in the Phasmid-DTU interface document, and the
 derivation of every size and budget is in the Phasmid-DTU specification. Figures
-below come from the release 1.2 run, named in the README's section Release 1.2.
+below come from the release 1.3 run, named in the README's section Release 1.3.
 
-Release 1.2 drops into the place of releases 1.1 and 1.0. Its outline, pin names,
-shapes, layers and positions, supply pins and port budgets equal release 1.1's in all
-three sets of views, and only the mean clock arrivals beside the timing models move
-(see Port budgets on the abstract). A chip that keeps release 1.1 rebuilds it from
-commit 34c0d88, and one that keeps release 1.0 from commit 0595f9f.
+Release 1.3 drops into the place of releases 1.2, 1.1 and 1.0. Its outline, pin names,
+shapes, layers and positions, supply pins and port budgets equal release 1.2's in both
+sets of views, and only the mean clock arrivals beside the timing models move (see
+Port budgets on the abstract). A chip that keeps release 1.2 rebuilds it from commit
+868c0a0, release 1.1 from commit 34c0d88, and release 1.0 from commit 0595f9f (the
+README says how).
 
 Views
 -----
@@ -33,15 +34,11 @@ is built and extracted with.
      - ``make eco-handoff``, in build/handoff_eco/
      - the updated kit, whose met1 to met3 capacitance is 12% higher and which bans
        the a2111, o2111, mux4 and dlygate4sd1 cells
-   * - release 1.2 metal revision
-     - ``make metal-handoff`` at release 1.2's commit, in build/handoff_metal/
-     - the updated kit, on a chip that takes ``CTRL.PREVENT_HIGH`` (see below); its
-       base layers are release 1.2's change order's
 
-The change order is an ECO of the frozen layout, and the metal revision an ECO of the
-change order in metal alone. Outline, pins, metal layers, supply pins and port budgets
-are the same in all three sets, so a floorplan made with one set holds for the
-others, and the frozen block and the change order have the same function. The cells that the updated kit bans were replaced
+The change order is an ECO of the frozen layout. Outline, pins, metal layers, supply
+pins and port budgets are the same in both sets, so a floorplan made with one set
+holds for the other, and the frozen block and the change order have the same
+function. The cells that the updated kit bans were replaced
 by allowed cells, their nets rerouted, and timing repaired on the new wires with
 hold buffers and a few resized cells. The netlist, parasitics and timing models
 differ from the frozen set's by those changes. Each set holds the following files.
@@ -78,21 +75,19 @@ The SRAM Liberty files of the kit have a typical view only. The timing models in
 the 10% derate that the block carries on the macros, so at the top you should not
 derate the block's arcs again for that reason.
 
-Metal revision
---------------
+Revisions
+---------
 
-The metal revision adds ``CTRL.PREVENT_HIGH``, described in the section Metal
-revision of the interface document. It is made on the change order's base layers:
-every cell, fill and decoupling cell included, stands where the change order put it,
-with the same master, and only the wiring of 21 spare cells and of the nets that they
-join differs. A chip built with the change order's base masks takes the metal
-revision with new metal and via masks alone. Software tells the revisions apart by
-``ID``: 0x50445401 for the frozen block and the change order, 0x50445402 for the metal
-revision. A chip that keeps the old function takes the change order's set.
+Software tells the revisions apart by ``ID``: 0x50445401 for the frozen block and
+the change order of releases 1.0 to 1.2, 0x50445402 for release 1.2's metal revision,
+and 0x50445403 for both sets of release 1.3. Release 1.3 has ``CTRL.PREVENT_HIGH`` in
+its RTL, with the function, reset and register of the metal revision, and the memory
+self-test (see Memory self-test), which the earlier revisions lack. A chip on release
+1.2's metal revision builds its views from commit 868c0a0 (``make metal-handoff``).
 
-The block's base layers carry spare cells for later metal fixes, in 23 groups (575
-cells, see the specification's section Spare cells). They are tied off, draw only
-leakage, and appear in the netlists of all three sets under names that begin with
+The block's base layers carry spare cells for later metal fixes, in 29 groups
+(725 cells, see the specification's section Spare cells). They are tied off, draw only
+leakage, and appear in the netlists of both sets under names that begin with
 ``spare_``. They are on no scan chain, and the chip's test program must not expect
 them there.
 

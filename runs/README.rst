@@ -465,6 +465,46 @@ that cells, taps and macros take, without fill.
      - 0
      - not run
      - 50 %
+   * - mbist-3
+     - whole flow to GDS with the self-test; stages and history collars on their own
+       root gates (record: release_1_3)
+     - GDS and change order
+     - 1.501
+     - 0
+     - 0.086
+     - 0
+     - not kept
+     - 50 %
+   * - mbist-4
+     - stages and history collars behind the sequencer's gate, spare groups for
+       tiles out of reach, rings on a pin's own shapes listed (record: release_1_3)
+     - GDS and change order
+     - 1.882
+     - 0
+     - 0.111
+     - 0
+     - 0
+     - 50 %
+   * - mbist-5, release 1.3
+     - mbist-4 with the bunch collars behind the sequencer's gate too (record:
+       release_1_3)
+     - GDS and change order
+     - 1.260
+     - 0
+     - 0.105
+     - 0
+     - 0
+     - 50 %
+   * - mbist-6
+     - mbist-5 with the clock tree built from clock buffers and clock delay cells
+       alone (record: release_1_3)
+     - GDS
+     - 1.830
+     - 0
+     - 0.113
+     - 0
+     - 0
+     - not kept
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)
