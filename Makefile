@@ -409,12 +409,15 @@ release:
 .PHONY: release
 
 # Hand-off views of an earlier release, built from its commit
+# The release's make runs with an empty environment, since this make exports its own
+# settings, such as the list of RTL files, which the earlier release does not share.
 define release_views
 $(1)/build/handoff_eco/$(DESIGN_TOP).lef:
 	rm -rf $(1)
 	git clone --quiet . $(1)
 	git -C $(1) checkout --quiet $(2)
-	$$(MAKE) -C $(1) handoff eco-handoff
+	env -i PATH="$$$$PATH" HOME="$$$$HOME" PDK_ROOT="$$(PDK_ROOT)" $$(if $$(PYTHON_EXE),PYTHON_EXE="$$(PYTHON_EXE)") \
+	  $$(MAKE) -C $(1) handoff eco-handoff
 endef
 
 # Drop-in comparison with release 1.0: both view sets against its views
