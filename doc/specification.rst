@@ -521,8 +521,10 @@ the write slot, with the history collars' one-cycle delay as above.
 The test therefore takes 12 × 1,024 + 2 × 1,024 + 1,024 = 15,360 steps, 30,720 core
 cycles, when a history macro is in the mask, and 12 × 512 + 512 = 6,656 steps, 13,312
 cycles, with bunch macros alone, plus the broadcast and compare latency, which is
-under 16 cycles. At 80.16 MHz the full test takes 0.383 ms. The exact figure from
-``START`` to ``DONE`` is measured by the testbench (``+test=mbist``).
+under 16 cycles. The RTL takes 8 cycles of it, so the test runs for 30,728 and 13,320
+cycles from the edge that takes ``START`` to ``DONE``, and the bench run
+``+test=prevent,mbist_bench`` checks the first to the cycle. At 80.16 MHz the full
+test takes 0.383 ms.
 
 What it covers and what it does not
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -675,8 +677,9 @@ contents.
 Size and power
 ^^^^^^^^^^^^^^
 
-The sequencer, stages and collars are estimated at about 1,500 cells with about 450
-flops. Their flops are on the scan chains. The sequencer and the stages are behind
+The sequencer, stages and collars were estimated at about 1,500 cells with about 450
+flops, and synthesis gives about 1,710 cells with 432 flops, 4.8% of the block (run
+record "Release 1.3 sign-off"). Their flops are on the scan chains. The sequencer and the stages are behind
 their own gates, and every collar register is behind the collar's gate or the
 capture gate, so paused power gains only their leakage, and the share of gated core
 flops rises. In the function, the collars add a 2:1 mux to each port-0 input of the
