@@ -558,14 +558,16 @@ design already handled a case, the table says so, and the test was added all the
      - Two March elements on port 1, ⇑(r0 on port 1, w1 on port 0) and ⇓(r1 on port 1,
        w0 on port 0), find any two addresses that port 1 takes to one row. The test
        grows to 30,720 cycles.
-     - the self-test run with a port-1 alias injected
+     - ``+test=mbist_faults`` (``make test-mbist``): port-1 reads of row 2 that return
+       row 4, found in element 7 (0x8008F002)
    * - 58
      - The collars' fail bits were not said to clear at ``START``, so a second test
        could pass a failing macro or name a wrong row.
      - medium
      - ``START``'s first operation clears every fail bit and compare pipeline, and the
        sequencer takes no fail level before the first read can return.
-     - two tests in a row with a fault, and a third without it
+     - ``+test=mbist_faults``: a clean test right after a failing one, with no core
+       reset between, passes
    * - 59
      - The functional input of each collar mux and the pin drivers are tested neither by
        scan, where the macros are not observed, nor by the self-test.
@@ -589,7 +591,8 @@ design already handled a case, the table says so, and the test was added all the
      - low
      - ``READY`` admits a ring that has not yet been swept. Every count is then 0 and
        no accept exists, so the test may hold the sweep, which goes on afterwards.
-     - the self-test started right after a core reset with items running
+     - ``+test=mbist``: a test started in the ring sweep holds it, and the sweep ends
+       as many records after the test as were left
    * - 62
      - A functional access on its way to a macro when ``START`` is taken could meet the
        test's first operation.
@@ -599,7 +602,9 @@ design already handled a case, the table says so, and the test was added all the
        test's first operation, three edges later, which then overwrites the row. A
        record already due at the edge that takes ``START`` is written and counted, and
        the ring then takes no further step until the test ends.
-     - ``START`` at each cycle around the paused bunch-0 read and around the lock
+     - ``+test=mbist``: a test started before the lock with the lock during it, and the
+       functional accesses held off in a paused test; ``+test=mbist_faults`` watches
+       every operation at the macro pins
    * - 63
      - The architecture has the test use its macros' functional edges, while the
        specification counts steps from ``START``.
@@ -621,7 +626,7 @@ design already handled a case, the table says so, and the test was added all the
      - low
      - The program writes 2 and 3 when the veto is in use, and the map gives every
        access and reset value (``MBIST_STATUS`` 0x00000008).
-     - the register checks of the testbench
+     - ``+test=mbist_rules``: a pause with ``CTRL`` = 2, a test, and a resume with 3
    * - 66
      - The stage placement rule named no point for the history pair and two possible
        middles for the north row.
