@@ -281,16 +281,19 @@ Paused power
 The counting room's heat budget assumes the paused state. When ``CTRL.RUN`` is 0 and
 the block has drained, only crossing timing, run control, the synchronizers, three
 gates that open once a crossing and the APB bridge stay clocked, and no SRAM pin
-moves. The block's standard-cell power is then 11.17% of full load at the typical
-corner for the frozen block (2.30 mW against 20.61 mW), 11.21% for the change order on
-its heavier wires (2.37 mW against 21.11 mW) and 11.24% for the metal revision (2.38 mW
-against 21.12 mW), from the project's paused-power script on each routed netlist with
-sign-off's extraction. The limit is 15%, and the block's own design target 12%. The
-spare cells add only leakage; the metal revision's one used spare flop is on the
-free-running clock, as ``CTRL.RUN`` is. Clock wiring added at the top between the PLL
-and the block's ``core_clk`` pin counts against the figure if it is booked to the
-block.
+moves. The self-test's sequencer, stages and collars are clocked only while a test
+runs. The block's standard-cell power is then 12.14% of full load at the typical
+corner for the frozen block (2.58 mW against 21.21 mW) and 12.17% for the change
+order on its heavier wires (2.67 mW against 21.91 mW), from the project's
+paused-power script on each routed netlist with sign-off's extraction in the release
+run. The limit is 15%; the block's own design target of 12% is missed by 0.14 and
+0.17 points. The spare cells add only leakage. Clock wiring added at the top between
+the PLL and the block's ``core_clk`` pin counts against the figure if it is booked to
+the block.
 
-Full-load power on the same workload is within 0.2% of release 1.1's on sign-off's
-extraction, and 0.8% and 0.6% above it on the router's extraction that release 1.1's
-figures used. Budget the chip's full-load heat with the figures above.
+Full-load power on the same workload is 2.9% (frozen block) and 3.7% (change order)
+above release 1.2's, which is over this release's bound of 2%; the self-test's muxes
+in front of every SRAM input switch with the function, and the free-running clock
+trunk is heavier (the README and runs/release_1_3.rst give the attempts). Budget the
+chip's full-load heat with the figures above. The power of a running self-test was
+not measured.
