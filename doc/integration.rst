@@ -119,11 +119,11 @@ must keep its own share within what its total budget leaves after the block's 3%
 SRAMs' ``vccd1`` and ``vssd1`` are joined to ``VPWR`` and ``VGND`` inside the block.
 
 Every gap of three free sites or more in the rows holds decoupling cells (decap_3 to
-decap_12): 249,061 cells on the frozen block and 248,988 on the change order and the
-metal revision. Release 1.1's 250,033 and 249,832 cells gave 9.85 nF and 9.84 nF
-between ``VPWR`` and ``VGND`` at 1.80 V and tt, from a small-signal simulation of each
-cell with the kit's transistor models (``make decap-capacitance``); the release 1.2
-counts are 0.4% lower and were not simulated again. Only static drop was analysed, so the decoupling has not been
+decap_12): 245,831 cells on the frozen block and 245,282 on the change order.
+Release 1.1's 250,033 and 249,832 cells gave 9.85 nF and 9.84 nF between ``VPWR`` and
+``VGND`` at 1.80 V and tt, from a small-signal simulation of each cell with the kit's
+transistor models (``make decap-capacitance``); the release 1.3 counts are 1.7% lower
+and were not simulated again. Only static drop was analysed, so the decoupling has not been
 checked against the block's switching currents.
 
 Clocks, resets and modes
