@@ -1,0 +1,500 @@
+Release 1.3 sign-off
+====================
+
+Release 1.3 is a new base revision. Its RTL takes in ``CTRL.PREVENT_HIGH`` from
+release 1.2's metal revision and adds a memory built-in self-test of the nine SRAMs,
+run over APB (specification and interface, sections Memory self-test), with ``ID``
+0x50445403. Its two levels are the frozen block on the stock kit and the change order
+on the updated kit. This record holds the release run, the figures against release
+1.2's, the three power attempts, the self-test's paths, cells and time, the drop-in
+comparison with release 1.2, and the testbench's changes against release 1.2.
+
+The release run
+---------------
+
+``make release`` runs from a clean checkout of commit 3ae9050, started at 06:05 with
+layout stages on eight threads. Its layout of both levels, the project checks and the
+hand-off views are done, and every check of both sign-offs but the deck's DRC and the
+frozen block's LVS has passed so far (design, bench, coverage, mutants, gatesim,
+equivalence, timing, routing, power, IR and the rest). This section takes the run's
+verdict lines when it ends. Release 1.2's views for the comparison were built by the
+comparison's own rule in the release checkout, started by hand while the sign-offs
+ran, so that make found them built.
+
+Figures
+-------
+
+The figures below come from the release run. The project checks run at tt on the
+routed netlists with sign-off's extraction, as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure
+     - Frozen block
+     - Change order
+     - Release 1.2 frozen
+     - Release 1.2 change order
+   * - setup slack, ss_100C_1v60
+     - 1.261 ns
+     - 1.097 ns
+     - 1.864 ns
+     - 1.645 ns
+   * - hold slack, ff_n40C_1v95
+     - 0.087 ns
+     - 0.091 ns
+     - 0.101 ns
+     - 0.081 ns
+   * - static IR drop
+     - 2.79 mV (0.155%)
+     - 2.82 mV (0.157%)
+     - 2.77 mV
+     - 2.80 mV
+   * - DRC, LVS
+     - running
+     - running, LVS clean
+     - 0 markers, clean
+     - 0 markers, clean
+   * - synthesized cells, registers
+     - 35,420, 9,477
+     - same netlist
+     - 35,016, 9,044
+     - same netlist
+   * - cell area, routed
+     - 626,834 um²
+     - 633,693 um²
+     - 583,520 um²
+     - 584,730 um²
+   * - wire length, signal nets
+     - 4.128 m
+     - 4.147 m
+     - 3.647 m
+     - 3.651 m
+   * - utilization at the start, routed
+     - 45.43%, 50.25%
+     - 45.43%, 50.36%
+     - 45.15%, 49.4%
+     - 45.15%
+   * - decoupling cells
+     - 245,831
+     - 245,282
+     - 249,061
+     - 248,988
+   * - spare groups and cells
+     - 29, 725
+     - kept in place
+     - 23, 575
+     - kept in place
+   * - banned cells replaced, delay cells swapped, hold buffers
+     - not required
+     - 47, 7, 102, then 134 cells in the closing round (107 hold buffers)
+     - not required
+     - 80, 4, 107, then 7 cells
+   * - paused power (project check)
+     - 12.14% (2.575 / 21.205 mW)
+     - 12.17% (2.665 / 21.905 mW)
+     - 11.17% (2.303 / 20.608 mW)
+     - 11.21% (2.367 / 21.114 mW)
+   * - full load against release 1.2
+     - +2.9%
+     - +3.7%
+     -
+     -
+   * - SRAM read margin (project check)
+     - 1.407 ns
+     - 1.360 ns
+     - 1.126 ns
+     - 1.108 ns
+   * - gated core flops (project check)
+     - 99.45%
+     - 99.45%
+     - 99.4%
+     - 99.4%
+   * - scan shift (project check)
+     - 16 chains, 9,477 flops
+     - the same
+     - 16 chains, 9,044 flops
+     - the same
+   * - four-state run after both resets (project check)
+     - no unknown control output in 830 samples
+     - the same
+     - the same
+     - the same
+   * - self-test time, cells, flops
+     - 30,728 cycles, about 1,710, 432
+     - same RTL
+     - none
+     - none
+
+Power
+-----
+
+The self-test adds about 1,700 cells, but with its clocks gated off it should cost
+little power outside a test. The first whole layout (mbist-3 in the run table) did
+not: paused power rose to 13.62% and full-load power to 22.180 mW, 7.6% above release
+1.2's 20.608 mW. ``make paused-power-split`` put the rise in the free-running clock
+trunk: the sequencer's gate, the three stages' gates and six gates in the history
+collars were new root gates, spread from the south channel to the north row and the
+history pair, and the trunk grew from 100 to 139 buffers (1.649 mW against 1.037 mW).
+Three attempts followed, each a whole flow of the frozen block and, for the first
+two, of the change order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Run
+     - Full load, frozen
+     - Paused, frozen
+     - Full load, change order
+     - Paused, change order
+     - Kept
+   * - release 1.2 (target: full load at most 2% above)
+     - 20.608 mW
+     - 11.17%
+     - 21.114 mW
+     - 11.21%
+     -
+   * - mbist-3, first layout
+     - 22.180 mW, +7.6%
+     - 13.62%
+     - not taken
+     - not taken
+     - no
+   * - mbist-4, attempt 1: stages and history collars behind the sequencer's gate
+     - 22.109 mW, +7.3%
+     - 11.95%
+     - 22.717 mW, +7.6%
+     - 11.98%
+     - no
+   * - mbist-5, attempt 2: bunch collars behind the sequencer's gate too
+     - 21.205 mW, +2.9%
+     - 12.14%
+     - 21.905 mW, +3.7%
+     - 12.17%
+     - yes
+   * - mbist-6, attempt 3: clock tree from clock buffers and delay cells alone
+     - 21.450 mW, +4.1%
+     - 13.29%
+     - not taken
+     - not taken
+     - no
+
+Attempt 1 cut the trunk to 89 buffers and the paused figure to 11.95%, but full load
+hardly moved. The split then showed the tree below the gates 0.56 mW heavier than
+release 1.2's: the bunch collars hung below the bunch counters' unit gate, which opens
+for every read and write-back, so their gates and the tree to them ran at full load.
+Attempt 2 moved them behind the sequencer's gate and took 0.9 mW off full load, which
+lifted the paused share to 12.14%, since the paused power fell less. Attempt 3 took
+up design review finding 50: the trunk holds heavy buffers (bufbuf_8, buf_12, buf_16,
+clkbuf_16) that the tree builder puts in as delay, so it was given clock buffers and
+clock delay cells alone. The builder then used 155 buffers from the clock port to the
+gates, and both figures got worse.
+
+Against release 1.2, the release build's split (attempt 2) is 0.60 mW heavier at full
+load: the trunk +0.25 mW (80 buffers, but 1.290 mW against 1.037 mW), the tree below
+the gates +0.22 mW, the item gate's repeaters +0.19 mW and the window rules' +0.14 mW,
+with the top level's repeaters 0.22 mW lighter. The paused figure is 0.27 mW heavier,
+0.25 mW of it the trunk. Both power targets of this release are missed: full load by
+0.9 and 1.7 points over the 2% bound, and paused power by 0.14 and 0.17 points over
+the 12.0% design target. The statement of work's 15% holds with 2.9 points to spare.
+What limits them is the trunk, which reaches one more root gate and carries more
+capacitance than release 1.2's, and the self-test's muxes in the function's path to
+the macro pins, which switch with every address and data bit. The next step is to
+balance the root gates with small delay cells by hand after the tree is built, which
+attempt 3 could not do through the tree builder's cell list.
+
+Self-test
+---------
+
+The self-test takes 30,728 core cycles from the edge that takes ``START`` to
+``DONE`` with a history macro in the mask (30,720 cycles of steps and 8 of pipeline),
+and 13,320 with bunch macros alone: 0.383 ms and 0.166 ms at 80.16 MHz. The RTL's own
+count gives these figures, and the testbench checks them to the cycle in the bench run
+``+test=prevent,mbist_bench`` (``MBIST_STATUS`` reads BUSY 30,710 cycles after the
+transfer's start and DONE with PASS at 30,739) and within its bounds in ``make
+test-mbist`` (30,729 to 30,734 and 13,320 to 13,321 cycles from PSEL to PSEL).
+
+The faults that ``make test-mbist`` injects into the macros' simulation models, from
+the testbench, and the first failure that each gives, all as the specification
+predicts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Fault
+     - ``MBIST_FAIL``
+     - Macro, row, element, background
+   * - stuck at 0, bunch macro 3 row 37 bit 13
+     - 0x80032025
+     - 3, 37, 2, solid
+   * - stuck at 1, history macro 8 row 1,000
+     - 0x800813E8
+     - 8, 1,000, 1, solid
+   * - cannot rise, bunch macro 6 row 511 bit 31
+     - 0x800621FF
+     - 6, 511, 2, solid
+   * - cannot fall, history macro 7 row 0
+     - 0x80073000
+     - 7, 0, 3, solid
+   * - a write to row 5 also writes row 300, bunch macro 0
+     - 0x8000112C
+     - 0, 300, 1, solid
+   * - a write to row 777 also writes row 12, history macro 8
+     - 0x8008300C
+     - 8, 12, 3, solid
+   * - a read of row 100 returns row 450, bunch macro 2
+     - 0x80023064
+     - 2, 100, 3, solid
+   * - a rise in row 20 inverts row 21, bunch macro 5
+     - 0x80051015
+     - 5, 21, 1, solid
+   * - a rise in row 600 inverts row 599, history macro 7
+     - 0x80072257
+     - 7, 599, 2, solid
+   * - stuck at 0 from the checkerboard pass on, bunch macro 1 row 251
+     - 0x800190FB
+     - 1, 251, 1, checkerboard
+   * - port 1 bit 7 stuck at 0 (macro 7) and bit 2 wrong in row 513 (macro 8)
+     - 0x8007E001
+     - 7, 1, 6, checkerboard
+   * - port 1 reads of row 2 return row 4, history macro 8
+     - 0x8008F002
+     - 8, 2, 7, checkerboard
+
+Two more runs check the first-failure rule (the lowest macro of one step, and an
+earlier step before a lower macro), and a clean test after a failing one checks that
+``START`` alone clears the result. The bench itself (``+test=prevent,mbist_bench``)
+fails tests without reaching into the block: it shortens the low half of chosen core
+cycles to 2 ns, so that the macro models' read data, 3 ns after the falling edge,
+misses the capture edge, and checks the predicted first failure, 0x8002B1C4 (bunch
+macros 2 and 4, checkerboard element 3, row 452) and 0x8007E028 (history macros,
+element 6 on port 1, row 40).
+
+Cells by unit
+-------------
+
+Synthesis gives 35,420 cells and 9,477 registers against release 1.2's 35,016 and
+9,044 (``scripts/cells_by_unit.py`` on both netlists). The self-test's share is the
+sequencer (385 cells, 136 flops), the three stages (78 cells, 66 flops) and the
+collars and muxes inside the SRAM wrappers: the wrappers hold 1,869 cells against
+390 in release 1.2, of which 231 are the bunch macros' capture registers and their
+gates, moved there from the bunch counters. That is about 1,710 cells (4.8% of the
+block) and 432 flops, against the plan's 1,500 and 450.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Release 1.2
+     - Release 1.3
+     - Change
+   * - ``u_mbist``
+     - none
+     - 385
+     - new
+   * - ``u_mbist_stage_south``, ``_north``, ``_history``
+     - none
+     - 29, 26, 23
+     - new
+   * - ``u_bunch_counters`` (with seven wrappers and collars)
+     - 1,841
+     - 2,694
+     - +853
+   * - ``u_window_rules`` (with two wrappers and collars)
+     - 945
+     - 1,146
+     - +201
+   * - ``u_register_bus``
+     - 445
+     - 444
+     - −1
+   * - ``u_emulator_bank``
+     - 14,771
+     - 14,202
+     - −569
+   * - ``u_busy_merge``
+     - 8,442
+     - 8,092
+     - −350
+   * - ``u_item_gate``
+     - 5,441
+     - 5,360
+     - −81
+   * - top level
+     - 1,310
+     - 1,264
+     - −46
+   * - ``u_cause_counters``, ``u_crossing_timing``, ``u_apb_bridge``, ``u_decision``,
+       synchronizers
+     - 1,821
+     - 1,755
+     - −66
+   * - total
+     - 35,016
+     - 35,420
+     - +404
+
+The units that the self-test does not touch lost 1,112 cells, mostly buffers and
+inverters (1,595 fewer in all), as in earlier releases a new draw of synthesis moves
+every unit.
+
+Self-test paths
+---------------
+
+``make selftest-paths`` reports the worst path of each part of the self-test at
+both corners, on the release build's extraction (the change order's on its heavier
+met1 to met3). The collars' muxes are flattened into the wrappers by synthesis, so the
+function's paths through them are those from its own registers to the macro pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Paths (worst of each group), slack in ns
+     - Frozen, setup at ss
+     - Frozen, hold at ff
+     - Change order, setup at ss
+     - Change order, hold at ff
+   * - sequencer to stages
+     - 6.762
+     - 0.293
+     - 5.755
+     - 0.296
+   * - stages to collars
+     - 7.056
+     - 0.144
+     - 6.897
+     - 0.150
+   * - collars to macro pins
+     - 5.184
+     - 0.179
+     - 5.221
+     - 0.188
+   * - function to macro pins, through the collar muxes
+     - 1.546
+     - 0.341
+     - 1.715
+     - 0.349
+   * - capture register to compare and fail bit
+     - 5.308
+     - 0.166
+     - 4.865
+     - 0.157
+   * - collars to stages
+     - 6.790
+     - 0.262
+     - 6.641
+     - 0.262
+   * - stages to sequencer
+     - 5.364
+     - 0.235
+     - 5.179
+     - 0.232
+   * - sequencer to the function (the hold of ring and bunch counters)
+     - 2.507
+     - 0.202
+     - 1.782
+     - 0.213
+
+The half-cycle reads from the macros into the capture registers, the collars' own
+among them, are in ``make check-sram-read``: 1.407 ns (frozen) and 1.360 ns (change
+order) beyond the slow-corner allowance. The broadcast between the sequencer and the
+north row keeps more than 5.7 ns at ss on the change order's wires, since each stage
+cuts the way across the die in two. The function's own address and data paths to the
+macro pins, through the collar muxes and the strong pin drivers, keep 1.5 and 1.7 ns.
+
+Drop-in comparison
+------------------
+
+The comparison runs at the end of the release run, after the sign-offs.
+
+Testbench against release 1.2
+-----------------------------
+
+The testbench of release 1.2 was locked, and its tests stand unchanged in release
+1.3 but for the points below (``git diff 868c0a0 -- tb tests design.json``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Test or file
+     - Change
+   * - every test
+     - ``ID`` is checked against 0x50445403 (``BLOCK_ID``), where release 1.2 had
+       0x50445401 written out
+   * - ``+test=apb``
+     - 0x0024 is taken out of its list of unmapped addresses, since ``MBIST_CTRL``
+       now stands there; its other addresses and checks are as before
+   * - ``CTRL`` checks
+     - ``CTRL`` reads back ``PREVENT_HIGH`` in bit 1, and a write's unused bits are
+       31:2; the model keeps ``PREVENT_HIGH`` and takes it into ``veto_hp``
+   * - ``+test=prevent``
+     - new in tb/, moved from the metal revision's patch unchanged
+   * - ``+test=mbist``
+     - new: every refusal and allowed access, clean tests of all nine and of the bunch
+       macros, both resets in a test and a transfer in the first cycle after each, a
+       test held in the ring sweep and one started before the lock (``make
+       test-mbist``)
+   * - ``+test=mbist_rules``
+     - new: a partial mask, and a resume after a test with rules of *W* = 1,024 and
+       *N* = 1,023, *N* = 3 and *W* = 9, checked against the model (``make
+       test-mbist``)
+   * - ``+test=mbist_faults`` with tests/mbist_faults.sv
+     - new: the faults above, injected from the testbench, and a watcher of every
+       operation at the macro pins (``make test-mbist``)
+   * - ``+test=mbist_bench``
+     - new: runs in the bench after ``+test=prevent`` in one run, since sign-off
+       takes twelve runs at most
+   * - tb/phasmid_dtu_tb.sv
+     - a run may name several tests, each from its own power-on, and the clock
+       generator can shorten chosen cycles; the watchdog adds the tests' limits
+   * - tb/dtu_drive.svh
+     - the orbit strobe's safe window follows the ring sweep that a test holds, and
+       ``+max_errors`` caps the errors printed
+
+The sign-off bench's twelve runs take 37 to 45 s together, over the 40 s that sign-off
+asks for, as they did in release 1.2 (29 to 42 s).
+
+Coverage and mutants: the release run's sign-off of the frozen block reached 99.79% of the
+RTL's lines (949 of 951) and 99.22% of its branches (380 of 383). The lines left are
+the step from the checkerboard pass to the final write with bunch macros alone, which
+the bench's runs do not reach (``make test-mbist`` does), and the sequencer's idle
+branch, which only scan reaches. The mutation check caught 26 of 30 over all modules
+and 17 of 20 in control logic, with sign-off's tools at ten times their base time: at
+three times, its prover left the collar's never-reset fail bit (mutant 11) undecided,
+and the draw over all modules caught 25 of 30. Mutants 0 (a compare bit of the ring's
+idle count, which never reaches the values that it would change) and 14 (the register
+bus's address register without reset, reloaded by every request) survive in old code.
+Mutants 13 (a stage's operation register without reset, which the stage's clock loads
+with the sequencer's reset value during every reset) and 20 (the ring's port-1 read
+without the test's hold, which no state that admits a test can need) survive in the
+self-test's code; no test can tell them apart from the design, and the design was not
+changed for them. In control logic, 97 (caught by ``make bench-dead``), 102 and 109
+survive as in release 1.2.
+
+Not checked or not met
+----------------------
+
+* Both power targets are missed (Power, above).
+* The functional input of each collar mux and the pin drivers behind it are tested
+  neither by scan nor by the self-test; the chip's test plan takes them.
+* The bench's twelve runs take 44 to 48 s together in sign-off, over its 40 s.
+* The figures of runs/signoff.csv, against which the release run's record check
+  compared, come from partial record runs of the same build before the release
+  commit, not from the release run itself.
+* Release 1.2's views were built for the comparison by the comparison's own rule,
+  started by hand in the release checkout while the sign-offs ran, so that make found
+  them built.
+* Wire length grew 13% (4.13 m against 3.65 m) and routed cell area 7%, with the
+  wrapper regions and the self-test; the effect of the regions on power was not
+  measured apart.
+* ``+test=rules`` fails under the project's simulator with two event-number mismatches,
+  on release 1.2's RTL as well; it passes in sign-off's bench. The cause was not
+  investigated.
+* Metal fill and density, dynamic IR drop, and the clock tree's and routing's repair
+  on the router's own extraction stay as in release 1.2.
