@@ -112,8 +112,8 @@ Power
 ``VPWR`` and ``VGND`` are fed only at the ends of the block's horizontal met5 straps
 (1.6 um wide, 27.2 um pitch) on the west and east die edges, where they stand as
 pins. Join the chip's straps to these ends on both edges. The static drop inside the
-block, measured from those ends at the workload's power, is 2.77 mV (0.154% of
-1.80 V) for the frozen block and 2.80 mV (0.155%) for the change order and the metal revision. The block's budget
+block, measured from those ends at the workload's power, is 2.79 mV (0.155% of
+1.80 V) for the frozen block and 2.82 mV (0.157%) for the change order. The block's budget
 is 3% of each rail; the chip's grid drop up to the strap ends adds to it, so the chip
 must keep its own share within what its total budget leaves after the block's 3%. The
 SRAMs' ``vccd1`` and ``vssd1`` are joined to ``VPWR`` and ``VGND`` inside the block.
