@@ -163,57 +163,51 @@ mean arrival of the same clock and corner:
 * an input budget *D* becomes an input delay of *D* plus the mean arrival,
 * an output budget *D* becomes an output delay of *D* minus the mean arrival,
 
-for ``-max`` and ``-min`` alike. The mean arrivals of the release run are listed
-below, with their move from release 1.1 (the metal revision's from the change order of
-release 1.1), and each set's CSV files hold them for its own corners. A top level that
-applied release 1.1's arrivals must apply these. They count from the block's clock pin
-with no driver in front of it, as the timing models do. Sign-off's own clock arrival
-figures count from an ideal edge ahead of the ``buf_4`` on each clock port, so they
-read 0.06 to 0.27 ns later, the most for ``core_clk`` at the slow corner.
+for ``-max`` and ``-min`` alike. The mean arrivals of the release 1.3 run are listed
+below, with their move from release 1.2, and each set's CSV files hold them for its
+own corners. They moved more than in any earlier release, since the tree is deeper,
+and a top level that applied release 1.2's arrivals must apply these. They count from
+the block's clock pin with no driver in front of it, as the timing models do.
+Sign-off's own clock arrival figures count from an ideal edge ahead of the ``buf_4``
+on each clock port, so they read somewhat later, the most for ``core_clk`` at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 24 24 24
+   :widths: 20 16 32 32
 
    * - Clock
      - Corner
-     - Frozen block (from 1.1)
-     - Change order (from 1.1)
-     - Metal revision (from 1.1's change order)
+     - Frozen block (from 1.2)
+     - Change order (from 1.2)
    * - ``core_clk``
      - slow
-     - 3.115 ns (−0.093)
-     - 3.206 ns (−0.097)
-     - 3.207 ns (−0.096)
+     - 3.708 ns (+0.593)
+     - 3.826 ns (+0.620)
    * - ``core_clk``
      - typical
-     - 1.682 ns (−0.025)
-     - 1.730 ns (−0.025)
-     - 1.730 ns (−0.025)
+     - 2.002 ns (+0.320)
+     - 2.066 ns (+0.336)
    * - ``core_clk``
      - fast
-     - 1.111 ns (−0.007)
-     - 1.141 ns (−0.006)
-     - 1.141 ns (−0.006)
+     - 1.321 ns (+0.210)
+     - 1.360 ns (+0.219)
    * - ``apb_pclk``
      - slow
-     - 0.748 ns (−0.002)
-     - 0.758 ns (−0.002)
-     - 0.758 ns (−0.002)
+     - 0.899 ns (+0.151)
+     - 0.912 ns (+0.154)
    * - ``apb_pclk``
      - typical
-     - 0.402 ns (0.000)
-     - 0.407 ns (0.000)
-     - 0.407 ns (0.000)
+     - 0.486 ns (+0.084)
+     - 0.493 ns (+0.086)
    * - ``apb_pclk``
      - fast
-     - 0.270 ns (0.000)
-     - 0.274 ns (+0.001)
-     - 0.274 ns (+0.001)
+     - 0.326 ns (+0.056)
+     - 0.331 ns (+0.057)
 
 For example, at the slow corner the frozen block's items become an input delay of
-8.715 ns (``-max``) and 3.115 ns (``-min``) against ``core_clk`` at the block's pin,
-and its accept outputs an output delay of 3.685 ns (``-max``) and −3.115 ns
+9.308 ns (``-max``) and 3.708 ns (``-min``) against ``core_clk`` at the block's pin,
+and its accept outputs an output delay of 3.092 ns (``-max``) and −3.708 ns
 (``-min``).
 
 If the top's clock tree instead reaches the block's clock pins earlier by the mean

@@ -12,14 +12,58 @@ comparison with release 1.2, and the testbench's changes against release 1.2.
 The release run
 ---------------
 
-``make release`` runs from a clean checkout of commit 3ae9050, started at 06:05 with
-layout stages on eight threads. Its layout of both levels, the project checks and the
-hand-off views are done, and every check of both sign-offs but the deck's DRC and the
-frozen block's LVS has passed so far (design, bench, coverage, mutants, gatesim,
-equivalence, timing, routing, power, IR and the rest). This section takes the run's
-verdict lines when it ends. Release 1.2's views for the comparison were built by the
-comparison's own rule in the release checkout, started by hand while the sign-offs
-ran, so that make found them built.
+``make release`` cloned commit 3ae9050 into build/checkout, rebuilt the frozen block
+and its change order from synthesis to GDS (the mbist-5 build of the run table), ran
+the project checks and built both hand-off sets, and signed both levels off side by
+side with sign-off's release bars, from 06:05 to 07:50 (105 minutes). Release 1.2's
+views for the comparison were built by the comparison's own rule in the release
+checkout, started by hand while the layout ran. make ended with status 2, because
+neither level signed off:
+
+.. code-block:: text
+
+   sign-off checkout at 3ae90500
+   SIGNOFF FAIL phasmid_dtu (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL phasmid_dtu_eco (not signed off): 29 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults
+
+Every other check passed on both, DRC (0 markers) and LVS among them, and the
+record check compared the figures with runs/signoff.csv (22 of 22). The project checks
+passed on both routed designs, and both hand-off sets read back with 0 of 745 objects
+unmatched. Since make stopped before the drop-in comparison, ``make -C build/checkout
+compare-release-1-2`` was run by hand in the same checkout, and passed (Drop-in
+comparison, below). The first start of the release, from commit f3113c6, was stopped
+after its layout, because its comparison would have built release 1.2 with this
+release's list of RTL files (fixed in 3ae9050).
+
+The electrical check failed on slew at ss_100C_1v60 (limit 0.5 ns), on 14 pins of
+the frozen block and 11 of the change order, and at tt on 2 and 4. The same pins fail
+in both modes:
+
+.. code-block:: text
+
+   frozen block, func, ss_100C_1v60
+   load_slew31284/A                        0.500000    1.124140   -0.624140 (VIOLATED)
+   rebuffer28267/Y                         0.500000    1.105680   -0.605680 (VIOLATED)
+   u_window_rules.g_rule[3].u_config_gate.u_cell/CLK    0.500000    0.835159   -0.335159 (VIOLATED)
+   ANTENNA_76/DIODE                        0.500000    0.833975   -0.333975 (VIOLATED)
+   clkbuf_leaf_2_u_window_rules__0019_/X    0.500000    0.827127   -0.327127 (VIOLATED)
+   clkbuf_9_7__f_core_clk/A                0.500000    0.577768   -0.077768 (VIOLATED)
+
+   change order, func, ss_100C_1v60
+   u_window_rules.g_rule[3].u_config_gate.u_cell/CLK    0.500000    0.924783   -0.424783 (VIOLATED)
+   clkbuf_9_7__f_core_clk/A                0.500000    0.602959   -0.102959 (VIOLATED)
+
+Three nets are at fault: a repair buffer's net into a slew buffer (frozen block
+only), the leaf of the window rules' access clock that reaches the configuration gates
+of rules 2 and 3 with an antenna diode on it, and four nodes of the core clock tree.
+The flow's own limit reports of the finish stage, on the same extraction, list the
+clock nets too; the flow does not stop on them, and no candidate of this release was
+signed off whole before the release run, so they were found there. Release 1.2's
+layout had no such net. The fix is a closing round in the finish stage, as the change
+order has: repair the data nets' slew on sign-off's extraction and size up the
+drivers of clock nets over the limit, route the touched nets again, and stop the
+stage on any slew left. It was not made in this session, and release 1.3 is not signed
+off.
 
 Figures
 -------
@@ -52,8 +96,8 @@ routed netlists with sign-off's extraction, as in release 1.2.
      - 2.77 mV
      - 2.80 mV
    * - DRC, LVS
-     - running
-     - running, LVS clean
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
      - 0 markers, clean
      - 0 markers, clean
    * - synthesized cells, registers
@@ -410,7 +454,52 @@ macro pins, through the collar muxes and the strong pin drivers, keep 1.5 and 1.
 Drop-in comparison
 ------------------
 
-The comparison runs at the end of the release run, after the sign-offs.
+``make -C build/checkout compare-release-1-2``, run by hand in the release checkout
+after make had stopped, compared both view sets with release 1.2's frozen block and
+change order built from commit 868c0a0:
+
+.. code-block:: text
+
+   PASS  outline, pins, supply pins and port budgets of build/handoff equal those of build/release_1_2/build/handoff
+   PASS  outline, pins, supply pins and port budgets of build/handoff_eco equal those of build/release_1_2/build/handoff_eco
+
+Both have 743 pins and 1,474 budgets in each mode, all equal, and equal obstructions;
+the antenna figures of 425 pins changed and are listed for the chip's antenna check.
+The mean clock arrivals moved more than in any earlier release, because the tree is
+deeper:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Clock
+     - Corner
+     - Frozen block (from 1.2)
+     - Change order (from 1.2)
+   * - ``core_clk``
+     - slow
+     - 3.708 ns (+0.593)
+     - 3.826 ns (+0.620)
+   * - ``core_clk``
+     - typical
+     - 2.002 ns (+0.320)
+     - 2.066 ns (+0.336)
+   * - ``core_clk``
+     - fast
+     - 1.321 ns (+0.210)
+     - 1.360 ns (+0.219)
+   * - ``apb_pclk``
+     - slow
+     - 0.899 ns (+0.151)
+     - 0.912 ns (+0.154)
+   * - ``apb_pclk``
+     - typical
+     - 0.486 ns (+0.084)
+     - 0.493 ns (+0.086)
+   * - ``apb_pclk``
+     - fast
+     - 0.326 ns (+0.056)
+     - 0.331 ns (+0.057)
 
 Testbench against release 1.2
 -----------------------------
@@ -480,6 +569,8 @@ survive as in release 1.2.
 Not checked or not met
 ----------------------
 
+* Neither level signed off: the electrical check failed on slew (The release run,
+  above).
 * Both power targets are missed (Power, above).
 * The functional input of each collar mux and the pin drivers behind it are tested
   neither by scan nor by the self-test; the chip's test plan takes them.
