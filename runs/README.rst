@@ -486,8 +486,9 @@ that cells, taps and macros take, without fill.
      - 0
      - 50 %
    * - mbist-5, release 1.3
-     - mbist-4 with the bunch collars behind the sequencer's gate too (record:
-       release_1_3)
+     - mbist-4 with the bunch collars behind the sequencer's gate too; the release
+       run's sign-off: setup 1.261, hold 0.087, DRC 0, electrical failed on slew
+       (record: release_1_3)
      - GDS and change order
      - 1.260
      - 0
