@@ -62,8 +62,14 @@ signed off whole before the release run, so they were found there. Release 1.2's
 layout had no such net. The fix is a closing round in the finish stage, as the change
 order has: repair the data nets' slew on sign-off's extraction and size up the
 drivers of clock nets over the limit, route the touched nets again, and stop the
-stage on any slew left. It was not made in this session, and release 1.3 is not signed
-off.
+stage on any slew left. One such round was tried after the release run, on the same
+build and not committed. It extracted the routed wires with sign-off's extractor,
+ran repair_design with 10% of each limit in hand, sized up the clock buffers that
+drive a net over the limit, and routed again. The window rules' leaf went from
+clkbuf_4 to clkbuf_8, but the pins over the limit went from 10 to 7 to 9 in three
+rounds: the slew buffers that repair_design put in reached the limit again once
+routed, and the core clock tree's nodes, driven by clkbuf_16 already, stayed over.
+It was stopped, and release 1.3 is not signed off.
 
 Figures
 -------
