@@ -18,6 +18,12 @@ proc repair_routed {rules setup_margin hold_margin {slew_margin 0}} {
         -extract_args [list -ext_model_file $rules] -design_args [list -slew_margin $slew_margin]
 }
 
+# Ask the routers to keep a net within the given length in um; such nets are
+# routed first and give way last
+proc limit_route_length {net length} {
+    set_net_routing -max_length [format %.1f $length] [get_nets $net]
+}
+
 # Return the count of opens and other faults that the metal of the routed
 # nets shows, listing each
 # A ring (Loop) is listed but not counted. The router reaches some flop reset pins
