@@ -262,7 +262,7 @@ $(FLOW_DIR)/lef/$(LEF_HASH).stamp:
 
 # Stages after placement, on the layout thread count
 ROUTE_STAGES := 08_cts 09_groute 10_route 11_finish
-ROUTE_COMMON := flow/session.tcl flow/stage_report.tcl flow/config.mk $(LAYOUT_HOOKS) $(FUNC_SDC)
+ROUTE_COMMON := flow/session.tcl flow/stage_report.tcl flow/limits.tcl flow/config.mk $(LAYOUT_HOOKS) $(FUNC_SDC)
 08_cts_FILES := flow/sram_drivers.tcl
 11_finish_FILES := flow/fill.tcl flow/extract.tcl
 $(foreach stage,$(ROUTE_STAGES),\

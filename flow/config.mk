@@ -52,9 +52,20 @@ export HOLD_MARGIN = 0.05
 
 # Global route
 export ROUTE_ADJUSTMENTS = met1-met4 0
+# Longest route asked of a clock net, and of a net that the finishing round
+# routes again: this many times its pins' half-perimeter (more for nets of over
+# four pins), plus a length in um
+export ROUTE_LENGTH_STRETCH = 1.2
+export ROUTE_LENGTH_SLACK_UM = 40
 export ANTENNA_MARGIN = 30
 
 # Finishing
+# Percent of each slew limit that the closing round on sign-off's extraction
+# keeps in hand, for the decoupling cells laid after it
+export FINISH_SLEW_MARGIN = 10
+# Most closing rounds on sign-off's extraction, in the finish stage and in the
+# change order; a round after the first runs only while a pin is over a limit
+export CLOSING_ROUNDS = 3
 export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 

@@ -1,6 +1,7 @@
 # Phasmid-DTU change order on the frozen layout
 
 source flow/session.tcl
+source flow/limits.tcl
 set ::clock_tree_built 1
 
 # Take the kit update: heavier met1 to met3, and the banned cells
@@ -146,12 +147,14 @@ foreach inst $held {
 }
 
 # Take up the wires of every net whose pins changed or moved
+# They go first, and near their pins' spread, since the rest are routed
 set touched [lsort -unique $touched]
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    limit_to_spread $net
 }
 puts "rerouting [llength $touched] nets"
 global_route -end_incremental
@@ -170,49 +173,17 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_routed $slow_rules $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
 
-# Close on sign-off's parasitics
+# Close on sign-off's parasitics (flow/limits.tcl)
 # The repair above prices wires by the router's own extraction, which puts
-# single nets up to a quarter under sign-off's. This round repairs what sign-off's
-# extraction of the same wires shows, which the fill laid below does not change.
-# Timing is repaired only where it misses a margin, since the router's hold
-# repair pads ends that already meet it. Only added or resized cells move.
-write_def $::env(FLOW_OUT)_close.def
-extract_signoff $::env(FLOW_OUT)_close.def $::env(ECO_KIT_DIR) $::env(FLOW_OUT)_close
-read_spef -corner slow $::env(FLOW_OUT)_close_slow.spef
-read_spef -corner fast $::env(FLOW_OUT)_close_fast.spef
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-
-# Judge timing with the test ports held again, as sign-off's modes do, so that the
-# scan paths are not timed against the functional clock
-read_sdc $::env(FUNC_SDC)
-if {[worst_slack -max] < $::env(SETUP_MARGIN) || [worst_slack -min] < $::env(HOLD_MARGIN)} {
-    repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
-}
-set held {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr changed
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# single nets up to a quarter under sign-off's. Timing is repaired only where it
+# misses a margin, since the router's hold repair pads ends that already meet it,
+# and it is judged with the test ports held again, as sign-off's modes do, so
+# that the scan paths are not timed against the functional clock.
+close_on_signoff_parasitics $::env(FLOW_OUT) $::env(ECO_KIT_DIR) $::env(ECO_SLEW_MARGIN) \
+    $::env(CLOSING_ROUNDS) $::env(FLOW_DIR)/reports/eco_close_drc.rpt {
+    if {[worst_slack -max] < $::env(SETUP_MARGIN) || [worst_slack -min] < $::env(HOLD_MARGIN)} {
+        repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
     }
-}
-puts "closing round: $changed cells added or resized"
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-if {$changed} {
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-        -output_drc $::env(FLOW_DIR)/reports/eco_close_drc.rpt -verbose 1
 }
 
 read_sdc $::env(FUNC_SDC)
@@ -256,3 +227,6 @@ read_spef -corner fast $::env(FLOW_OUT)_fast.spef
 # Time both corners on the new wires
 read_sdc $::env(FUNC_SDC)
 source flow/stage_report.tcl
+
+# Stop on any limit broken on sign-off's extraction
+stop_on_limits eco

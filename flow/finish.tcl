@@ -1,6 +1,11 @@
 # Phasmid-DTU finishing
 
 source flow/session.tcl
+source flow/limits.tcl
+
+# Close the limits on sign-off's parasitics, before the rows are filled
+close_on_signoff_parasitics $::env(FLOW_OUT) $::env(RC_RULES_DIR) $::env(FINISH_SLEW_MARGIN) \
+    $::env(CLOSING_ROUNDS) $::env(FLOW_DIR)/reports/finish_close_drc.rpt
 
 # Fill the rows with decoupling cells where they fit, then with fillers
 source flow/fill.tcl
@@ -59,3 +64,6 @@ read_spef -corner fast $::env(FLOW_OUT)_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source flow/stage_report.tcl
+
+# Stop on any limit broken on sign-off's extraction
+stop_on_limits finish

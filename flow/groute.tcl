@@ -1,6 +1,7 @@
 # Phasmid-DTU global route
 
 source flow/session.tcl
+source flow/limits.tcl
 
 # Read the gate area of every SRAM input from the run-time LEF copies
 # The kit's SRAM LEFs state no antenna values, so nets into them would pass
@@ -34,6 +35,21 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Route the clock nets first, and near their pins' spread
+# Routed as any other net, a node of the core clock tree between the macro
+# rows went round a history macro (1,936 um for 928 um of pin spread) and a
+# leaf of the window rules round the corner of the other (838 um for 237), and
+# both broke the 0.5 ns slew limit at ss, which no repair of data nets mends.
+# Each clock net is asked for a length near its pins' spread (limit_to_spread).
+set block [ord::get_db_block]
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+        incr clock_nets [limit_to_spread $net]
+    }
+}
+puts "asked $clock_nets clock nets for a length near their pins' spread"
 set congestion $::env(FLOW_DIR)/reports/groute_congestion.rpt
 file delete $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
