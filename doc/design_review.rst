@@ -17,7 +17,7 @@ of the spare-cell plan and the metal revision, by the same rule, and findings 48
 from reading release 1.1 before release 1.2, with no flow run for them. Findings 51
 to 54 come from reading release 1.2 before release 1.3, again with no flow run for
 them, and findings 55 onward from a review of the self-test plan by the same rule as
-findings 26 to 47. Where the
+findings 26 to 47. Finding 67 comes from the first release run of release 1.3. Where the
 design already handled a case, the table says so, and the test was added all the same.
 
 .. list-table::
@@ -634,3 +634,17 @@ design already handled a case, the table says so, and the test was added all the
      - The point is the mean of the centres of the group's port-0 pin edges, on the
        middle-band side of a row and on the south side of the history pair.
      - the placement stage's printout of each stage's location
+   * - 67
+     - Release 1.3's first ``make release`` failed sign-off's electrical check on 14
+       pins at ss: scan_mode's net into the history macros' test muxes (1.12 ns), which
+       the flow's timer left without a slew because both modes hold the port by case
+       analysis, and clock nets routed round the history macros (a leaf of the window
+       rules at 0.84 ns, core clock nodes at up to 0.58 ns), which no data repair
+       touches. The flow's own limit reports listed the clock nets and did not stop.
+     - high
+     - Clock nets are routed first and near their pins' spread; the finish stage and
+       the change order close limits in rounds on sign-off's extraction with the test
+       ports free, sizing up clock net drivers and routing the touched nets first; both
+       stop on any limit left. The stop lists the first run's 14 pins and stops.
+     - the finish and change-order stages' stop, and sign-off's electrical check in the
+       second release run (runs/release_1_3.rst)

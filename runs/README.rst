@@ -506,6 +506,17 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - not kept
+   * - slew-1
+     - mbist-5 with clock nets routed first and near their pins' spread, closing
+       rounds on sign-off's extraction in the finish stage and the change order, and
+       a stop on any limit left (record: release_1_3); frozen / change order
+     - GDS and change order
+     - 1.365 / 1.188
+     - 0
+     - 0.028 / 0.089
+     - 0
+     - 0
+     - 50 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)

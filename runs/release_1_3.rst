@@ -69,7 +69,69 @@ drive a net over the limit, and routed again. The window rules' leaf went from
 clkbuf_4 to clkbuf_8, but the pins over the limit went from 10 to 7 to 9 in three
 rounds: the slew buffers that repair_design put in reached the limit again once
 routed, and the core clock tree's nodes, driven by clkbuf_16 already, stayed over.
-It was stopped, and release 1.3 is not signed off.
+It was stopped, and that run did not sign off release 1.3.
+
+Closing the slew misses
+-----------------------
+
+Reading the failing nets on the first run's build gave two causes, neither of which
+a repair of data nets on the router's extraction can see:
+
+* rebuffer28267 (inv_2) drives 1,044 um of wire, 717 um of it on met1, into a slew
+  buffer on scan_mode's net to the history macros' test muxes. Both modes hold
+  scan_mode by case analysis, so the flow's timer gave that net no slew at all (0.000
+  ns on the same SPEF on which sign-off read 1.106 ns), and the routed repair never
+  saw it. Sign-off reads slews on such nets too.
+* The clock nets over the limit were routed round the history macros: the window
+  rules' leaf took 838 um for 237 um of pin spread (round the south-west corner of
+  history macro 0, with an antenna diode that the length itself had called for), and
+  the core clock node clkbuf_8_3_0, in the channel between the two history macros,
+  took 1,936 um for 928 um round the east side of history macro 1. On the same SPEF
+  the flow's timer read the same slews as sign-off (0.835 and 0.578 ns). The channel
+  and the band south of the history macros are the crowded places of this layout;
+  the wrapper regions put both wrappers' cells there.
+
+The flow changes (commit e0edc5f, with the layout hook of a5cb93e):
+
+* Global route asks every clock net (1,962) for at most 1.2 times its pins'
+  half-perimeter, widened by the square root of a quarter of its pin count, plus
+  40 um. The router then takes them first and gives way last.
+* The finish stage runs closing rounds before the rows are filled, on sign-off's
+  extraction with the test ports free: repair_design with 10% of each limit in hand,
+  a one-step size-up of the driver of each clock net with a pin past 90% of the
+  limit, and the nets of the added and resized cells routed again, first and near
+  their spread. A round after the first runs only while a pin is over a limit, three
+  at most. The change order's closing round is the same procedure, with its timing
+  repair as before.
+* Both stages stop on any pin over a slew, capacitance or fanout limit on sign-off's
+  extraction with the test ports free. On the first run's frozen build this stop
+  lists the same 14 pins as sign-off's electrical check at ss, with the same slews to
+  the picosecond, and stops the stage.
+
+Two trials before that build: freeing the test ports for a second routed repair in
+the route stage timed scan paths against the functional clock (setup -2.78 ns on the
+sequencer's clock gate) and resized 14 cells for nothing, while the router's
+repair runs repair_design only where a limit is broken without the margin, so it
+mended nothing; it was taken out. A first closing round whose touched nets were left
+to the incremental route put two new buffers' nets in the channel between the history
+macros at 1.7 and 2.0 mm for 0.2 mm of pin spread (0.85 ns), and the stage stopped on
+five pins; asking those nets for their spread closed it.
+
+Build slew-1 (runs/README.rst), ``make final eco-final`` of e0edc5f:
+
+* frozen block: round 1 on 5 pins over a limit (0.506 to 0.509 ns) added or resized
+  17 cells (9 buffers, 8 resized, and three clock root drivers one step up:
+  clkinv_8 to clkinv_16 and inv_8 to inv_12); round 2 found none. Setup +1.365 ns,
+  hold +0.028 ns at ff (an input port into the busy merge) on sign-off's extraction.
+* change order: round 1 added or resized 318 cells, 244 of them hold buffers from its
+  timing repair (the first run's round added 107), round 2 mended 2 pins with 5
+  cells, round 3 found none. Setup +1.188 ns, hold +0.089 ns.
+* ``signoff run --only slack,electrical`` on each build: both groups passed on both
+  levels. Partial sign-offs with ``--record`` (bench, size, placement, routing,
+  power, slack, constrained and exceptions) then wrote runs/signoff.csv from the same
+  builds, one level in each of two checkouts side by side: setup +1.366 and +1.189
+  ns, hold +0.028 and +0.090 ns, so that the release run's record check compares with
+  this build.
 
 Figures
 -------
