@@ -647,4 +647,4 @@ design already handled a case, the table says so, and the test was added all the
        ports free, sizing up clock net drivers and routing the touched nets first; both
        stop on any limit left. The stop lists the first run's 14 pins and stops.
      - the finish and change-order stages' stop, and sign-off's electrical check in the
-       second release run (runs/release_1_3.rst)
+       second release run, passed on both levels (runs/release_1_3.rst)

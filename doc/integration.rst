@@ -112,17 +112,17 @@ Power
 ``VPWR`` and ``VGND`` are fed only at the ends of the block's horizontal met5 straps
 (1.6 um wide, 27.2 um pitch) on the west and east die edges, where they stand as
 pins. Join the chip's straps to these ends on both edges. The static drop inside the
-block, measured from those ends at the workload's power, is 2.79 mV (0.155% of
-1.80 V) for the frozen block and 2.82 mV (0.157%) for the change order. The block's budget
+block, measured from those ends at the workload's power, is 2.78 mV (0.155% of
+1.80 V) for the frozen block and 2.81 mV (0.156%) for the change order. The block's budget
 is 3% of each rail; the chip's grid drop up to the strap ends adds to it, so the chip
 must keep its own share within what its total budget leaves after the block's 3%. The
 SRAMs' ``vccd1`` and ``vssd1`` are joined to ``VPWR`` and ``VGND`` inside the block.
 
 Every gap of three free sites or more in the rows holds decoupling cells (decap_3 to
-decap_12): 245,831 cells on the frozen block and 245,282 on the change order.
+decap_12): 245,921 cells on the frozen block and 245,824 on the change order.
 Release 1.1's 250,033 and 249,832 cells gave 9.85 nF and 9.84 nF between ``VPWR`` and
 ``VGND`` at 1.80 V and tt, from a small-signal simulation of each cell with the kit's
-transistor models (``make decap-capacitance``); the release 1.3 counts are 1.7% lower
+transistor models (``make decap-capacitance``); the release 1.3 counts are 1.6% lower
 and were not simulated again. Only static drop was analysed, so the decoupling has not been
 checked against the block's switching currents.
 
@@ -182,32 +182,32 @@ corner.
      - Change order (from 1.2)
    * - ``core_clk``
      - slow
-     - 3.708 ns (+0.593)
-     - 3.826 ns (+0.620)
+     - 3.704 ns (+0.589)
+     - 3.823 ns (+0.617)
    * - ``core_clk``
      - typical
-     - 2.002 ns (+0.320)
-     - 2.066 ns (+0.336)
+     - 1.998 ns (+0.316)
+     - 2.061 ns (+0.331)
    * - ``core_clk``
      - fast
-     - 1.321 ns (+0.210)
-     - 1.360 ns (+0.219)
+     - 1.319 ns (+0.208)
+     - 1.358 ns (+0.217)
    * - ``apb_pclk``
      - slow
-     - 0.899 ns (+0.151)
-     - 0.912 ns (+0.154)
+     - 0.898 ns (+0.150)
+     - 0.911 ns (+0.153)
    * - ``apb_pclk``
      - typical
-     - 0.486 ns (+0.084)
-     - 0.493 ns (+0.086)
+     - 0.485 ns (+0.083)
+     - 0.492 ns (+0.085)
    * - ``apb_pclk``
      - fast
      - 0.326 ns (+0.056)
-     - 0.331 ns (+0.057)
+     - 0.330 ns (+0.056)
 
 For example, at the slow corner the frozen block's items become an input delay of
-9.308 ns (``-max``) and 3.708 ns (``-min``) against ``core_clk`` at the block's pin,
-and its accept outputs an output delay of 3.092 ns (``-max``) and −3.708 ns
+9.304 ns (``-max``) and 3.704 ns (``-min``) against ``core_clk`` at the block's pin,
+and its accept outputs an output delay of 3.096 ns (``-max``) and −3.704 ns
 (``-min``).
 
 If the top's clock tree instead reaches the block's clock pins earlier by the mean
@@ -276,12 +276,13 @@ The counting room's heat budget assumes the paused state. When ``CTRL.RUN`` is 0
 the block has drained, only crossing timing, run control, the synchronizers, three
 gates that open once a crossing and the APB bridge stay clocked, and no SRAM pin
 moves. The self-test's sequencer, stages and collars are clocked only while a test
-runs. The block's standard-cell power is then 12.14% of full load at the typical
-corner for the frozen block (2.58 mW against 21.21 mW) and 12.17% for the change
-order on its heavier wires (2.67 mW against 21.91 mW), from the project's
-paused-power script on each routed netlist with sign-off's extraction in the release
-run. The limit is 15%; the block's own design target of 12% is missed by 0.14 and
-0.17 points. The spare cells add only leakage. Clock wiring added at the top between
+runs. The block's standard-cell power is then 12.00% of full load at the typical
+corner for the frozen block (2.54 mW against 21.16 mW; 12.002% unrounded) and 12.05%
+for the change order on its heavier wires (2.62 mW against 21.73 mW), from the
+project's paused-power script on each routed netlist with sign-off's extraction in
+the release run. The limit is 15%; the block's own design target of 12% is not met
+under it: the frozen block stands at it, 0.002 points over unrounded, and the change
+order is 0.05 points over. The spare cells add only leakage. Clock wiring added at the top between
 the PLL and the block's ``core_clk`` pin counts against the figure if it is booked to
 the block.
 

@@ -485,9 +485,9 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - 50 %
-   * - mbist-5, release 1.3
-     - mbist-4 with the bunch collars behind the sequencer's gate too; the release
-       run's sign-off: setup 1.261, hold 0.087, DRC 0, electrical failed on slew
+   * - mbist-5, first release 1.3 run
+     - mbist-4 with the bunch collars behind the sequencer's gate too; the first
+       release run's sign-off: setup 1.261, hold 0.087, DRC 0, electrical failed on slew
        (record: release_1_3)
      - GDS and change order
      - 1.260
@@ -506,10 +506,12 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - not kept
-   * - slew-1
+   * - slew-1, release 1.3
      - mbist-5 with clock nets routed first and near their pins' spread, closing
        rounds on sign-off's extraction in the finish stage and the change order, and
-       a stop on any limit left (record: release_1_3); frozen / change order
+       a stop on any limit left; the second release run rebuilt it byte for byte and
+       signed both levels off, setup 1.366 / 1.189, hold 0.028 / 0.090, DRC 0
+       (record: release_1_3); frozen / change order
      - GDS and change order
      - 1.365 / 1.188
      - 0

@@ -5,12 +5,14 @@ Release 1.3 is a new base revision. Its RTL takes in ``CTRL.PREVENT_HIGH`` from
 release 1.2's metal revision and adds a memory built-in self-test of the nine SRAMs,
 run over APB (specification and interface, sections Memory self-test), with ``ID``
 0x50445403. Its two levels are the frozen block on the stock kit and the change order
-on the updated kit. This record holds the release run, the figures against release
-1.2's, the three power attempts, the self-test's paths, cells and time, the drop-in
-comparison with release 1.2, and the testbench's changes against release 1.2.
+on the updated kit. This record holds the two release runs (the first failed
+sign-off's electrical check on slew; the flow was changed, and the second run is the
+release), the figures against release 1.2's, the three power attempts, the
+self-test's paths, cells and time, the drop-in comparison with release 1.2, and the
+testbench's changes against release 1.2.
 
-The release run
----------------
+The first release run
+---------------------
 
 ``make release`` cloned commit 3ae9050 into build/checkout, rebuilt the frozen block
 and its change order from synthesis to GDS (the mbist-5 build of the run table), ran
@@ -133,11 +135,51 @@ Build slew-1 (runs/README.rst), ``make final eco-final`` of e0edc5f:
   ns, hold +0.028 and +0.090 ns, so that the release run's record check compares with
   this build.
 
+The second release run
+----------------------
+
+``make release`` cloned commit 844fe01 into build/checkout (the flow of e0edc5f, with
+runs/signoff.csv recorded from the slew-1 builds), rebuilt the frozen block and its
+change order from synthesis to GDS, ran the project checks and built both hand-off
+sets, signed both levels off side by side with sign-off's release bars, and compared
+both view sets with release 1.2's, from 10:47 to 12:31 (103 minutes). make ended with
+status 0:
+
+.. code-block:: text
+
+   sign-off checkout at 844fe01fc281d5cc5540c736c25e85de223987c9
+   SIGNOFF PASS phasmid_dtu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS phasmid_dtu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The electrical check passed on both levels (19 of 19 items each: no pin over a slew,
+capacitance or fanout limit at any corner in either mode; excerpt of report.json):
+
+.. code-block:: text
+
+   frozen block  slew/func/ss_100C_1v60  pass  0 pins over; worst u_bunch_counters.u_bunch_ram_0.u_macro/addr1[1] 0.172 ns (at most 0.5)
+   change order  slew/func/ss_100C_1v60  pass  0 pins over; worst u_bunch_counters.u_bunch_ram_0.u_macro/addr1[1] 0.1905 ns (at most 0.5)
+
+So did DRC (0 markers),
+LVS, timing (setup +1.366 and +1.189 ns at ss, hold +0.028 and +0.090 ns at ff),
+equivalence, the bench, coverage (99.79% of lines, 99.22% of branches), mutants (26
+of 30 and 17 of 20 on both) and the record check (22 of 22 against runs/signoff.csv).
+The flow's closing rounds did what they did on slew-1, cell for cell: 17 cells in the
+frozen block's round 1, then none over a limit; 318 and 5 cells in the change order's
+rounds 1 and 2, then none. Its layouts are byte for byte slew-1's (the final DEF files
+of both levels have the same checksums). The project checks passed on both routed
+designs, both hand-off sets read back (0 of 745 objects unmatched, all views match the
+netlist), and the drop-in comparison with release 1.2 passed (below).
+
+Release 1.2's views for that comparison were built by the comparison's own rule in
+the release checkout, started by hand at 10:48 while the layout ran, so that make
+found them built, as in the first run.
+
 Figures
 -------
 
-The figures below come from the release run. The project checks run at tt on the
-routed netlists with sign-off's extraction, as in release 1.2.
+The figures below come from the second release run (commit 844fe01, build slew-1).
+The project checks run at tt on the routed netlists with sign-off's extraction, as in
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -149,18 +191,18 @@ routed netlists with sign-off's extraction, as in release 1.2.
      - Release 1.2 frozen
      - Release 1.2 change order
    * - setup slack, ss_100C_1v60
-     - 1.261 ns
-     - 1.097 ns
+     - 1.366 ns
+     - 1.189 ns
      - 1.864 ns
      - 1.645 ns
    * - hold slack, ff_n40C_1v95
-     - 0.087 ns
-     - 0.091 ns
+     - 0.028 ns
+     - 0.090 ns
      - 0.101 ns
      - 0.081 ns
    * - static IR drop
-     - 2.79 mV (0.155%)
-     - 2.82 mV (0.157%)
+     - 2.78 mV (0.155%)
+     - 2.81 mV (0.156%)
      - 2.77 mV
      - 2.80 mV
    * - DRC, LVS
@@ -174,23 +216,23 @@ routed netlists with sign-off's extraction, as in release 1.2.
      - 35,016, 9,044
      - same netlist
    * - cell area, routed
-     - 626,834 um²
-     - 633,693 um²
+     - 626,062 um²
+     - 627,308 um²
      - 583,520 um²
      - 584,730 um²
    * - wire length, signal nets
-     - 4.128 m
-     - 4.147 m
+     - 4.100 m
+     - 4.100 m
      - 3.647 m
      - 3.651 m
    * - utilization at the start, routed
+     - 45.43%, 50.23%
      - 45.43%, 50.25%
-     - 45.43%, 50.36%
      - 45.15%, 49.4%
      - 45.15%
    * - decoupling cells
-     - 245,831
-     - 245,282
+     - 245,921
+     - 245,824
      - 249,061
      - 248,988
    * - spare groups and cells
@@ -200,22 +242,23 @@ routed netlists with sign-off's extraction, as in release 1.2.
      - kept in place
    * - banned cells replaced, delay cells swapped, hold buffers
      - not required
-     - 47, 7, 102, then 134 cells in the closing round (107 hold buffers)
+     - 47, 5, none kept from the routed repair (its two rounds were undone), then 318
+       cells in closing round 1 (244 hold buffers) and 5 in round 2
      - not required
      - 80, 4, 107, then 7 cells
    * - paused power (project check)
-     - 12.14% (2.575 / 21.205 mW)
-     - 12.17% (2.665 / 21.905 mW)
+     - 12.00% (2.540 / 21.163 mW; 12.002% unrounded)
+     - 12.05% (2.618 / 21.731 mW)
      - 11.17% (2.303 / 20.608 mW)
      - 11.21% (2.367 / 21.114 mW)
    * - full load against release 1.2
+     - +2.7%
      - +2.9%
-     - +3.7%
      -
      -
    * - SRAM read margin (project check)
-     - 1.407 ns
-     - 1.360 ns
+     - 1.552 ns
+     - 1.443 ns
      - 1.126 ns
      - 1.108 ns
    * - gated core flops (project check)
@@ -292,6 +335,12 @@ two, of the change order:
      - not taken
      - not taken
      - no
+   * - slew-1, the release build: attempt 2 with the slew fix (second release run)
+     - 21.163 mW, +2.7%
+     - 12.00% (12.002% unrounded)
+     - 21.731 mW, +2.9%
+     - 12.05%
+     - yes
 
 Attempt 1 cut the trunk to 89 buffers and the paused figure to 11.95%, but full load
 hardly moved. The split then showed the tree below the gates 0.56 mW heavier than
@@ -308,9 +357,17 @@ Against release 1.2, the release build's split (attempt 2) is 0.60 mW heavier at
 load: the trunk +0.25 mW (80 buffers, but 1.290 mW against 1.037 mW), the tree below
 the gates +0.22 mW, the item gate's repeaters +0.19 mW and the window rules' +0.14 mW,
 with the top level's repeaters 0.22 mW lighter. The paused figure is 0.27 mW heavier,
-0.25 mW of it the trunk. Both power targets of this release are missed: full load by
-0.9 and 1.7 points over the 2% bound, and paused power by 0.14 and 0.17 points over
-the 12.0% design target. The statement of work's 15% holds with 2.9 points to spare.
+0.25 mW of it the trunk.
+
+The release build, slew-1, is attempt 2 with the slew fix (Closing the slew misses,
+above). Its layout differs in the clock nets' routes, three clock root drivers one
+drive step larger, and the closing rounds' cells; full load came out 0.04 mW lower on
+the frozen block and 0.17 mW lower on the change order than attempt 2's, and the
+paused share 0.14 and 0.12 points lower. The split was not run again for it. Both
+power targets of this release stay missed in the release run: full load is 0.7 and
+0.9 points over the 2% bound, and paused power is 12.002% on the frozen block, which
+rounds to the 12.0% design target but is not under it, and 12.05% on the change order.
+The statement of work's 15% holds with 3 points to spare.
 What limits them is the trunk, which reaches one more root gate and carries more
 capacitance than release 1.2's, and the self-test's muxes in the function's path to
 the macro pins, which switch with every address and data bit. The next step is to
@@ -458,9 +515,10 @@ Self-test paths
 ---------------
 
 ``make selftest-paths`` reports the worst path of each part of the self-test at
-both corners, on the release build's extraction (the change order's on its heavier
-met1 to met3). The collars' muxes are flattened into the wrappers by synthesis, so the
-function's paths through them are those from its own registers to the macro pins.
+both corners, on the release build's extraction (slew-1, whose DEF files are byte for
+byte those of the second release run; the change order's on its heavier met1 to met3).
+The collars' muxes are flattened into the wrappers by synthesis, so the function's
+paths through them are those from its own registers to the macro pins.
 
 .. list-table::
    :header-rows: 1
@@ -472,59 +530,61 @@ function's paths through them are those from its own registers to the macro pins
      - Change order, setup at ss
      - Change order, hold at ff
    * - sequencer to stages
-     - 6.762
-     - 0.293
-     - 5.755
-     - 0.296
+     - 8.129
+     - 0.275
+     - 7.998
+     - 0.287
    * - stages to collars
-     - 7.056
+     - 7.000
+     - 0.133
+     - 6.845
      - 0.144
-     - 6.897
-     - 0.150
    * - collars to macro pins
-     - 5.184
+     - 4.957
      - 0.179
-     - 5.221
-     - 0.188
+     - 4.715
+     - 0.182
    * - function to macro pins, through the collar muxes
-     - 1.546
-     - 0.341
-     - 1.715
-     - 0.349
+     - 1.571
+     - 0.392
+     - 1.365
+     - 0.396
    * - capture register to compare and fail bit
-     - 5.308
-     - 0.166
-     - 4.865
-     - 0.157
+     - 5.472
+     - 0.178
+     - 5.326
+     - 0.170
    * - collars to stages
-     - 6.790
-     - 0.262
-     - 6.641
-     - 0.262
+     - 7.464
+     - 0.247
+     - 7.350
+     - 0.251
    * - stages to sequencer
-     - 5.364
-     - 0.235
-     - 5.179
-     - 0.232
+     - 5.315
+     - 0.236
+     - 5.156
+     - 0.237
    * - sequencer to the function (the hold of ring and bunch counters)
-     - 2.507
-     - 0.202
-     - 1.782
-     - 0.213
+     - 3.002
+     - 0.186
+     - 2.777
+     - 0.185
 
 The half-cycle reads from the macros into the capture registers, the collars' own
-among them, are in ``make check-sram-read``: 1.407 ns (frozen) and 1.360 ns (change
+among them, are in ``make check-sram-read``: 1.552 ns (frozen) and 1.443 ns (change
 order) beyond the slow-corner allowance. The broadcast between the sequencer and the
-north row keeps more than 5.7 ns at ss on the change order's wires, since each stage
+north row keeps more than 6.8 ns at ss on the change order's wires, since each stage
 cuts the way across the die in two. The function's own address and data paths to the
-macro pins, through the collar muxes and the strong pin drivers, keep 1.5 and 1.7 ns.
+macro pins, through the collar muxes and the strong pin drivers, keep 1.6 and 1.4 ns.
+The first release run's build (mbist-5) gave 1.546 and 1.715 ns there and 5.755 ns
+for the sequencer to the stages on the change order.
 
 Drop-in comparison
 ------------------
 
-``make -C build/checkout compare-release-1-2``, run by hand in the release checkout
-after make had stopped, compared both view sets with release 1.2's frozen block and
-change order built from commit 868c0a0:
+``make release`` ran ``compare-release-1-2`` in the release checkout after the
+sign-offs, and compared both view sets with release 1.2's frozen block and change
+order built from commit 868c0a0:
 
 .. code-block:: text
 
@@ -534,7 +594,7 @@ change order built from commit 868c0a0:
 Both have 743 pins and 1,474 budgets in each mode, all equal, and equal obstructions;
 the antenna figures of 425 pins changed and are listed for the chip's antenna check.
 The mean clock arrivals moved more than in any earlier release, because the tree is
-deeper:
+deeper; the first release run's moves were within 5 ps of these:
 
 .. list-table::
    :header-rows: 1
@@ -546,28 +606,28 @@ deeper:
      - Change order (from 1.2)
    * - ``core_clk``
      - slow
-     - 3.708 ns (+0.593)
-     - 3.826 ns (+0.620)
+     - 3.704 ns (+0.589)
+     - 3.823 ns (+0.617)
    * - ``core_clk``
      - typical
-     - 2.002 ns (+0.320)
-     - 2.066 ns (+0.336)
+     - 1.998 ns (+0.316)
+     - 2.061 ns (+0.331)
    * - ``core_clk``
      - fast
-     - 1.321 ns (+0.210)
-     - 1.360 ns (+0.219)
+     - 1.319 ns (+0.208)
+     - 1.358 ns (+0.217)
    * - ``apb_pclk``
      - slow
-     - 0.899 ns (+0.151)
-     - 0.912 ns (+0.154)
+     - 0.898 ns (+0.150)
+     - 0.911 ns (+0.153)
    * - ``apb_pclk``
      - typical
-     - 0.486 ns (+0.084)
-     - 0.493 ns (+0.086)
+     - 0.485 ns (+0.083)
+     - 0.492 ns (+0.085)
    * - ``apb_pclk``
      - fast
      - 0.326 ns (+0.056)
-     - 0.331 ns (+0.057)
+     - 0.330 ns (+0.056)
 
 Testbench against release 1.2
 -----------------------------
@@ -617,7 +677,7 @@ The testbench of release 1.2 was locked, and its tests stand unchanged in releas
 The sign-off bench's twelve runs take 37 to 45 s together, over the 40 s that sign-off
 asks for, as they did in release 1.2 (29 to 42 s).
 
-Coverage and mutants: the release run's sign-off of the frozen block reached 99.79% of the
+Coverage and mutants: both release runs' sign-offs reached 99.79% of the
 RTL's lines (949 of 951) and 99.22% of its branches (380 of 383). The lines left are
 the step from the checkerboard pass to the final write with bunch macros alone, which
 the bench's runs do not reach (``make test-mbist`` does), and the sequencer's idle
@@ -637,23 +697,39 @@ survive as in release 1.2.
 Not checked or not met
 ----------------------
 
-* Neither level signed off: the electrical check failed on slew (The release run,
-  above).
-* Both power targets are missed (Power, above).
+* The first release run did not sign off (electrical check, slew); the second did,
+  after the flow change of e0edc5f (Closing the slew misses, above).
+* Both power targets are missed (Power, above): full load 2.7% and 2.9% above release
+  1.2's against 2%, and paused power 12.002% (frozen, printed 12.00%) and 12.05%
+  against the 12.0% design target.
+* The change order's closing round adds 318 cells, 244 of them hold buffers, where
+  release 1.2's added 7: its timing repair runs once hold is under 0.05 ns anywhere,
+  and the router's hold repair then pads every end that meets hold narrowly. The
+  frozen block's worst hold is +0.028 ns at ff, from the input port busy_lines[32]
+  into the busy merge, whose budget follows the mean clock arrival.
+* The change order's routed repair runs with the test ports free and reads setup at
+  -2.98 ns there (-3.69 ns at an emulator's register as its repair starts, 3,496
+  ends short of the 0.6 ns margin), where timing with the ports held reads +1.19 ns;
+  both of its rounds were undone (in the first run one was kept, with 102 hold
+  buffers). The cause of the gap was not traced; the closing rounds, which judge
+  timing with the test ports held, do the repair.
 * The functional input of each collar mux and the pin drivers behind it are tested
   neither by scan nor by the self-test; the chip's test plan takes them.
-* The bench's twelve runs take 44 to 48 s together in sign-off, over its 40 s.
+* The bench's twelve runs took 40.0 and 40.6 s together in the second run's
+  sign-offs, at and over sign-off's 40 s (44 to 48 s in the first run's).
 * The figures of runs/signoff.csv, against which the release run's record check
-  compared, come from partial record runs of the same build before the release
-  commit, not from the release run itself.
+  compared, come from partial record runs of the slew-1 builds before the release
+  commit, not from the release run itself; the release run's layouts are byte for
+  byte the same.
 * Release 1.2's views were built for the comparison by the comparison's own rule,
-  started by hand in the release checkout while the sign-offs ran, so that make found
+  started by hand in the release checkout while the layout ran, so that make found
   them built.
-* Wire length grew 13% (4.13 m against 3.65 m) and routed cell area 7%, with the
+* Wire length grew 12% (4.10 m against 3.65 m) and routed cell area 7%, with the
   wrapper regions and the self-test; the effect of the regions on power was not
   measured apart.
 * ``+test=rules`` fails under the project's simulator with two event-number mismatches,
   on release 1.2's RTL as well; it passes in sign-off's bench. The cause was not
   investigated.
 * Metal fill and density, dynamic IR drop, and the clock tree's and routing's repair
-  on the router's own extraction stay as in release 1.2.
+  on the router's own extraction stay as in release 1.2. The decoupling cells of
+  release 1.3 (1.6% fewer than release 1.1's) were not simulated again.
