@@ -703,8 +703,9 @@ Not checked or not met
   1.2's against 2%, and paused power 12.002% (frozen, printed 12.00%) and 12.05%
   against the 12.0% design target.
 * The change order's closing round adds 318 cells, 244 of them hold buffers, where
-  release 1.2's added 7: its timing repair runs once hold is under 0.05 ns anywhere,
-  and the router's hold repair then pads every end that meets hold narrowly. The
+  release 1.2's added 7: its timing repair runs once hold is under 0.05 ns anywhere
+  (here one end, busy_in[32] of the busy merge, at 0.045 ns), and the router's hold
+  repair then pads every end that meets hold narrowly (tools/log_excerpts.rst). The
   frozen block's worst hold is +0.028 ns at ff, from the input port busy_lines[32]
   into the busy merge, whose budget follows the mean clock arrival.
 * The change order's routed repair runs with the test ports free and reads setup at
