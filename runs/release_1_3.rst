@@ -729,8 +729,19 @@ Not checked or not met
   wrapper regions and the self-test; the effect of the regions on power was not
   measured apart.
 * ``+test=rules`` fails under the project's simulator with two event-number mismatches,
-  on release 1.2's RTL as well; it passes in sign-off's bench. The cause was not
-  investigated.
+  on release 1.2's RTL as well; it passes in sign-off's bench. A run on 2026-12-21
+  (``make bench-rules MBIST_RUNS="mbist mbist_rules mbist_faults rules"``, 9 s) with
+  display lines added to a scratch copy of tb/dtu_live.svh, not committed, traced it
+  to the testbench's model: at the end of the live configuration writes the bench
+  stops tagging crossings as live while three live crossings still wait for their
+  outputs, and the model's event number is set back from the pins only once they are
+  judged. The crossing modelled in between (at cycle 6891) takes its expected event
+  number, 0x01000550, from the model before the last two corrections (two crossings
+  that the model predicted accepted and the block vetoed, as the writes allow), and
+  the pins give 0x0100054E. The block's outputs agree with the live judge's own
+  count. The test is release 1.2's and stays unchanged, as this release's testbench
+  rule requires; it is a listed miss of the testbench, not of the RTL. Why sign-off's
+  simulator passes it was not looked at.
 * Metal fill and density, dynamic IR drop, and the clock tree's and routing's repair
   on the router's own extraction stay as in release 1.2. The decoupling cells of
   release 1.3 (1.6% fewer than release 1.1's) were not simulated again.
