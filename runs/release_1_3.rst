@@ -712,8 +712,19 @@ Not checked or not met
   -2.98 ns there (-3.69 ns at an emulator's register as its repair starts, 3,496
   ends short of the 0.6 ns margin), where timing with the ports held reads +1.19 ns;
   both of its rounds were undone (in the first run one was kept, with 102 hold
-  buffers). The cause of the gap was not traced; the closing rounds, which judge
-  timing with the test ports held, do the repair.
+  buffers). The closing rounds, which judge timing with the test ports held, do the
+  repair. A session on 2026-12-21 read the cause on the change order rebuilt from
+  commit f07d2cf (the same flow; the same -2.982 ns, 381 and 244 hold buffers in its
+  log), with sign-off's slow extraction of 12_eco and the functional constraints,
+  once with the test ports held and once with them free: +1.188 and -3.020 ns. Every
+  path behind the gap starts at the scan_mode port, whose input delay is counted
+  against core_clk, and runs through the core reset's scan bypass mux and the reset's
+  buffer tree (about 40 buffers): into the self-test's unit clock gate through its
+  enable (-3.020 ns), and into the reset pins of the item gate's mask registers
+  (recovery, -2.521 ns). With scan_mode held at 0, as in both of sign-off's modes
+  and in the chip, the reset comes from its synchronizer and none of these paths
+  exists. They are not repairable by sizing, which is why both rounds were undone.
+  The script of that session was a scratch file and is not in the repository.
 * The functional input of each collar mux and the pin drivers behind it are tested
   neither by scan nor by the self-test; the chip's test plan takes them.
 * The bench's twelve runs took 40.0 and 40.6 s together in the second run's
