@@ -10,12 +10,25 @@ proc build_clock_tree {leaf_gates max_skew max_slew} {
     clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
 }
 
+# Give setup slack beyond each repair's margin back for area and power, in
+# timed placement and in setup repair
+proc spend_spare_slack {} {
+    set_opt_config -spend_slack 1
+}
+
+# Repair hold at the ends that miss the margin alone; the router's repair
+# otherwise also pads ends that meet it narrowly
+proc repair_missed_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # Repair setup, hold and limits on wires extracted with the given rules, and
 # route again what the repairs changed; a slew margin is a percent of each limit
 proc repair_routed {rules setup_margin hold_margin {slew_margin 0}} {
     extract_parasitics -ext_model_file $rules -for_timing
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules] -design_args [list -slew_margin $slew_margin]
+        -extract_args [list -ext_model_file $rules] -design_args [list -slew_margin $slew_margin] \
+        -hold_args [list -hold_missed_only]
 }
 
 # Ask the routers to keep a net within the given length in um; such nets are
