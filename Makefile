@@ -47,7 +47,7 @@ SYNTH_HASH := $(call chain,$(VIEWS_HASH) $(EMULATORS) $(SLOW_LIB) $(SYNTH) $(THR
 
 STAGES := 01_floorplan 02_macros 03_pins 04_taps 05_pdn 06_scan 07_place
 03_pins_FILES := $(FROZEN_PINS)
-07_place_FILES := flow/mbist_stages.tcl flow/wrapper_regions.tcl flow/spares.tcl
+07_place_FILES := flow/mbist_stages.tcl flow/wrapper_regions.tcl flow/spares.tcl $(LAYOUT_HOOKS)
 STAGE_COMMON := flow/load.tcl flow/config.mk $(FUNC_SDC)
 previous_hash := $(SYNTH_HASH)
 $(foreach stage,$(STAGES),\

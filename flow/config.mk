@@ -49,6 +49,8 @@ export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.18
 export SETUP_MARGIN = 0.6
 export HOLD_MARGIN = 0.05
+# Hold slack that the change order's repairs aim at, above release 1.3's +0.090 ns at ff
+export ECO_HOLD_MARGIN = 0.11
 
 # Global route
 export ROUTE_ADJUSTMENTS = met1-met4 0

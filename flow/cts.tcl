@@ -94,7 +94,7 @@ read_sdc $::env(FUNC_SDC)
 
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_missed_hold $::env(HOLD_MARGIN)
 
 # Take down the scan_en buffers that placement left
 # Every load of scan_en is a scan or test enable, which takes it upright;

@@ -171,7 +171,7 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 # frees meet hold in the shift mode already. The decoupling cells laid after the
 # repair add capacitance under the wires, so it keeps part of each limit in hand.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_routed $slow_rules $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
+repair_routed $slow_rules $::env(SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
 
 # Close on sign-off's parasitics (flow/limits.tcl)
 # The repair above prices wires by the router's own extraction, which puts
@@ -181,8 +181,12 @@ repair_routed $slow_rules $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SL
 # that the scan paths are not timed against the functional clock.
 close_on_signoff_parasitics $::env(FLOW_OUT) $::env(ECO_KIT_DIR) $::env(ECO_SLEW_MARGIN) \
     $::env(CLOSING_ROUNDS) $::env(FLOW_DIR)/reports/eco_close_drc.rpt {
-    if {[worst_slack -max] < $::env(SETUP_MARGIN) || [worst_slack -min] < $::env(HOLD_MARGIN)} {
-        repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+    if {[worst_slack -max] < $::env(SETUP_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    }
+    report_hold_misses $::env(ECO_HOLD_MARGIN)
+    if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+        repair_missed_hold $::env(ECO_HOLD_MARGIN)
     }
 }
 

@@ -4,8 +4,14 @@ source flow/session.tcl
 source flow/limits.tcl
 
 # Close the limits on sign-off's parasitics, before the rows are filled
+# Hold is repaired there too, at the ends under the margin alone.
 close_on_signoff_parasitics $::env(FLOW_OUT) $::env(RC_RULES_DIR) $::env(FINISH_SLEW_MARGIN) \
-    $::env(CLOSING_ROUNDS) $::env(FLOW_DIR)/reports/finish_close_drc.rpt
+    $::env(CLOSING_ROUNDS) $::env(FLOW_DIR)/reports/finish_close_drc.rpt {
+    report_hold_misses $::env(HOLD_MARGIN)
+    if {[worst_slack -min] < $::env(HOLD_MARGIN)} {
+        repair_missed_hold $::env(HOLD_MARGIN)
+    }
+}
 
 # Fill the rows with decoupling cells where they fit, then with fillers
 source flow/fill.tcl

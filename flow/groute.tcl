@@ -76,7 +76,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 read_sdc $::env(FUNC_SDC)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_missed_hold $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -106,6 +106,16 @@ proc pins_over_limits {} {
     return [regexp -all -line {\(VIOLATED\)$} $listing]
 }
 
+# List the hold ends under a margin, with their slack, before a repair
+proc report_hold_misses {margin} {
+    set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        puts [format "hold end under %.3f ns: %s %.3f" $margin [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    puts "hold ends under $margin ns: [llength $paths]"
+    return [llength $paths]
+}
+
 # Closing rounds on sign-off's parasitics
 # The routed repairs price wires by the router's own extraction, which reads
 # single nets up to a quarter under sign-off's, and hold the test ports, which

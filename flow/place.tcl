@@ -1,6 +1,10 @@
 # Phasmid-DTU placement
 
 source flow/load.tcl
+source $::env(LAYOUT_HOOKS)
+
+# Give slack beyond the repair margins back for power
+spend_spare_slack
 
 # Keep tie cells off their neighbours, which breaks a well rule beside some cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

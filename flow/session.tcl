@@ -14,6 +14,9 @@ read_db $::env(FLOW_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LAYOUT_HOOKS)
 
+# Give slack beyond the repair margins back for power
+spend_spare_slack
+
 # Pad tie cells against the well rule, and read muxes for the change order
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set mux4_masters [lmap cell [get_lib_cells -quiet */sky130_fd_sc_hd__mux4_*] {get_name $cell}]

@@ -12,6 +12,11 @@ set core [$block getCoreArea]
 
 set wrapper_regions {}
 set index 0
+# A band of 0 um or less leaves the wrapper cells free
+if {$::env(WRAPPER_BAND_UM) <= 0} {
+    puts "wrapper regions: none"
+    return
+}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
