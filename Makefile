@@ -405,7 +405,7 @@ signoff:
 # The same with sign-off's release bars, under which nothing may be open
 release:
 	$(MAKE) signoff SIGNOFF_RELEASE=--release
-	$(MAKE) -C $(SIGNOFF_CHECKOUT) compare-release-1-2
+	$(MAKE) -C $(SIGNOFF_CHECKOUT) compare-release-1-3
 .PHONY: release
 
 # Hand-off views of an earlier release, built from its commit
@@ -453,6 +453,18 @@ compare-release-1-2: handoff eco-handoff $(RELEASE_1_2_CHECKOUT)/build/handoff_e
 	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_2_CHECKOUT)/build/handoff build/handoff
 	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_2_CHECKOUT)/build/handoff_eco build/handoff_eco
 .PHONY: compare-release-1-2
+
+# Drop-in comparison with release 1.3: both view sets against its frozen block
+# and change order
+RELEASE_1_3 := 844fe01
+RELEASE_1_3_CHECKOUT := build/release_1_3
+$(eval $(call release_views,$(RELEASE_1_3_CHECKOUT),$(RELEASE_1_3)))
+
+compare-release-1-3: handoff eco-handoff $(RELEASE_1_3_CHECKOUT)/build/handoff_eco/$(DESIGN_TOP).lef
+	@echo "== drop-in comparison with release 1.3 ($(RELEASE_1_3))"
+	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_3_CHECKOUT)/build/handoff build/handoff
+	$(PYTHON) scripts/compare_releases.py $(RELEASE_1_3_CHECKOUT)/build/handoff_eco build/handoff_eco
+.PHONY: compare-release-1-3
 
 # Sign-off groups of the working layout, while iterating
 signoff-timing: final
