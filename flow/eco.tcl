@@ -188,7 +188,7 @@ close_on_signoff_parasitics $::env(FLOW_OUT) $::env(ECO_KIT_DIR) $::env(ECO_SLEW
     if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
         repair_missed_hold $::env(ECO_HOLD_MARGIN)
     }
-}
+} {expr {[worst_slack -max] >= $::env(SETUP_MARGIN) && [worst_slack -min] >= $::env(ECO_HOLD_MARGIN)}}
 
 read_sdc $::env(FUNC_SDC)
 check_antennas -report_file $::env(FLOW_DIR)/reports/eco_antennas.rpt

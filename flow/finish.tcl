@@ -11,7 +11,7 @@ close_on_signoff_parasitics $::env(FLOW_OUT) $::env(RC_RULES_DIR) $::env(FINISH_
     if {[worst_slack -min] < $::env(HOLD_MARGIN)} {
         repair_missed_hold $::env(HOLD_MARGIN)
     }
-}
+} {expr {[worst_slack -min] >= $::env(HOLD_MARGIN)}}
 
 # Fill the rows with decoupling cells where they fit, then with fillers
 source flow/fill.tcl

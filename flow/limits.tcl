@@ -126,9 +126,10 @@ proc report_hold_misses {margin} {
 # pin past the same share of its limit, runs TIMING (a script, or nothing) with
 # the SDC read again, and routes the nets of the added and resized cells again,
 # first and near their pins' spread. Only added or resized cells move. A round
-# after the first runs only while a pin is over a limit; the caller stops on
+# after the first runs only while a pin is over a limit or TIMING_MET (a script
+# that gives 1 or 0) finds timing short of its margins; the caller stops on
 # what is left once the rows are filled.
-proc close_on_signoff_parasitics {stem rules_dir margin rounds drc_report {timing {}}} {
+proc close_on_signoff_parasitics {stem rules_dir margin rounds drc_report {timing {}} {timing_met {expr 1}}} {
     set block [ord::get_db_block]
     lassign [split $::env(SIGNAL_LAYERS) -] bottom top
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -142,7 +143,9 @@ proc close_on_signoff_parasitics {stem rules_dir margin rounds drc_report {timin
         puts "closing round $round: $over pins over a limit on sign-off's extraction"
         if {$round > 1 && $over == 0} {
             read_sdc $::env(FUNC_SDC)
-            break
+            if {[uplevel #0 $timing_met]} {
+                break
+            }
         }
         set masters [dict create]
         foreach inst [$block getInsts] {
