@@ -271,9 +271,9 @@ design already handled a case, the table says so, and the test was added all the
      - The README said that the release commit was tagged ``v1.0``, but the
        repository carries no tag.
      - low
-     - The README names each release by its commit alone and says that the tag was
-       not kept.
-     - the README
+     - Phasmid-DTU releases names each release by its commit alone and says that the
+       tag was not kept.
+     - Phasmid-DTU releases, sections Release 1.1 and Release 1.0
    * - 24
      - ``+test=dead`` counts 0x0001004E in the bench's simulator and 0x00010092 in the
        project's, and nobody knew whether a race caused it.

@@ -5,14 +5,15 @@ Phasmid-DTU is delivered as a hard block for the top level of the central trigge
 ASIC. This note tells you what the hand-off views contain and what the top level must
 provide. The behaviour at the ports is in the Phasmid-DTU interface document, and the
 derivation of every size and budget is in the Phasmid-DTU specification. Figures
-below come from the release 1.3 run, named in the README's section Release 1.3.
+below come from the release 1.3 run, named in Phasmid-DTU releases, section Release
+1.3.
 
 Release 1.3 drops into the place of releases 1.2, 1.1 and 1.0. Its outline, pin names,
 shapes, layers and positions, supply pins and port budgets equal release 1.2's in both
 sets of views, and only the mean clock arrivals beside the timing models move (see
 Port budgets on the abstract). A chip that keeps release 1.2 rebuilds it from commit
-868c0a0, release 1.1 from commit 34c0d88, and release 1.0 from commit 0595f9f (the
-README says how).
+868c0a0, release 1.1 from commit 34c0d88, and release 1.0 from commit 0595f9f
+(Phasmid-DTU releases, section Release 1.3, says how).
 
 Views
 -----
@@ -289,6 +290,6 @@ the block.
 Full-load power on the same workload is 2.9% (frozen block) and 3.7% (change order)
 above release 1.2's, which is over this release's bound of 2%; the self-test's muxes
 in front of every SRAM input switch with the function, and the free-running clock
-trunk is heavier (the README and runs/release_1_3.rst give the attempts). Budget the
-chip's full-load heat with the figures above. The power of a running self-test was
-not measured.
+trunk is heavier (Phasmid-DTU releases, section Release 1.3, and runs/release_1_3.rst
+give the attempts). Budget the chip's full-load heat with the figures above. The
+power of a running self-test was not measured.

@@ -1216,9 +1216,9 @@ base normally takes in the metal fixes made before it, so the release 1.2 metal
 revision's function is now RTL (Preventive veto of high-priority items), with the
 same register, reset and timing of a write as in release 1.2. The metal revision
 itself stays release 1.2's: its patch, its spare and rewiring tables, its layout
-script and its sign-off configuration are in release 1.2's commit, and the README
-says how to build them from there. The base keeps its 23 spare groups (Spare cells),
-all unused, for the next metal change.
+script and its sign-off configuration are in release 1.2's commit, and Phasmid-DTU
+releases, section Release 1.3, says how to build them from there. The base keeps its
+23 spare groups (Spare cells), all unused, for the next metal change.
 
 Decisions taken where the plan was silent
 -----------------------------------------
