@@ -147,6 +147,35 @@ def main():
           f"{100.0:>5.1f}% {load_total:>9.4f}")
     print(f"ratio {100 * idle_total / load_total:.2f}%")
 
+    # The core clock tree by level: trunk, root gates, the tree below them, and its
+    # leaf drivers, which drive register or macro clock pins
+    def drives_sinks(instance):
+        for other, net in instance.pins.items():
+            if design.lef_pins[instance.master].get(other) != "OUTPUT":
+                continue
+            for kind, load, pin in design.loads.get(net, []):
+                if kind == "pin" and (design.is_flop(load) or load.master.startswith("sky130_sram")):
+                    return True
+        return False
+
+    levels = collections.OrderedDict((level, []) for level in (
+        "trunk to the root gates and ungated flops", "root gates", "gates below the root gates",
+        "tree below the gates, inner", "tree below the gates, leaf drivers"))
+    for name, role in core_role.items():
+        if role == "trunk":
+            levels["trunk to the root gates and ungated flops"].append(name)
+        elif role == "gate":
+            levels["root gates"].append(name)
+        elif role == "gate below gate":
+            levels["gates below the root gates"].append(name)
+        elif role == "branch":
+            leaf = drives_sinks(design.instances[name])
+            levels["tree below the gates, " + ("leaf drivers" if leaf else "inner")].append(name)
+    print()
+    print(f"{'core_clk tree level':<58} {'cells':>6} {'paused mW':>10} {'load mW':>9}")
+    for level, names in levels.items():
+        print(f"{level:<58} {len(names):>6} {total(idle, names):>10.4f} {total(load, names):>9.4f}")
+
     # Each root gate: how often it opened in the paused window, and what its branch took
     print()
     print(f"{'root gate':<64} {'opens':>6} {'below':>6} {'gate mW':>8} {'branch mW':>9}")
