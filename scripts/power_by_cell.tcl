@@ -8,7 +8,12 @@ read_db $::env(POWER_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(POWER_SPEF)
+# Take the wires from the extraction, or estimate them at the clock tree stage
+if {$::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation
 
