@@ -519,6 +519,40 @@ that cells, taps and macros take, without fill.
      - 0
      - 0
      - 50 %
+   * - band-0
+     - slew-1 with the wrapper regions off (``WRAPPER_BAND_UM=0``), from its placed
+       inputs; the tree stage's paused-power check read 18.656 mW at full load against
+       slew-1's 17.872 mW (record: power_recovery)
+     - global route
+     - 1.741
+     - 0
+     - 0.051
+     - 0
+     - not run
+     - not kept
+   * - power-1
+     - slew-1 with spare setup slack given back for power, hold repaired only at ends
+       under the margin, hold repaired in the finish stage's closing rounds, and a 0.1
+       ns hold margin in the change order (record: power_recovery); frozen / change
+       order
+     - GDS and change order
+     - 0.918 / 0.872
+     - 0
+     - 0.051 / 0.087
+     - 0
+     - 0
+     - 50 %
+   * - power-3, release 1.4
+     - power-1 with a 0.11 ns hold margin in the change order and another closing round
+       while timing is short of a margin; the frozen block is power-1's, byte for byte
+       (records: power_recovery, release_1_4); frozen / change order
+     - GDS and change order
+     - 0.918 / 0.878
+     - 0
+     - 0.051 / 0.110
+     - 0
+     - 0
+     - 50 %
 
 The trials cts-a to groute-b ran the stage scripts by hand on a copy of the placed
 database with 40 emulators, with their slack taken from placement estimates (cts)
