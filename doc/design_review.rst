@@ -17,7 +17,9 @@ of the spare-cell plan and the metal revision, by the same rule, and findings 48
 from reading release 1.1 before release 1.2, with no flow run for them. Findings 51
 to 54 come from reading release 1.2 before release 1.3, again with no flow run for
 them, and findings 55 onward from a review of the self-test plan by the same rule as
-findings 26 to 47. Finding 67 comes from the first release run of release 1.3. Where the
+findings 26 to 47. Finding 67 comes from the first release run of release 1.3.
+Findings 68 to 71 come from reading release 1.3 before release 1.4, with no flow run
+for them, and finding 72 from the trial build of release 1.4's flow. Where the
 design already handled a case, the table says so, and the test was added all the same.
 
 .. list-table::
@@ -648,3 +650,48 @@ design already handled a case, the table says so, and the test was added all the
        stop on any limit left. The stop lists the first run's 14 pins and stops.
      - the finish and change-order stages' stop, and sign-off's electrical check in the
        second release run, passed on both levels (runs/release_1_3.rst)
+   * - 68
+     - The README had grown to about 23,500 characters with four release sections,
+       where the statement of work asks for a short one that opens with the design, one
+       small layout picture and a table of targets against measured results.
+     - medium
+     - The README keeps the design, the picture, the current release's targets with
+       the previous release's figures beside them, how to build and test, the tools and
+       what is open. The release sections, with their runs, changes and rebuild
+       instructions, are in the release notes (Phasmid-DTU releases).
+     - the README and the release notes as committed with release 1.4
+   * - 69
+     - The change order's closing round padded 244 hold buffers for one end at 0.045
+       ns against the 0.05 ns margin, where release 1.2's needed 7. The router's hold
+       repair also pads every end that meets hold narrowly once it runs.
+     - medium
+     - Every hold repair of the flow takes the ends under the margin alone
+       (``-hold_missed_only`` through the layout hooks), and the closing rounds list
+       those ends before they repair them.
+     - the change order's closing-round listing and hold buffer count in release 1.4's
+       run (runs/release_1_4.rst)
+   * - 70
+     - Release 1.3's power split was taken on attempt 2 and not on the release build,
+       so the causes that its record gives rest on a neighbouring layout.
+     - low
+     - The split was taken again on rebuilds of the release builds of releases 1.2
+       and 1.3, which give their released figures exactly, with the clock tree by
+       level, before any change.
+     - runs/power_recovery.rst, Where the power went
+   * - 71
+     - The frozen block's worst hold, +0.028 ns at ff, lies under the flow's own 0.05
+       ns margin, at the busy merge's input port register ``busy_in[32]``, because the
+       finish stage's closing rounds repair limits but not hold.
+     - low
+     - The finish stage's closing rounds also repair hold at the ends under the margin,
+       on sign-off's extraction.
+     - the frozen block's worst hold in release 1.4's run (runs/release_1_4.rst)
+   * - 72
+     - In the trial build, the change order's closing round repaired every end under
+       a 0.1 ns margin, but rerouting the new cells left the input port path into
+       ``u_busy_merge.busy_in[23]`` at 0.087 ns, under release 1.3's +0.090 ns, and the
+       next round checked limits only.
+     - medium
+     - The change order's margin is 0.11 ns, and a closing round after the first also
+       runs while timing is short of the stage's margins, up to the three rounds.
+     - the change order's worst hold in release 1.4's run (runs/release_1_4.rst)

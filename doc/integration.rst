@@ -5,15 +5,17 @@ Phasmid-DTU is delivered as a hard block for the top level of the central trigge
 ASIC. This note tells you what the hand-off views contain and what the top level must
 provide. The behaviour at the ports is in the Phasmid-DTU interface document, and the
 derivation of every size and budget is in the Phasmid-DTU specification. Figures
-below come from the release 1.3 run, named in Phasmid-DTU releases, section Release
-1.3.
+below come from the release 1.4 run, named in Phasmid-DTU releases, section Release
+1.4.
 
-Release 1.3 drops into the place of releases 1.2, 1.1 and 1.0. Its outline, pin names,
-shapes, layers and positions, supply pins and port budgets equal release 1.2's in both
-sets of views, and only the mean clock arrivals beside the timing models move (see
-Port budgets on the abstract). A chip that keeps release 1.2 rebuilds it from commit
-868c0a0, release 1.1 from commit 34c0d88, and release 1.0 from commit 0595f9f
-(Phasmid-DTU releases, section Release 1.3, says how).
+Release 1.4 drops into the place of releases 1.3, 1.2, 1.1 and 1.0. It has release
+1.3's function, registers and ``ID``, and takes less power. Its outline, pin names,
+shapes, layers and positions, supply pins and port budgets equal release 1.3's in
+both sets of views, and only the mean clock arrivals beside the timing models move
+(see Port budgets on the abstract). A chip that keeps release 1.3 rebuilds it from
+commit 844fe01, release 1.2 from commit 868c0a0, release 1.1 from commit 34c0d88, and
+release 1.0 from commit 0595f9f (Phasmid-DTU releases, section Release 1.4, says
+how).
 
 Views
 -----
@@ -81,7 +83,7 @@ Revisions
 
 Software tells the revisions apart by ``ID``: 0x50445401 for the frozen block and
 the change order of releases 1.0 to 1.2, 0x50445402 for release 1.2's metal revision,
-and 0x50445403 for both sets of release 1.3. Release 1.3 has ``CTRL.PREVENT_HIGH`` in
+and 0x50445403 for both sets of releases 1.3 and 1.4, which share their RTL. Release 1.3 has ``CTRL.PREVENT_HIGH`` in
 its RTL, with the function, reset and register of the metal revision, and the memory
 self-test (see Memory self-test), which the earlier revisions lack. A chip on release
 1.2's metal revision builds its views from commit 868c0a0 (``make metal-handoff``).
@@ -164,14 +166,13 @@ mean arrival of the same clock and corner:
 * an input budget *D* becomes an input delay of *D* plus the mean arrival,
 * an output budget *D* becomes an output delay of *D* minus the mean arrival,
 
-for ``-max`` and ``-min`` alike. The mean arrivals of the release 1.3 run are listed
-below, with their move from release 1.2, and each set's CSV files hold them for its
-own corners. They moved more than in any earlier release, since the tree is deeper,
-and a top level that applied release 1.2's arrivals must apply these. They count from
-the block's clock pin with no driver in front of it, as the timing models do.
-Sign-off's own clock arrival figures count from an ideal edge ahead of the ``buf_4``
-on each clock port, so they read somewhat later, the most for ``core_clk`` at the slow
-corner.
+for ``-max`` and ``-min`` alike. The mean arrivals of the release 1.4 run are listed
+below, with their move from release 1.3, and each set's CSV files hold them for its
+own corners. A top level that applied release 1.3's arrivals must apply these. They
+count from the block's clock pin with no driver in front of it, as the timing models
+do. Sign-off's own clock arrival figures count from an ideal edge ahead of the
+``buf_4`` on each clock port, so they read somewhat later, the most for ``core_clk``
+at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -179,36 +180,36 @@ corner.
 
    * - Clock
      - Corner
-     - Frozen block (from 1.2)
-     - Change order (from 1.2)
+     - Frozen block (from 1.3)
+     - Change order (from 1.3)
    * - ``core_clk``
      - slow
-     - 3.704 ns (+0.589)
-     - 3.823 ns (+0.617)
+     - 3.616 ns (-0.088)
+     - 3.728 ns (-0.095)
    * - ``core_clk``
      - typical
-     - 1.998 ns (+0.316)
-     - 2.061 ns (+0.331)
+     - 1.948 ns (-0.050)
+     - 2.008 ns (-0.053)
    * - ``core_clk``
      - fast
-     - 1.319 ns (+0.208)
-     - 1.358 ns (+0.217)
+     - 1.274 ns (-0.045)
+     - 1.310 ns (-0.048)
    * - ``apb_pclk``
      - slow
-     - 0.898 ns (+0.150)
-     - 0.911 ns (+0.153)
+     - 0.726 ns (-0.172)
+     - 0.738 ns (-0.173)
    * - ``apb_pclk``
      - typical
-     - 0.485 ns (+0.083)
-     - 0.492 ns (+0.085)
+     - 0.391 ns (-0.094)
+     - 0.397 ns (-0.095)
    * - ``apb_pclk``
      - fast
-     - 0.326 ns (+0.056)
-     - 0.330 ns (+0.056)
+     - 0.263 ns (-0.063)
+     - 0.267 ns (-0.063)
 
 For example, at the slow corner the frozen block's items become an input delay of
-9.304 ns (``-max``) and 3.704 ns (``-min``) against ``core_clk`` at the block's pin,
-and its accept outputs an output delay of 3.096 ns (``-max``) and −3.704 ns
+9.216 ns (``-max``) and 3.616 ns (``-min``) against ``core_clk`` at the block's pin,
+and its accept outputs an output delay of 3.184 ns (``-max``) and −3.616 ns
 (``-min``).
 
 If the top's clock tree instead reaches the block's clock pins earlier by the mean
@@ -277,19 +278,16 @@ The counting room's heat budget assumes the paused state. When ``CTRL.RUN`` is 0
 the block has drained, only crossing timing, run control, the synchronizers, three
 gates that open once a crossing and the APB bridge stay clocked, and no SRAM pin
 moves. The self-test's sequencer, stages and collars are clocked only while a test
-runs. The block's standard-cell power is then 12.00% of full load at the typical
-corner for the frozen block (2.54 mW against 21.16 mW; 12.002% unrounded) and 12.05%
-for the change order on its heavier wires (2.62 mW against 21.73 mW), from the
-project's paused-power script on each routed netlist with sign-off's extraction in
-the release run. The limit is 15%; the block's own design target of 12% is not met
-under it: the frozen block stands at it, 0.002 points over unrounded, and the change
-order is 0.05 points over. The spare cells add only leakage. Clock wiring added at the top between
-the PLL and the block's ``core_clk`` pin counts against the figure if it is booked to
-the block.
+runs. The block's standard-cell power is then 11.51% of full load at the typical
+corner for the frozen block (2.408 mW against 20.924 mW) and 11.54% for the change
+order on its heavier wires (2.480 mW against 21.484 mW), from the project's
+paused-power script on each routed netlist with sign-off's extraction in the release
+1.4 run. The limit is 15%, and the block's own design target of 12% holds on both.
+The spare cells add only leakage. Clock wiring added at the top between the PLL and
+the block's ``core_clk`` pin counts against the figure if it is booked to the block.
 
-Full-load power on the same workload is 2.9% (frozen block) and 3.7% (change order)
-above release 1.2's, which is over this release's bound of 2%; the self-test's muxes
-in front of every SRAM input switch with the function, and the free-running clock
-trunk is heavier (Phasmid-DTU releases, section Release 1.3, and runs/release_1_3.rst
-give the attempts). Budget the chip's full-load heat with the figures above. The
-power of a running self-test was not measured.
+Full-load power on the same workload is 1.5% (frozen block) and 1.8% (change order)
+above release 1.2's, within this release's bound of 2%, and 1.1% under release
+1.3's (Phasmid-DTU releases, section Release 1.4, and runs/power_recovery.rst).
+Budget the chip's full-load heat with these figures. The power of a running
+self-test was not measured.

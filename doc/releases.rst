@@ -5,11 +5,102 @@ Each release of Phasmid-DTU is a frozen block and its change order, which takes 
 kit update on the frozen routed database, and release 1.2 adds a metal revision.
 A release is named by its commit. ``make release`` rebuilds both levels from a clean
 checkout, signs them off with sign-off's release bars, runs the project checks,
-builds the hand-off views and compares them with release 1.2's frozen block and
-change order, built from its own commit (``make compare-release-1-2``).
-``make compare-release-1-1`` and ``make compare-release-1-0`` compare them with the
-earlier releases in the same way. The newest release comes first, and the README's
+builds the hand-off views and compares them with release 1.3's frozen block and
+change order, built from its own commit (``make compare-release-1-3``).
+``make compare-release-1-2``, ``make compare-release-1-1`` and ``make
+compare-release-1-0`` compare them with the earlier releases in the same way. The newest release comes first, and the README's
 targets table gives the current release's figures beside the one before it.
+
+Release 1.4
+-----------
+
+Release 1.4 takes back the power that release 1.3 added, with release 1.3's RTL,
+registers, ``ID`` (0x50445403), outline, pins and port budgets. Only the flow
+changed, so the testbench, the self-test's time and the faults that it catches are
+release 1.3's.
+
+Release 1.4 is commit 4c5d039. ``make release`` from a clean checkout of it rebuilt
+both levels, ran the project checks, built both hand-off sets, signed both levels off
+with the release bars and compared both view sets with release 1.3's, in 74 minutes,
+and ended with status 0 (runs/release_1_4.rst). Both levels signed off:
+
+::
+
+    SIGNOFF PASS phasmid_dtu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS phasmid_dtu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Full-load power is 20.924 mW (frozen block) and 21.484 mW (change order), 1.5% and
+1.8% above release 1.2's, against 21.163 and 21.731 mW in release 1.3, and paused power
+is 11.508% and 11.543% of full load (release 1.3: 12.002% and 12.05%). Worst setup is
++0.920 and +0.879 ns and worst hold +0.050 and +0.111 ns (release 1.3: +1.366 and
++1.189, +0.028 and +0.090 ns). The change order's closing rounds added 49 hold buffers,
+at the ends under its margin alone (release 1.3: 244). The drop-in comparison with
+release 1.3's views passed for both sets, with the core_clk mean arrival at ss moved by
+-0.088 ns (frozen) and -0.095 ns (change order); the integration notes list the new
+arrivals. Commits after 4c5d039 change documents, run records and pictures only.
+
+``.ci/run`` from a clean clone of 4c5d039, with an empty environment and an empty
+``HOME``, passed in 839 s, with ``make test-mbist``'s 14 injected faults and cycle
+counts as in release 1.3.
+
+What changed, and why (runs/power_recovery.rst gives the measurements behind each):
+
+* Release 1.3's trunk, repeaters and sizing cost 0.555 mW at full load over release
+  1.2's. Its clock tree stage sized every cell together because four ends missed the
+  0.6 ns setup margin by under 1 ps, and signed off with 1.366 ns of setup slack where
+  the specification keeps 0.6 ns. Timed placement and every setup repair now give the
+  slack beyond the margin back for area and power.
+* The router's hold repair pads every end that meets hold narrowly once it runs,
+  which gave release 1.3's change order 381 and then 244 hold buffers for one end
+  under the margin. Every hold repair now takes the ends under the margin alone, and
+  the closing rounds list those ends first.
+* The finish stage's closing rounds repair hold on sign-off's extraction too, so the
+  frozen block no longer signs off under the flow's 0.05 ns margin (release 1.3:
+  +0.028 ns). The change order aims at 0.11 ns, to stay above release 1.3's +0.090 ns,
+  and a closing round after the first also runs while timing is short of a margin,
+  since rerouting the new cells can take a path back under it (design review finding
+  72).
+* The release run compares both view sets with release 1.3's (``make
+  compare-release-1-3``).
+* The README keeps the current release's targets and what is open, and the release
+  sections moved here (design review finding 68).
+
+The wrapper regions, the clock structure and the collar RTL are unchanged. The
+regions save power: without them the tree stage read 0.78 mW more at full load. A
+probe that made trunk cells smaller within 10 ps of every root gate's arrival found
+0.027 mW and was not built, so no clock change needed a review. The design review's
+findings 68 to 72 cover the reading of release 1.3 and the trial build.
+
+A chip that stays on release 1.3 rebuilds it from commit 844fe01: ``git checkout
+844fe01``, then ``make handoff eco-handoff`` for the frozen block and the change order,
+or ``make compare-release-1-3`` here, which builds them in build/release_1_3/. ``make
+signoff`` there signs off both levels of release 1.3. Releases 1.2 (commit 868c0a0,
+with ``make metal-handoff`` there for its metal revision), 1.1 (34c0d88) and 1.0
+(0595f9f) are built the same way, or by ``make compare-release-1-2``,
+``compare-release-1-1`` and ``compare-release-1-0`` here.
+
+Open:
+
+* The core clock trunk is 1.138 mW, 0.10 mW above release 1.2's. Its drop from
+  release 1.3's 1.242 mW came with the new placement and not from a designed change,
+  and the change order's full-load power is 0.052 mW under its bound, so a later
+  placement change can take it over. A trunk that the project places itself, or the
+  root gates balanced with small delay cells, is the next step (the probe in
+  runs/power_recovery.rst found little within 10 ps).
+* The change order's closing rounds add 49 hold buffers at the 109 ends under its
+  0.11 ns margin (release 1.2: 7 at 0.05 ns), and its routed repair 102 more, on scan
+  paths with the test ports free.
+* The functional input of the collar muxes and the SRAM pin drivers behind them are
+  tested neither by scan nor by the self-test, and the self-test does not cover
+  coupling between bits of one word, data retention, or a port-1 read on the same
+  edge as a port-0 write (integration notes, Memory self-test). These are for the
+  chip's test plan.
+* Mutation survivors 0, 13, 14 and 20 of the draw over all modules and 98, 102 and
+  109 of the control draw stand, the same mutants as release 1.3's (its 97 is this
+  draw's 98, the busy merge's dead-counter clear, which only ``make bench-dead``
+  catches). 13 and 20 are in the self-test's code, and no test can reach them.
+* Metal fill and the density rules are the chip's, at its fill step. The block's
+  sign-off did not check density, and no dynamic drop was analysed.
 
 Release 1.3
 -----------

@@ -705,7 +705,7 @@ markers) and, once in every crossing, the flops behind the sample gate of
 ``busy_merge`` and the decision and bunch gates of ``crossing_timing``. The APB
 bridge runs on its own clock. Every other unit gate stays shut, and no macro pin
 moves (see History ring). The clock tree is built below the gates. The rest of the
-idle clock power is the ungated trunk from ``core_clk`` to the 27 root gates, which
+idle clock power is the ungated trunk from ``core_clk`` to the 28 root gates, which
 the port reaches through buffers alone, and to the ungated flops. ``core_clk`` enters
 in the south pin channel, below the centre of the middle band where the root gates
 and the ungated flops stand, so the trunk is short. Each root gate is a unit, access
@@ -1210,6 +1210,10 @@ Revisions
      - 0x50445403
      - ``CTRL.PREVENT_HIGH`` in the RTL, with its register on a scan chain like any
        other, and the memory self-test
+   * - 1.4: new layout of the same base and its change order
+     - 0x50445403
+     - release 1.3's RTL, laid out again with less standard-cell power (Clock gating
+       and power); outline, pins and port budgets unchanged
 
 Release 1.3 is a new base revision, since the self-test changes the base layers. A new
 base normally takes in the metal fixes made before it, so the release 1.2 metal
