@@ -666,7 +666,7 @@ design already handled a case, the table says so, and the test was added all the
        repair also pads every end that meets hold narrowly once it runs.
      - medium
      - Every hold repair of the flow takes the ends under the margin alone
-       (``-hold_missed_only`` through the layout hooks), and the closing rounds list
+       (through the layout hooks, tools/README.rst), and the closing rounds list
        those ends before they repair them.
      - the change order's closing-round listing and hold buffer count in release 1.4's
        run (runs/release_1_4.rst)

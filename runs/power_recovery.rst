@@ -226,7 +226,7 @@ The flow's hold margin, 0.05 ns, came with the first layout stages and has no
 written derivation. It lies on top of the SDC's 0.05 ns hold uncertainty and covers
 the gap between the flow's timing and sign-off's at ff. The router's hold repair
 does more than the margin asks. Once it runs, it also pads every end that meets hold
-narrowly, for coupling and variation (RSZ-9495, tools/log_excerpts.rst):
+narrowly, for coupling and variation (tools/log_excerpts.rst keeps the lines):
 
 * The change order's routed repair found no end under the margin, padded 453 ends
   that met it narrowly and inserted 381 hold buffers, which took the worst hold on
@@ -253,7 +253,7 @@ extraction, which reads setup about 0.14 ns worse than sign-off's at ss, added n
 cell there. The repairs that did add cells run before any extraction exists:
 
 * At the clock tree, on placement estimates, four ends missed the 0.6 ns setup
-  margin by under 1 ps. The repair then sized every cell together (RSZ-9969): 22,512
+  margin by under 1 ps. The repair then sized every cell together (tools/log_excerpts.rst): 22,512
   cells resized, 15,905 of them up, 4,899 repeaters removed and 3,424 inserted.
   Release 1.2's tree stage resized 6,591 cells.
 * At global route, on global-route estimates, the repair resized 556 cells and added
