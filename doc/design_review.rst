@@ -205,7 +205,9 @@ design already handled a case, the table says so, and the test was added all the
        and again when the bridge forced it back to 0.
      - high
      - The core takes no request until its alive level is high, and holds that level
-       low for 32 cycles after its reset, so the forced 0 reaches it first.
+       low for 32 cycles after its reset, so the forced 0 reaches it first, while
+       ``apb_pclk`` runs as the interface document requires through a core reset
+       (section Clocks and crossings: 10 MHz or more until 0.5 us after the release).
      - ``+test=resets``: a short core reset at many offsets across a write, with the
        register read back after the reset
    * - 17

@@ -139,8 +139,10 @@ to 55%. The SRAM reads take half a cycle from the falling edge, and the block's
 constraints allow for that range and no more.
 
 ``core_rst_n`` and ``apb_presetn`` may be asserted asynchronously; each is released
-inside the block through a two-flop synchronizer. The block was signed off with a
-``sky130_fd_sc_hd__buf_4`` driving every input and 20 fF on every output.
+inside the block through a two-flop synchronizer. The chip must keep ``apb_pclk``
+running through a core reset, at 10 MHz or more until 0.5 us after its release, as
+the interface document's section Clocks and crossings requires. The block was signed
+off with a ``sky130_fd_sc_hd__buf_4`` driving every input and 20 fF on every output.
 
 In scan shift, ``scan_en`` and ``scan_mode`` are 1 and the tester clocks both clock
 ports at 20 MHz. There are 16 chains: chains 0 to 14 in the core clock domain, about

@@ -13,7 +13,10 @@ Clocks and crossings
 
 The core runs on ``core_clk`` at 80.16 MHz, twice the 40.08 MHz crossing rate, so a
 crossing lasts two core cycles. The APB interface runs on ``apb_pclk`` (25 MHz),
-which is asynchronous to the core clock. In scan shift both clocks are driven at
+which is asynchronous to the core clock. ``apb_pclk`` may run slower than 25 MHz and
+may stop between transfers, but from the assertion of ``core_rst_n`` until 0.5 us
+after its release it must run at 10 MHz or more. Otherwise the last transfer before
+the reset can be carried out again after it. In scan shift both clocks are driven at
 20 MHz by the tester.
 
 In the text below, crossing *n* occupies core cycles *2n* and *2n+1* at the item
@@ -23,8 +26,9 @@ pins. ``item_first`` is high in cycle *2n*, which carries items 0 to 255
 change, on the rising edge of ``core_clk``.
 
 After a core reset the block is unlocked. It locks to the first cycle in which
-``item_first`` is high, and from then on expects ``item_first`` high in every other
-cycle. A cycle that breaks this pattern sets the sticky ``PHASE_ERROR`` status bit.
+``item_first`` is high, sampled at the third ``core_clk`` rising edge after
+``core_rst_n`` rises or later, and from then on expects ``item_first`` high in every
+other cycle. A cycle that breaks this pattern sets the sticky ``PHASE_ERROR`` status bit.
 The phase is kept, and only a core reset locks it again. Nothing that counts
 crossings (the hold-off, the history ring, the bunch ID, the emulators) moves before
 the block is locked.
@@ -161,7 +165,8 @@ For crossing *n*, with its first beat at the pins in cycle *2n*:
 
 The block decides one crossing every two core cycles, and the accept appears three
 cycles after the second beat. Two consecutive crossings can both be accepted. While
-the block is unlocked or in reset the outputs stay at 0.
+the block is unlocked or in reset the outputs stay at 0, and after the lock they stay
+0 until the outputs of crossing 0 reach the pins.
 
 Decision rules
 --------------
@@ -212,7 +217,8 @@ So an event accepted in crossing *m* into an empty buffer is counted in the veto
 crossings *m+1* to *m+R*. The full and threshold flags of crossing *n* come from the
 state after the step that takes the accept of crossing *n-1*. A disabled emulator
 holds occupancy and countdown at 0 and asserts neither flag. The high-water mark is
-the largest occupancy since reset or the last ``CLEAR_HIGH_WATER``. Emulators step in
+the largest occupancy since reset or the last ``CLEAR_HIGH_WATER``.
+``CLEAR_HIGH_WATER`` sets it to the present occupancy. Emulators step in
 every locked crossing, also while paused, so their buffers drain.
 
 Window rules
@@ -235,10 +241,11 @@ Run control
 -----------
 
 A crossing is *decided* while the block is running. The block runs when all of these
-hold: ``CTRL.RUN`` is 1, the hold-off count is 0, the history ring has been swept
-since the last core reset, and the phase is locked. A hold-off shorter than 1,024
-crossings does not shorten the wait for the ring, and every rule count stays 0 until
-the first accept after a core reset. Changes of the running state take
+hold: ``CTRL.RUN`` is 1, the hold-off count is 0 before the crossing's own
+count-down (so a crossing that takes it from 1 to 0 does not count), the history ring
+has been swept since the last core reset, and the phase is locked. A hold-off shorter
+than 1,024 crossings does not shorten the wait for the ring, and every rule count
+stays 0 until the first accept after a core reset. Changes of the running state take
 effect only at orbit boundaries, so that counts cover whole orbits: at each crossing
 whose bunch ID is 0, the block starts running if the conditions hold and have held
 for the two previous crossings, and stops if they no longer hold. ``STATUS.RUNNING``
@@ -247,7 +254,8 @@ effect at the next bunch 0. While paused:
 
 * no crossing is accepted, and the after-veto word is 0. A crossing decided before the
   pause took effect is delivered in full, its accept, after-veto word and per-bunch
-  counts included, and the outputs are 0 after it;
+  counts included, and ``accept``, ``after_veto_accept`` and the after-veto word are 0
+  after it;
 * the dead counters, cause counters and per-bunch counters stop;
 * emulators keep stepping until empty;
 * the history ring keeps being written until 1,024 records without an accept have been written in a row, and then stops. ``STATUS.RULES_IDLE`` is then 1, every rule count is 0, and rule configuration may be written.
@@ -264,7 +272,7 @@ Resets
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - Every core register returns to its reset value, the block is unlocked, and the outputs go to 0 while it is asserted. ``CTRL.RUN`` is 0 and the hold-off count is 262,080 crossings (64 events of 4,095 crossings), because the front-end buffers are not reset with the block. After the block locks, the history ring is written in every crossing, and after 1,024 records it counts as swept. Every APB transfer that begins while the core is in reset ends with ``PSLVERR`` and no effect. A transfer in progress when the reset is asserted either ends with ``PSLVERR``, ``PRDATA`` 0 and no effect, or completes with its full effect (a write stored before the reset, a read with the exact data that the core sent); which one is free. The APB side is unaffected otherwise.
+     - Every core register returns to its reset value, the block is unlocked, and the outputs go to 0 while it is asserted. ``CTRL.RUN`` is 0 and the hold-off count is 262,080 crossings (64 events of 4,095 crossings), because the front-end buffers are not reset with the block. After the block locks, the history ring is written in every crossing, and it counts as swept, for ``RING_SWEPT`` and the run conditions, from the crossing after its 1,024th record. Every APB transfer that begins while the core is in reset ends with ``PSLVERR`` and no effect. A transfer in progress when the reset is asserted either ends with ``PSLVERR``, ``PRDATA`` 0 and no effect, or completes with its full effect (a write stored before the reset, a read with the exact data that the core sent); which one is free. The APB side is unaffected otherwise, while ``apb_pclk`` runs as Clocks and crossings requires.
    * - ``apb_presetn`` alone
      - The APB bridge returns to idle: ``PREADY`` stays low while the reset is asserted, so no transfer completes. A transfer in progress is abandoned. If it is a write that has already been passed to the core, the write may still take effect; which one is free. Such a write takes effect in full or not at all, and no other register changes. The core goes on deciding with its current configuration.
    * - both
@@ -272,16 +280,17 @@ Resets
 
 Both resets are asserted asynchronously and released by two-flop synchronizers, each
 in its own clock domain. A transfer may begin in the first ``apb_pclk`` cycle after
-``apb_presetn`` rises; it waits until the bridge leaves reset. A transfer that begins
-within 16 ``apb_pclk`` cycles after ``core_rst_n`` rises may either end with
-``PSLVERR`` and no effect or complete normally; which one is free. Later transfers
-complete normally.
+``apb_presetn`` rises; it waits until the bridge leaves reset. A transfer whose ``PSEL``
+rises at one of the first 16 ``apb_pclk`` rising edges after ``core_rst_n`` rises may
+either end with ``PSLVERR`` and no effect or complete normally; which one is free.
+Later transfers complete normally.
 
 APB access
 ----------
 
 The APB4 slave accepts 32-bit transfers with ``PREADY`` wait states. A transfer takes
-at most 16 ``apb_pclk`` cycles from ``PSEL`` to ``PREADY``. ``PREADY`` is high only
+at most 16 ``apb_pclk`` cycles from ``PSEL`` to ``PREADY``, counting the cycle in which
+``PSEL`` rises and the one in which ``PREADY`` is high. ``PREADY`` is high only
 in the last cycle of a transfer. ``PPROT`` is ignored. A transfer ends with
 ``PSLVERR`` high, ``PRDATA`` 0 and no effect when:
 
@@ -398,12 +407,12 @@ The reset values below are those of a core reset.
      - ``BUSY_STATE_LO``
      - RO
      - 0
-     - busy lines 31 to 0 as last sampled
+     - busy lines 31 to 0 as last sampled (before the lock, sampled in every cycle)
    * - 0x006C
      - ``BUSY_STATE_HI``
      - RO
      - 0
-     - bits 15:0: busy lines 47 to 32 as last sampled
+     - bits 15:0: busy lines 47 to 32 as last sampled (before the lock, sampled in every cycle)
    * - 0x0080 + 4k
      - ``CAUSE_DEAD[k]``, k = 0 to 6
      - RO
@@ -480,7 +489,7 @@ The reset values below are those of a core reset.
      - 1,024 records have been written since the last core reset
    * - 4
      - ``RULES_IDLE``
-     - the history ring is stopped and every rule count is 0
+     - the history ring is stopped and every rule count is 0; 0 from a core reset until the ring has been swept
    * - 5
      - ``EMULATORS_EMPTY``
      - every emulator has occupancy 0
@@ -502,20 +511,21 @@ leave out the crossings of that bunch in the last three crossings before the rea
 read while paused it is exact.
 
 ``COMMAND.CLEAR_BUNCH`` starts a sweep that sets every per-bunch count to 0; it takes
-at most 8,000 core cycles, and ``STATUS.SWEEP_BUSY`` is 1 until it ends. A bunch whose
-row is cleared while its crossing is being counted keeps that one crossing, so after a
-sweep during running each count is at most the counts since the sweep began and at
-least those since it ended. APB reads during a sweep return either the old value or a
-value counted from 0.
+at most 8,000 core cycles, and ``STATUS.SWEEP_BUSY`` is 1 until it ends. A
+``CLEAR_BUNCH`` written during a sweep starts it again from the first row, and the
+bound of 8,000 core cycles counts from that write. A bunch whose row is cleared while
+its crossing is being counted keeps that one crossing, so after a sweep during running
+each count is at most the counts since the sweep began and at least those since it
+ended. APB reads during a sweep return either the old value or a value counted from 0.
 
 Event number
 ^^^^^^^^^^^^
 
 The event number of an accept is the ECR count in bits 31:24 and the number of
 accepts since the last ECR (or core reset) in bits 23:0, so the first accept after
-either is numbered 0 in its low bits. An ECR strobe in crossing *n* increments the ECR
-count (modulo 256) and restarts the low bits before crossing *n* is decided: if
-crossing *n* is accepted, its low bits are 0.
+either is numbered 0 in its low bits. An ECR strobe in any locked crossing *n*,
+decided or not, increments the ECR count (modulo 256) and restarts the low bits before
+crossing *n* is decided: if crossing *n* is accepted, its low bits are 0.
 
 Bunch ID
 ^^^^^^^^
@@ -576,7 +586,7 @@ Order of requests that meet
      - the crossing being counted is kept; older counts are cleared
    * - APB read of ``HISTORY`` against the ring write
      - both proceed; old or new record, as above
-   * - configuration write while running (masks, priorities, emulator settings)
+   * - configuration write while running or paused (masks, priorities, emulator settings)
      - takes effect from a crossing between the first whose beats arrive after the transfer begins and the first whose beats arrive after it ends; which one is free. Every crossing's accept and after-veto word use the same mask and priority.
    * - ``RULE_CFG`` write while the ring runs
      - refused with ``PSLVERR``
@@ -600,8 +610,10 @@ because its flag is set from the crossing after the accept that takes it there.
 crossing between the first whose beats arrive after the transfer begins and the first
 whose beats arrive after it ends; which one is free. Every crossing's accept and
 after-veto word use the same value. A write to ``CTRL`` sets both bits, so write
-``RUN`` and ``PREVENT_HIGH`` together. A pause that keeps the veto is a write of 2,
-and a write of 0 also clears ``PREVENT_HIGH``.
+``RUN`` and ``PREVENT_HIGH`` together. Its ``RUN`` bit reaches the run conditions in
+the crossing whose veto first uses its ``PREVENT_HIGH``, or in the next one, never
+earlier. A pause that keeps the veto is a write of 2, and a write of 0 also clears
+``PREVENT_HIGH``.
 
 .. list-table::
    :header-rows: 1
@@ -722,9 +734,10 @@ and a word of zeros elsewhere, and "1" is its complement. Then, on
 each history macro in ``MASK``, ⇑(r0 on port 1, w1 on port 0) and ⇓(r1 on port 1, w0
 on port 0) run with the checkerboard. Last, 0 is written to every row of every macro
 in ``MASK``. Each row of each element takes two core cycles. With a history macro in
-``MASK`` the test takes 30,720 core cycles and a few more for its pipeline (0.383 ms
-at 80.16 MHz), and with bunch macros alone 13,312 and a few more. ``BUSY`` is 1 in every read that
-begins after the ``START`` transfer has completed, until the test ends.
+``MASK`` the test takes 30,728 core cycles (13,320 with bunch macros alone) from the
+core edge that takes the ``START`` write, an edge within the ``START`` transfer;
+30,728 cycles are 0.383 ms at 80.16 MHz. ``BUSY`` is 1 in every read that begins after
+the ``START`` transfer has completed, until the test ends.
 
 When the test completes, every row of every macro in ``MASK`` is 0: ``HISTORY`` of a
 tested history macro reads 0 in its bits, and ``BUNCH_COUNT`` of a bunch in a tested
@@ -790,9 +803,10 @@ the test ends.
    * - ``core_rst_n`` alone
      - The test stops at once, ``MBIST_STATUS`` reads 0x00000008 (only ``READY``), and
        ``MBIST_FAIL`` reads 0. The macros hold what the test had written: the ring
-       is written again after the lock and counts as swept after 1,024 records, and
-       the bunch counts are undefined until ``CLEAR_BUNCH``. A ``START`` may be
-       written as soon as the core takes transfers again (see Resets).
+       is written again after the lock and counts as swept from the crossing after its
+       1,024th record, and the bunch counts are undefined until ``CLEAR_BUNCH``. A
+       ``START`` may be written as soon as the core takes transfers again (see
+       Resets).
    * - ``apb_presetn`` alone
      - The test runs on, and its status and result read as without the reset once
        the bridge leaves reset. A ``START`` write in progress takes effect in full or

@@ -92,8 +92,9 @@ reset of one side alone reaches both ends of the handshake.
        transfer with ``PSLVERR``, sends nothing to the core and forces its request
        toggle to 0. The core holds its alive level low for 32 cycles after its reset
        ends and takes no request until it rises, so a toggle that the bridge flipped
-       just before the reset is back at 0 before the core looks at it, and no
-       request is served twice or after the reset. Macro contents are not
+       just before the reset is back at 0 before the core looks at it, while
+       ``apb_pclk`` runs as the interface document requires through a core reset,
+       and no request is served twice or after the reset. Macro contents are not
        reset. The ring is rewritten after lock, and the bunch counts stay undefined
        until software clears them.
    * - ``apb_presetn`` alone
@@ -363,9 +364,10 @@ the leaving entry sits in the slot that a coming record overwrites, and the sche
 reads it before that write.
 
 After a core reset the ring is written in every locked crossing, with the accept bit 0
-since nothing is decided, and it counts as swept after 1,024 records. The block cannot
-run before then, whatever hold-off software has set, and until then every leaving bit
-read from the ring is taken as 0. The counts therefore stay at 0 through the sweep, and
+since nothing is decided, and it counts as swept, for ``RING_SWEPT`` and the run
+conditions, from the crossing after its 1,024th record. The block cannot run before
+then, whatever hold-off software has set, and until then every leaving bit read from
+the ring is taken as 0. The counts therefore stay at 0 through the sweep, and
 no rule can subtract an accept that it did not add.
 While the block runs, every locked crossing is recorded. After it stops, records are
 written until 1,024 in a row carry no accept, and then the ring stops. At that point
@@ -393,9 +395,10 @@ Run control sits in ``register_bus``. The running state is a register that may c
 only in a crossing whose bunch ID is 0, so that every count covers whole orbits. The
 block starts running there when ``CTRL.RUN``, an expired hold-off, a swept ring and
 the phase lock have held for that crossing and the two before it. It stops there when
-any of them has dropped. The unit clock gates open as soon as the conditions hold, at
-least two crossings before the first decision, so the busy flag, the hit bits and the
-emulator flags of that decision all come from registers that were clocked in time.
+any of them does not hold in that crossing. The unit clock gates open as soon as the
+conditions hold, at least two crossings before the first decision, so the busy flag,
+the hit bits and the emulator flags of that decision all come from registers that were
+clocked in time.
 
 A pause is a write of 0 to ``CTRL.RUN`` and takes effect at the next bunch 0. From
 then on the block winds down in this order:
@@ -660,11 +663,11 @@ From the edge that takes ``START`` until the test ends:
   ``PREVENT_HIGH``.
 
 A core reset stops the test at once. The sequencer, the stages and the collars return
-to their reset values, which hands every macro back to the function, and
-``MBIST_STATUS`` and ``MBIST_FAIL`` read 0. The macros then hold whatever the test had
-written, as after any core reset: the ring is swept after the lock, and the bunch
-counts are undefined until ``CLEAR_BUNCH``. An APB reset alone does not reach the
-test, which runs on and leaves its result readable.
+to their reset values, which hands every macro back to the function,
+``MBIST_STATUS`` reads 0x00000008 (only ``READY``) and ``MBIST_FAIL`` reads 0. The
+macros then hold whatever the test had written, as after any core reset: the ring is
+swept after the lock, and the bunch counts are undefined until ``CLEAR_BUNCH``. An APB
+reset alone does not reach the test, which runs on and leaves its result readable.
 
 A test that completes leaves every row of every macro in its mask at 0, so the ring
 and the bunch counts read as after a ring sweep and a ``CLEAR_BUNCH``. The ring
