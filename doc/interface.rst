@@ -272,7 +272,7 @@ Resets
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - Every core register returns to its reset value, the block is unlocked, and the outputs go to 0 while it is asserted. ``CTRL.RUN`` is 0 and the hold-off count is 262,080 crossings (64 events of 4,095 crossings), because the front-end buffers are not reset with the block. After the block locks, the history ring is written in every crossing, and it counts as swept, for ``RING_SWEPT`` and the run conditions, from the crossing after its 1,024th record. Every APB transfer that begins while the core is in reset ends with ``PSLVERR`` and no effect. A transfer in progress when the reset is asserted either ends with ``PSLVERR``, ``PRDATA`` 0 and no effect, or completes with its full effect (a write stored before the reset, a read with the exact data that the core sent); which one is free. The APB side is unaffected otherwise, while ``apb_pclk`` runs as Clocks and crossings requires.
+     - Every core register returns to its reset value, the block is unlocked, and the outputs go to 0 while it is asserted. ``CTRL.RUN`` is 0 and the hold-off count is 262,080 crossings (64 events of 4,095 crossings), because the front-end buffers are not reset with the block. After the block locks, the history ring is written in every crossing, and it counts as swept, for ``RING_SWEPT`` and the run conditions, from the second crossing after its 1,024th record. Every APB transfer that begins while the core is in reset ends with ``PSLVERR`` and no effect. A transfer in progress when the reset is asserted either ends with ``PSLVERR``, ``PRDATA`` 0 and no effect, or completes with its full effect (a write stored before the reset, a read with the exact data that the core sent); which one is free. The APB side is unaffected otherwise, while ``apb_pclk`` runs as Clocks and crossings requires.
    * - ``apb_presetn`` alone
      - The APB bridge returns to idle: ``PREADY`` stays low while the reset is asserted, so no transfer completes. A transfer in progress is abandoned. If it is a write that has already been passed to the core, the write may still take effect; which one is free. Such a write takes effect in full or not at all, and no other register changes. The core goes on deciding with its current configuration.
    * - both
@@ -803,8 +803,8 @@ the test ends.
    * - ``core_rst_n`` alone
      - The test stops at once, ``MBIST_STATUS`` reads 0x00000008 (only ``READY``), and
        ``MBIST_FAIL`` reads 0. The macros hold what the test had written: the ring
-       is written again after the lock and counts as swept from the crossing after its
-       1,024th record, and the bunch counts are undefined until ``CLEAR_BUNCH``. A
+       is written again after the lock and counts as swept from the second crossing
+       after its 1,024th record, and the bunch counts are undefined until ``CLEAR_BUNCH``. A
        ``START`` may be written as soon as the core takes transfers again (see
        Resets).
    * - ``apb_presetn`` alone

@@ -365,9 +365,9 @@ reads it before that write.
 
 After a core reset the ring is written in every locked crossing, with the accept bit 0
 since nothing is decided, and it counts as swept, for ``RING_SWEPT`` and the run
-conditions, from the crossing after its 1,024th record. The block cannot run before
-then, whatever hold-off software has set, and until then every leaving bit read from
-the ring is taken as 0. The counts therefore stay at 0 through the sweep, and
+conditions, from the second crossing after its 1,024th record. The block cannot run
+before then, whatever hold-off software has set, and until then every leaving bit read
+from the ring is taken as 0. The counts therefore stay at 0 through the sweep, and
 no rule can subtract an accept that it did not add.
 While the block runs, every locked crossing is recorded. After it stops, records are
 written until 1,024 in a row carry no accept, and then the ring stops. At that point
