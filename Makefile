@@ -135,7 +135,7 @@ $(STAMPS)/picture-$(PICTURE_HASH): | $(call stamp,07_place)
 	touch $@
 
 # CI: synthesis and layout through placement, then the flow's own checks
-ci: model-tests bench bench-dead test-mbist test-ring-phase ci-flow check-floorplan equiv early
+ci: model-tests bench bench-dead test-mbist test-ring-phase test-run-start ci-flow check-floorplan equiv early
 
 # Reference model tests
 model-tests:
@@ -198,6 +198,23 @@ test-ring-phase:
 	grep -q "ring phase checks: .* 0 errors" build/ring_phase/run.log
 	! grep -q "BENCH FAIL\|ERROR" build/ring_phase/run.log
 .PHONY: test-ring-phase
+
+# Run start at the orbit boundaries right after the ring's sweep
+# A directed bench of its own beside the locked testbench: orbit strobes in the
+# first three crossings in which the run conditions hold after a core reset, and
+# around a one-crossing fall of the conditions made by a HOLDOFF write.
+# RUN_START_ARGS passes plusargs to the bench.
+test-run-start:
+	@echo "== run start at the orbit boundaries after the ring's sweep"
+	mkdir -p build/run_start
+	$(SIMULATE) --top run_start_bench --threads 4 --work build/run_start \
+	  $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v $(SRAMS:%=$(SRAM_DIR)/verilog/%.v) \
+	  $(RTL_FILES) tests/run_start_bench.sv $(RUN_START_ARGS) 2>&1 \
+	  | grep -v " Reading \| Writing " > build/run_start/run.log
+	grep "part \|STATUS\|ERROR\|RUN START" build/run_start/run.log
+	grep -qx "RUN START PASS" build/run_start/run.log
+	! grep -q "RUN START FAIL\|ERROR" build/run_start/run.log
+.PHONY: test-run-start
 
 ci-flow: place flow-checks
 
