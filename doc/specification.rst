@@ -398,7 +398,10 @@ the phase lock have held for that crossing and the two before it. It stops there
 any of them does not hold in that crossing. The unit clock gates open as soon as the
 conditions hold, at least two crossings before the first decision, so the busy flag,
 the hit bits and the emulator flags of that decision all come from registers that were
-clocked in time.
+clocked in time. ``make test-run-start`` checks the start rule at the pins with a bench
+of its own: orbit strobes in the first three crossings in which the conditions hold
+after a core reset, and in the four crossings from a one-crossing fall of the
+conditions that a ``HOLDOFF`` write of 1 makes two crossings after they come back.
 
 A pause is a write of 0 to ``CTRL.RUN`` and takes effect at the next bunch 0. From
 then on the block winds down in this order:

@@ -172,3 +172,87 @@ one shared generator, but the project's simulator seeds every process from its o
 an unrelated process changed them. The testbench is locked for release 1.1, so this
 is listed and not changed. A fix would seed the drive process from the plusarg at its
 start.
+
+The run start rule and its bench
+--------------------------------
+
+The block may start running only in a crossing whose bunch ID is 0, and only if the
+run conditions hold in that crossing and in the two before it (interface document,
+Run control). A one-line fault of register_bus.sv line 348 that turns the start term
+into ``conditions | conditions_previous & conditions_earlier`` passes the sign-off's
+bench check and the other testbench runs of CI (below). The testbench's model keeps a
+window of uncertainty around every change of the conditions (the end of the ring's sweep, each ``CTRL`` and
+``HOLDOFF`` write), and its drive never puts an orbit strobe where the run state is
+not decidable, so no run places bunch 0 within two crossings of a change of the
+conditions, and the two start terms are never told apart. The testbench is locked,
+so the test is a bench of its own, tests/run_start_bench.sv, written from the
+interface document and run on the RTL by ``make test-run-start``, which ``make ci``
+runs. It drives item 0, unmasked and of high priority, in every crossing, with the
+emulators and rules at their reset values, so a crossing is accepted exactly when it
+is decided, and it reads ``accept`` and ``accept_bunch`` of every crossing at the
+pins.
+
+* Part 1: ``HOLDOFF`` 0 and ``RUN`` are written before the lock, so the conditions
+  first hold in the second crossing after the ring's 1,024th record, crossing 1,025
+  after the lock. Orbit strobes in 1,025, 1,026 and 1,027 must give the first accept
+  in 1,027.
+* Part 2: ``apb_pclk`` runs at a quarter of ``core_clk`` in a fixed phase. With an
+  orbit strobe in every crossing while running, a ``HOLDOFF`` write of 40 stops the
+  block in the crossing where it lands. A write of 1, begun 42 crossings after the
+  first at the same phase, lands in F, two crossings after the conditions come back,
+  and strobes in F to F+3 must give the first accept in F+3. A third write of 40,
+  again with a strobe in every crossing, must land at the distance measured for the
+  first, and the block must be back 42 crossings after it lands. Where a write lands
+  is free within its transfer (Order of requests that meet), so the bench measures
+  it and relies on the simulation repeating it at the same phase; a landing that
+  does not repeat fails the run.
+
+On the tree of commit c629fde the bench passes on the clean RTL in 7 s with the
+build, with the first accept in crossing 1,027, the first write landing 7 crossings
+after its transfer began (crossing 1,052), F = 1,094 and the third write landing 7
+crossings after its start (crossing 1,122). Each of the four faults below was applied
+to a scratch clone of that commit, and each passed the sign-off's bench check (all
+twelve runs), ``make bench-dead``, ``make test-mbist`` and ``make test-ring-phase``
+and failed ``make test-run-start``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Start term of line 348
+     - First errors of ``make test-run-start``
+   * - ``conditions | conditions_previous & conditions_earlier``
+     - ``part 1, before the start: crossing 1025 accept 1, expected 0``, then 1,026,
+       and in part 2 crossings 1,094 to 1,096 and 1,162 to 1,163 (7 errors)
+   * - ``conditions & conditions_previous``
+     - ``part 1, before the start: crossing 1026 accept 1, expected 0``, then 1,096
+       and 1,163 (3 errors)
+   * - ``conditions & conditions_earlier``
+     - ``part 2, strobes in F, F+1 and F+2: crossing 1095 accept 1, expected 0``, then
+       1,096 (2 errors)
+   * - ``conditions_previous & conditions_earlier``
+     - ``part 2, strobes in F, F+1 and F+2: crossing 1094 accept 1, expected 0``, then
+       1,095 and 1,096 (3 errors)
+
+Part 1 alone catches only the first two; the last two need the fall of part 2. The
+bench's other checks were each seen to fail once, on scratch copies of the RTL or with
+a plusarg:
+
+* ``accept_bunch``, with the orbit strobe's bunch ID dropped in crossing_timing.sv:
+  ``crossing 1025: accept_bunch 1025, expected 0``;
+* ``STATUS.RUNNING`` at the end, with the bit read as 0:
+  ``STATUS.RUNNING 0 at the end``;
+* the read-back of a written register, with ``HOLDOFF`` read one high:
+  ``register 000c reads 00000001 after a write of 00000000``;
+* a write that never stops the block, with the hold-off left out of the conditions:
+  ``part 2: the first HOLDOFF write never stopped the block``;
+* the repeated landing, with the third write's ``PSEL`` held back 50 ns by
+  ``RUN_START_ARGS=+third_write_delay_ns=50``: ``part 2: the third write landed 9
+  crossings after it began, the first 7``;
+* the start of a timed write in its crossing, on a draft of the bench that asked for
+  a crossing already past: ``write of 000c begun in crossing 1109, wanted 1103``.
+
+The checks of ``PREADY``, ``PSLVERR``, ``accept_first`` and an unknown ``accept``
+were not seen to fail. The sign-off's mutation check does not run this bench, since it
+runs only the testbench's list in design.json, so its draw and its counts are as
+before.
